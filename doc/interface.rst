@@ -1,0 +1,708 @@
+Darningneedle-HTE interface specification
+=========================================
+
+Darningneedle-HTE sits between the HBM4 PHY and the memory controller and
+serves four channels. This document defines what is seen at every port of
+``hte_top`` and of the channel partition ``hte_channel``, the register map, the
+ring packet format and the training handshake. It is written so that a
+testbench can be built from it alone. Sizes and margins are derived in the
+design plan; this document only states the rules.
+
+Conventions
+-----------
+
+All times are in core clock cycles (``core_clk``, 1.2 GHz, 0.833 ns) unless
+stated otherwise. A *transfer* on a valid/ready pair happens at a rising edge
+of the port's clock at which both signals are high. "Cycle *c*" means the
+clock period that ends with rising edge *c*. Resets are active low. A lane is
+8 bits wide, and lane *l* of a 304-bit or 288-bit word occupies bits
+``[8l+7:8l]``. Bit 0 of a lane byte is the first bit in time.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Used for
+   * - ``core_clk``
+     - 0.833 ns
+     - memory PLL
+     - everything on the controller side, training, registers
+   * - ``rclk_a``, ``rclk_b`` (``chC_rclk_a``, ``chC_rclk_b`` at the top)
+     - 0.833 ns
+     - PHY, divided from the read strobe
+     - capture and elastic buffer write side of one strobe group
+   * - ``ring_clk``
+     - 4.0 ns
+     - ring
+     - the ring side of the ring node
+   * - ``scan_clk``
+     - 5.0 ns
+     - tester
+     - every register while ``test_mode`` is high
+
+``rclk_a`` and ``rclk_b`` have the frequency of ``core_clk`` and a phase that
+drifts slowly against it and against each other. ``ring_clk`` is asynchronous
+to all other clocks.
+
+Every reset is asserted asynchronously and released through a two-stage
+synchronizer in each clock domain that uses it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Scope
+     - Effect while asserted
+   * - ``core_rst_n``
+     - all ``core_clk`` logic at both levels
+     - ``mc_wr_ready``, ``mc_rd_valid`` and ``phy_wr_valid_g`` low from the
+       moment it falls; registers return to their reset values; readers
+       stopped; sweeps and write leveling abandoned; ring requests to any
+       address answered with status ERROR
+   * - ``ring_rst_n``
+     - ring side of the ring node
+     - ``ring_out_valid`` low from the moment it falls; packets in the node
+       are lost; an access already handed to the core side completes there,
+       but its response is lost
+   * - ``rclk_a_rst_n``, ``rclk_b_rst_n`` (per partition)
+     - write side of one strobe group
+     - capture and write pointer cleared; on the core side both groups'
+       readers stop, words of both groups are dropped, ``mc_rd_valid`` stays
+       low, ``STATUS.GRP_RESET_g`` is set, and a sweep or write leveling on
+       the channel ends with an error
+
+``core_rst_n`` and the ``rclk_g_rst_n`` of a channel are independent. While a
+group's write side is in reset its ``rclk`` may stop or glitch. After release,
+both readers restart by the start rule of the elastic buffer and deskew
+realigns, so the first words after release can be lost. The ring master sends
+nothing in the first three ``ring_clk`` cycles after ``ring_rst_n`` rises.
+
+A port never accepts or offers a transfer while the logic behind it is in
+reset. ``mc_wr_ready`` and ``mc_rd_valid`` rise no earlier than the third
+``core_clk`` edge after ``core_rst_n`` rises. A write offered in the first
+cycle after release is therefore not accepted, because ``mc_wr_ready`` is
+still low.
+
+Partition ports
+---------------
+
+Each partition handles two strobe groups, ``a`` and ``b``. In the tables, *g*
+stands for ``a`` or ``b``.
+
+South edge (PHY)
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``rclk_g``
+     - in
+     - 1
+     - --
+     - recovered clock of group *g*
+   * - ``rclk_g_rst_n``
+     - in
+     - 1
+     - async
+     - write-side reset of group *g*, from the PHY
+   * - ``phy_rd_data_g``
+     - in
+     - 304
+     - ``rclk_g``
+     - read data, 38 physical lanes: 0 to 31 DQ, 32 to 35 ECC, 36 and 37 spare
+   * - ``phy_rd_valid_g``
+     - in
+     - 1
+     - ``rclk_g``
+     - read data valid
+   * - ``phy_wr_data_g``
+     - out
+     - 304
+     - ``core_clk``
+     - write data, 38 physical lanes
+   * - ``phy_wr_valid_g``
+     - out
+     - 1
+     - ``core_clk``
+     - write data valid
+   * - ``phy_dly_tap_g``
+     - out
+     - 6
+     - ``core_clk``
+     - read delay tap code for the group
+   * - ``phy_wl_step_g``
+     - out
+     - 1
+     - ``core_clk``
+     - one-cycle pulse: move the write strobe phase one step
+   * - ``phy_wl_up_g``
+     - out
+     - 1
+     - ``core_clk``
+     - direction of the step, valid with ``phy_wl_step_g`` (1 = later)
+
+Read data is valid 60 to 380 ps after the ``rclk_g`` edge that launches it,
+and is captured on the next rising edge of ``rclk_g``. The PHY presents one
+word per ``rclk_g`` cycle at most.
+
+The PHY applies a new ``phy_dly_tap_g`` within 8 core cycles of the change.
+Read data in that interval may be wrong. The sweep's settle time (16 cycles by
+default) covers this bound plus the pipeline from the pins to the compare.
+
+North edge (memory controller)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``mc_rd_data``
+     - out
+     - 576
+     - {group b logical lanes 35..0, group a logical lanes 35..0}
+   * - ``mc_rd_valid``
+     - out
+     - 1
+     - read word valid
+   * - ``mc_rd_ready``
+     - in
+     - 1
+     - must be held high by the controller (see below)
+   * - ``mc_wr_data``
+     - in
+     - 576
+     - {group b logical lanes 35..0, group a logical lanes 35..0}
+   * - ``mc_wr_valid``
+     - in
+     - 1
+     - write word valid
+   * - ``mc_wr_ready``
+     - out
+     - 1
+     - write word accepted when high together with ``mc_wr_valid``
+   * - ``mc_trn_busy``
+     - out
+     - 1
+     - training asks for the channel
+   * - ``mc_trn_write``
+     - out
+     - 1
+     - with ``mc_trn_busy``: 1 for the write phase, 0 for the read phase and
+       for write leveling
+   * - ``mc_trn_ack``
+     - in
+     - 1
+     - the controller has handed the channel to training
+
+All north ports are on ``core_clk``. Logical lanes 0 to 31 are DQ and 32 to
+35 are ECC; spare lanes never appear here.
+
+Inner short edge
+~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - core clock and reset
+   * - ``scan_clk``, ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan clock, shift enable, static test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 8
+     - chains 0 and 1 on ``rclk_a``, 2 and 3 on ``rclk_b``, 4 to 7 on
+       ``core_clk``
+   * - ``trn_phase``
+     - in
+     - 2
+     - training request: 0 none, 1 write phase, 2 read phase, 3 write leveling
+   * - ``trn_words``
+     - in
+     - 7
+     - pattern length *N*, 1 to 64, held while ``trn_phase`` is not 0
+   * - ``trn_granted``
+     - out
+     - 1
+     - the channel is handed to training (registered ``mc_trn_ack`` while
+       ``trn_phase`` is not 0 or the drain is still running)
+   * - ``trn_done``
+     - out
+     - 1
+     - the requested phase has finished its work (write phase: *N* words
+       accepted; write leveling: both groups finished)
+   * - ``trn_error``
+     - out
+     - 1
+     - a group reset ended the phase; held until ``trn_phase`` returns to 0
+   * - ``trn_pattern``
+     - in
+     - 304
+     - expected word from the pattern engine that serves the channel
+   * - ``trn_advance``
+     - out
+     - 1
+     - the engine must step to its next word at the next edge
+   * - ``trn_tap``, ``trn_tap_load``
+     - in
+     - 6, 1
+     - sweep tap code for both groups, taken when ``trn_tap_load`` is high
+   * - ``trn_cmp_pairs``
+     - in
+     - 9
+     - pairs to compare per tap, 1 to 256
+   * - ``trn_cmp_start``
+     - in
+     - 1
+     - one-cycle pulse: clear the counters and compare the next
+       ``trn_cmp_pairs`` valid pairs
+   * - ``trn_cnt_valid``
+     - out
+     - 1
+     - count beat valid; 10 consecutive beats follow each compare window
+   * - ``trn_cnt_a``, ``trn_cnt_b``
+     - out
+     - 32, 32
+     - count beat *k* holds the counts of lanes 4k to 4k+3, lane 4k+j in
+       bits ``[8j+7:8j]``; lanes above 37 read 0
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - in
+     - 1, 1, 6, 32
+     - register bus request; ``reg_req`` is a one-cycle pulse
+   * - ``reg_ack``, ``reg_rdata``
+     - out
+     - 1, 32
+     - one-cycle pulse with the read data, 1 to 4 cycles after ``reg_req``
+
+Top ports
+---------
+
+Every south and north port of a partition appears at the top as ``chC_`` plus
+its name, for C = 0 to 3 (for example ``ch2_phy_rd_data_a``,
+``ch0_mc_wr_valid``, ``ch3_rclk_b``, ``ch1_rclk_a_rst_n``). The inner short
+edge ports of the partitions are internal. The shared ports are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``core_clk``, ``core_rst_n``
+     - in
+     - 1
+     - core clock and reset for the whole block
+   * - ``ring_clk``, ``ring_rst_n``
+     - in
+     - 1
+     - ring clock and reset
+   * - ``scan_clk``, ``scan_en``, ``test_mode``
+     - in
+     - 1
+     - scan clock, shift enable, static test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 36
+     - bits 8C to 8C+7 are channel C's chains; 32 to 34 are the top's
+       ``core_clk`` chains and 35 its ``ring_clk`` chain
+   * - ``ring_in_valid``, ``ring_in_data``
+     - in
+     - 1, 32
+     - ring input, west edge, ``ring_clk``
+   * - ``ring_out_valid``, ``ring_out_data``
+     - out
+     - 1, 32
+     - ring output, east edge, ``ring_clk``
+
+Read path
+---------
+
+Each group writes every ``rclk_g`` cycle into its elastic buffer, one entry
+of 304 data bits and the valid bit. The read side runs in ``core_clk``. Once
+both groups' write pointers have been seen, both readers start in the same
+core cycle at a distance that puts the true residency of an entry at two to
+three cycles. Each reader then reads one entry per cycle. When phase wander
+moves the residency out of that band, the reader slips one entry (skips or
+repeats) at the next entry whose valid bit is 0, so a burst is never cut.
+Wander of up to one core cycle either way between idle entries is absorbed
+without loss. Beyond that the reader sets ``STATUS.OVERRUN_g`` (the writer has
+come too close from behind) or ``STATUS.UNDERRUN_g`` (the reader has caught up
+with the writer), and recentres at the next invalid entry; words in between
+can be lost or repeated.
+
+Deskew pairs the *n*-th valid word of group a with the *n*-th valid word of
+group b. The group that arrives first waits in a queue of two words. A pair
+leaves when both halves are present. After a restart of the readers, an
+overrun or underrun, or a queue overflow, deskew drops all words and clears
+both queues until both groups have shown an invalid entry in the same cycle
+for four consecutive cycles, and then resumes pairing. ``STATUS.REALIGN`` is
+set when this happens. Both halves of every pair therefore come from the same
+beat once traffic has paused.
+
+Read lane repair maps the 38 physical lanes of each group onto its 36 logical
+lanes: logical lane *i* is the *i*-th physical lane, counting from 0, that is
+not marked failed in ``REPAIR_g``. With no lane marked, logical lane *i* is
+physical lane *i*. The pair then goes to ``mc_rd_data`` through the north
+output register.
+
+Latency. The read latency of a word is the time from the ``rclk_g`` edge that
+loads it into the capture register to the ``core_clk`` edge that loads it
+into the north output register (after which it is on ``mc_rd_data``), taken
+over both halves and counted in core periods. It is at most 9 cycles at every
+phase within the wander tolerance. The controller samples ``mc_rd_data`` at
+the next edge.
+
+Backpressure. The read port cannot stall. The controller must hold
+``mc_rd_ready`` high. A word offered while ``mc_rd_ready`` is low is dropped
+at that edge, ``DROP_COUNT`` counts it (saturating at 65535) and
+``STATUS.RD_DROP`` is set. The next word follows normally.
+
+During training (from the edge at which ``mc_trn_ack`` is seen high until it
+is seen low) ``mc_rd_valid`` stays low and the words go only to training.
+
+Write path
+----------
+
+``mc_wr_ready`` is high when the partition is out of reset and training does
+not own the write path. A word accepted at edge *k* is steered onto the
+physical lanes and appears on ``phy_wr_data_g`` with ``phy_wr_valid_g`` high
+for exactly the cycle after edge *k*+1. Write lane repair is the inverse of
+read repair: the *i*-th non-failed physical lane carries logical lane *i*, and
+every other physical lane carries 0. Both groups use their own ``REPAIR_g``.
+``phy_wr_valid_g`` is low in every cycle that carries no accepted word.
+
+Training
+--------
+
+Training owns a channel for a read-eye sweep or for write leveling. The
+sequencer at the top runs both, one phase after another, and asks the
+partition for each phase by ``trn_phase``.
+
+Handshake with the controller
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+#. The partition raises ``mc_trn_busy`` (with ``mc_trn_write`` for the write
+   phase) the cycle after it sees ``trn_phase`` leave 0. Ordinary reads and
+   writes continue.
+#. The controller stops issuing ordinary commands, waits until none is
+   outstanding, and raises ``mc_trn_ack``. From the edge at which the
+   partition sees ``mc_trn_ack`` high, ``mc_rd_valid`` is held low and, in
+   the write phase, accepted writes carry pattern words (below).
+#. When the phase's work is finished the partition drops ``mc_trn_busy``. The
+   controller stops issuing training commands and drops ``mc_trn_ack`` no
+   earlier than its read latency plus 9 cycles after its last training read
+   command, so that every training word has reached the partition. The
+   controller does not count training returns, because they are never
+   offered on ``mc_rd_valid``.
+#. Between the fall of ``mc_trn_busy`` and the fall of ``mc_trn_ack``, read
+   words are discarded. The first word offered after ``mc_trn_ack`` is seen
+   low is an ordinary read.
+
+``mc_trn_busy`` does not rise again until ``mc_trn_ack`` has been seen low.
+
+Write phase
+~~~~~~~~~~~
+
+While ``mc_trn_ack`` is high in the write phase, ``mc_wr_ready`` stays high
+and the controller writes the *N*-word pattern region, in order from word 0.
+Each accepted write is replaced by the engine's current word: both groups'
+``phy_wr_data_g`` carry the same 304-bit engine word on all 38 physical
+lanes, bypassing write repair, with the normal write latency, and the engine
+steps once. The controller's ``mc_wr_data`` is ignored. After *N* accepted
+writes, ``mc_wr_ready`` falls, ``trn_done`` rises and the sequencer ends the
+phase.
+
+Read phase
+~~~~~~~~~~
+
+The engine restarts at word 0 before the phase begins. While ``mc_trn_ack``
+is high the controller streams reads of the region back to back from word 0,
+wrapping after word *N*-1, until ``mc_trn_busy`` falls. Every valid deskewed
+pair steps the engine, so the expected word follows the data through every
+tap and through the settle time. Read repair is set to identity during the
+read phase and the two spare lanes of each group are compared too.
+
+For each tap the sequencer loads the tap on both groups, waits the settle time
+counted in core cycles, and pulses ``trn_cmp_start``. The partition clears its
+38 counters per group and compares the next ``trn_cmp_pairs`` valid pairs.
+Each lane's counter adds one for every pair in which the lane's byte differs
+from the expected byte, and saturates at 255. When the window closes the
+partition sends the 10 count beats of both groups and the sequencer loads the
+next tap, so the next settle time overlaps the read-out.
+
+Write leveling
+~~~~~~~~~~~~~~
+
+Write leveling uses the same handshake with ``mc_trn_write`` low. The
+controller places the DRAM in write-leveling mode before raising
+``mc_trn_ack``, and the PHY then returns the DRAM's strobe samples as read
+data. Each group runs on its own:
+
+#. Take 16 valid words from the group's elastic buffer read side. A word
+   votes 1 when at least 17 of its 32 DQ lanes have bit 0 set. The sample is
+   1 when at least 9 of the 16 votes are 1.
+#. If the first sample is 1, step down (``phy_wl_up_g`` low) until a sample
+   is 0. Then step up until a sample is 1. The edge is the first step position
+   at which the sample is 1 after a 0.
+#. After each ``phy_wl_step_g`` pulse, wait 16 cycles and drop the words that
+   arrived in that time before sampling again.
+#. Give up with ``WL_STATUS_g.ERROR`` after 64 steps without finding the edge.
+
+``WL_STATUS_g.OFFSET`` gives the final position as the signed number of steps
+from the position at the start. ``trn_done`` rises when both groups have
+finished or failed.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - sweep or write leveling requested for a channel that already has one
+       pending or running
+     - the request is ignored
+   * - sweep requested for a channel whose group is in reset, or a group
+       reset during a sweep or write leveling
+     - the phase ends at once with an error; ``SWEEP_STATUS.ERROR_C`` is set;
+       the engine is freed; the eye map keeps the taps already written
+   * - ``core_rst_n`` during training
+     - everything stops; the controller sees ``mc_trn_busy`` low and may drop
+       ``mc_trn_ack`` at once
+   * - two channels waiting for an engine
+     - a free engine goes to the lowest-numbered waiting channel
+   * - engine read against a ring write on a pattern store
+     - a ring write to the pattern while a user-pattern sweep is running on
+       either engine is refused at once with status BUSY, and neither store
+       changes; otherwise both stores are written in the same cycle
+   * - ring read of a pattern store
+     - served from a store that no user-pattern sweep is reading; if both are
+       in use, it waits for the end of a sweep and answers with status WAITED
+   * - sweep write-back against a ring read of the same eye map
+     - the write-back goes first; the ring read waits for a free cycle and
+       answers with status WAITED
+   * - ring access to a partition register during a sweep
+     - served normally; a ``TAP_g`` write during a sweep takes effect on
+       ``phy_dly_tap_g`` when the sweep ends
+   * - ring access while the ring node's previous request is still in
+       progress
+     - cannot happen when the ring master keeps one request outstanding; if
+       it does, the new request is answered at once with status BUSY
+   * - ``mc_rd_ready`` low with a word due
+     - the word is dropped and counted (see Read path)
+
+Pattern sources
+---------------
+
+An engine gives one 304-bit word per step, for lanes 0 to 37, and wraps to
+word 0 after word *N*-1.
+
+PRBS. Each lane runs its own PRBS15 generator, polynomial x^15 + x^14 + 1,
+with state ``s[14:0]``. One shift computes ``b = s[14] ^ s[13]`` and sets
+``s = {s[13:0], b}``; ``b`` is the output bit. A word takes eight shifts per
+lane, and the first bit produced is bit 0 of the lane byte. Word 0 starts from
+the seed of lane *l*, which is ``15'h7fff ^ (421 * l)``. Wrapping to word 0
+reloads the seeds.
+
+User pattern. Word *k* is entry *k* of the pattern store. An entry holds 32
+DQ lanes, lane *l* in bits ``[8l+7:8l]`` of the 256-bit entry. Lanes 32 to 37
+of the word repeat DQ lanes 0 to 5.
+
+Eye maps
+--------
+
+There is one eye map per pseudo-channel: map *m* = 2C + g, with g = 0 for
+group a and 1 for group b. Address ``{tap[5:0], w[1:0]}`` holds, for
+w = 0, 1, 2, the counts of lanes 16w to 16w+15, lane 16w+j in bits
+``[8j+7:8j]`` of the 128-bit word. Word 2 holds lanes 32 to 37 in its low 48
+bits and 0 above. Word 3 of each tap is never written. A sweep writes the taps
+from ``SWEEP_TAPS.FIRST`` to ``SWEEP_TAPS.LAST`` and leaves the others as they
+were.
+
+Ring
+----
+
+The ring carries 32-bit beats on ``ring_clk`` with a valid bit and no
+backpressure. Every packet is three consecutive beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Beat
+     - Bits
+     - Field
+   * - 0 (header)
+     - 31
+     - 1 for a response, 0 for a request
+   * -
+     - 30
+     - 1 for a write, 0 for a read
+   * -
+     - 29:28
+     - response status: 0 OK, 1 WAITED, 2 BUSY, 3 ERROR; 0 in a request
+   * -
+     - 27:24
+     - tag, returned unchanged
+   * -
+     - 23:16
+     - hop count
+   * -
+     - 15:0
+     - 0
+   * - 1
+     - 31:0
+     - register address (word address)
+   * - 2
+     - 31:0
+     - write data; in a response, read data (0 for a write or an error)
+
+A node forwards a request with a hop count above 0 after decrementing it, and
+takes a request with hop count 0 as its own. Responses pass through unchanged.
+Forwarded beats leave ``ring_out`` three ``ring_clk`` cycles after they enter
+``ring_in``. A node sends its response as a new packet in the first cycle in
+which no forwarded beat is in flight through it. The ring master keeps one
+request outstanding at a time and sends nothing in the first three cycles
+after ``ring_rst_n`` rises.
+
+Status BUSY means that nothing was changed and the request may be sent again.
+Status ERROR means an address outside the map, a write to a read-only
+register, or a request while the core side is in reset.
+
+Register map
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Space
+   * - ``0x0000`` to ``0x00ff``
+     - top registers
+   * - ``0x1000 + 0x100 * C + r``, r = 0 to 63
+     - partition registers of channel C
+   * - ``0x2000 + 8 * e + s``, e = 0 to 63, s = 0 to 7
+     - pattern store entry e, 32-bit slice s (bits ``[32s+31:32s]``)
+   * - ``0x4000 + 0x400 * m + 4 * a + s``, m = 0 to 7, a = 0 to 255, s = 0 to 3
+     - eye map m, address a, 32-bit slice s; read only
+
+Pattern store writes. Slices 0 to 6 of any entry are collected in one staging
+register. A write to slice 7 writes the staged slices and slice 7 to entry e
+of both stores. Reads return the slice from the store.
+
+Top registers
+~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Fields (reset value)
+   * - ``0x00``
+     - ``ID``
+     - RO
+     - ``0x48544501``
+   * - ``0x01``
+     - ``SWEEP_START``
+     - WO
+     - [3:0] channels to sweep, [8] pattern source (0 PRBS, 1 user pattern)
+   * - ``0x02``
+     - ``SWEEP_CFG``
+     - RW
+     - [6:0] pattern length *N* (64), [15:8] settle cycles (16), [24:16]
+       pairs per tap (256)
+   * - ``0x03``
+     - ``SWEEP_TAPS``
+     - RW
+     - [5:0] FIRST (0), [13:8] LAST (63)
+   * - ``0x04``
+     - ``SWEEP_STATUS``
+     - RO, W1C
+     - [3:0] BUSY_C (RO), [7:4] DONE_C (W1C), [11:8] ERROR_C (W1C), [13:12]
+       engine busy (RO)
+   * - ``0x05``
+     - ``WL_START``
+     - WO
+     - [3:0] channels to level
+   * - ``0x06``
+     - ``SCRATCH``
+     - RW
+     - [31:0] (0)
+
+Changing ``SWEEP_CFG`` or ``SWEEP_TAPS`` while a sweep runs affects only
+sweeps that start later. A channel's sweep or write leveling sets its DONE_C
+bit when it ends, and also its ERROR_C bit when it ended with an error.
+
+Partition registers
+~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - r
+     - Name
+     - Access
+     - Fields (reset value)
+   * - ``0x00``
+     - ``STATUS``
+     - W1C
+     - [0] GRP_RESET_A, [1] GRP_RESET_B, [2] OVERRUN_A, [3] UNDERRUN_A, [4]
+       OVERRUN_B, [5] UNDERRUN_B, [6] RD_DROP, [7] REALIGN, [8] TRN_ERROR
+   * - ``0x01``
+     - ``LIVE``
+     - RO
+     - [0] group a in reset, [1] group b in reset, [2] readers running, [3]
+       ``mc_trn_busy``, [4] ``mc_trn_ack`` as seen
+   * - ``0x02``
+     - ``DROP_COUNT``
+     - RO, any write clears
+     - [15:0] (0)
+   * - ``0x04``, ``0x05``
+     - ``REPAIR_A``, ``REPAIR_B``
+     - RW
+     - [5:0] FAIL0 lane, [6] FAIL0 enable, [13:8] FAIL1 lane, [14] FAIL1
+       enable (0); a lane number above 37 marks nothing
+   * - ``0x06``, ``0x07``
+     - ``TAP_A``, ``TAP_B``
+     - RW
+     - [5:0] tap code (0), driven on ``phy_dly_tap_g`` outside sweeps
+   * - ``0x08``, ``0x09``
+     - ``WL_STATUS_A``, ``WL_STATUS_B``
+     - RO
+     - [0] DONE, [1] ERROR, [15:8] OFFSET (signed)
+
+Other addresses read 0, and writes to them are ignored inside the partition;
+the top answers them with status ERROR.
+
+Sweep time
+----------
+
+The sweep time of a channel is counted from the rise of its ``mc_trn_busy``
+for the write phase to the fall of its ``mc_trn_ack`` after the read phase.
+For four channels it runs from the first such rise to the last such fall. With
+the default settings, a controller that acknowledges within 8 cycles and a
+DRAM read latency of 20 cycles, one channel takes under 18,000 cycles and four
+channels under 36,000.

@@ -1,0 +1,32 @@
+# Channel partition: the specification's limits
+kind = "block"
+kit = "asap7"
+cells = 46000
+
+[timing]
+max_delay_ns = 0.7
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "rclk_*"
+modes = ["func"]
+period_ns = 0.833
+uncertainty_ns = [0.008, 0.025]
+
+[[timing.clock]]
+name = "scan_clk"
+modes = ["shift"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.025]
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M6"
+top_supply_layer = "M6"

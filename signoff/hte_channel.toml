@@ -1,0 +1,2 @@
+include = "signoff/hte_channel.limits.toml"
+design = "designs/hte_channel.json"
