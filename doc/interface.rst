@@ -356,9 +356,16 @@ group b. The group that arrives first waits in a queue of two words. A pair
 leaves when both halves are present. After a restart of the readers, an
 overrun or underrun, or a queue overflow, deskew drops all words and clears
 both queues until both groups have shown an invalid entry in the same cycle
-for four consecutive cycles, and then resumes pairing. ``STATUS.REALIGN`` is
-set when this happens. Both halves of every pair therefore come from the same
-beat once traffic has paused.
+for four consecutive cycles, and then resumes pairing. The count starts in the
+cycle after the event and starts again at any valid entry. A queue overflows
+when a word of one group arrives while two words of that group already wait
+and the other group offers none in that cycle. ``STATUS.REALIGN`` is set when
+deskew enters realignment for any reason but the first start of the readers
+after ``core_rst_n``. Both halves of every pair therefore come from the same
+beat once a realignment has completed. A realignment during the read phase of
+a sweep ends the sweep with an error, because the engine steps only on pairs.
+Note that a single word lost without any buffer event keeps the pairs one beat
+apart until a queue overflows or an overrun or underrun is seen.
 
 Read lane repair maps the 38 physical lanes of each group onto its 36 logical
 lanes: logical lane *i* is the *i*-th physical lane, counting from 0, that is
@@ -447,7 +454,9 @@ For each tap the sequencer loads the tap on both groups, waits the settle time
 counted in core cycles, and pulses ``trn_cmp_start``. The partition clears its
 38 counters per group and compares the next ``trn_cmp_pairs`` valid pairs.
 Each lane's counter adds one for every pair in which the lane's byte differs
-from the expected byte, and saturates at 255. When the window closes the
+from the expected byte, and saturates at 255. For errors that depend on the
+data, the counts repeat from tap to tap only when the pairs per tap are a
+multiple of *N*. When the window closes the
 partition sends the 10 count beats of both groups and the sequencer loads the
 next tap, so the next settle time overlaps the read-out.
 
@@ -460,7 +469,8 @@ controller places the DRAM in write-leveling mode before raising
 data. Each group runs on its own:
 
 #. Take 16 valid words from the group's elastic buffer read side. A word
-   votes 1 when at least 17 of its 32 DQ lanes have bit 0 set. The sample is
+   votes 1 when at least 17 of its 32 DQ lanes (physical lanes 0 to 31, before
+   repair) have bit 0 set. The sample is
    1 when at least 9 of the 16 votes are 1.
 #. If the first sample is 1, step down (``phy_wl_up_g`` low) until a sample
    is 0. Then step up until a sample is 1. The edge is the first step position
@@ -538,8 +548,10 @@ group a and 1 for group b. Address ``{tap[5:0], w[1:0]}`` holds, for
 w = 0, 1, 2, the counts of lanes 16w to 16w+15, lane 16w+j in bits
 ``[8j+7:8j]`` of the 128-bit word. Word 2 holds lanes 32 to 37 in its low 48
 bits and 0 above. Word 3 of each tap is never written. A sweep writes the taps
-from ``SWEEP_TAPS.FIRST`` to ``SWEEP_TAPS.LAST`` and leaves the others as they
-were.
+from ``SWEEP_TAPS.FIRST`` up to ``SWEEP_TAPS.LAST`` and leaves the others as
+they were. A sweep with FIRST above LAST ends at once with an error. Ring slice
+*s* of an eye-map word is its bits ``[32s+31:32s]``. Words never written since
+power-up, word 3 of every tap among them, are undefined.
 
 Ring
 ----
@@ -586,9 +598,17 @@ which no forwarded beat is in flight through it. The ring master keeps one
 request outstanding at a time and sends nothing in the first three cycles
 after ``ring_rst_n`` rises.
 
+A response copies the request's write bit, tag and address, carries hop
+count 0, and carries read data only for a read answered OK or WAITED (0
+otherwise).
+
 Status BUSY means that nothing was changed and the request may be sent again.
 Status ERROR means an address outside the map, a write to a read-only
-register, or a request while the core side is in reset.
+register, a ``SWEEP_CFG`` write with *N* outside 1 to 64 or pairs outside 1 to
+256 (nothing is changed), or a request while the core side is in reset. An
+address in a space that names no register is outside the map: top offsets
+``0x07`` to ``0xff``, partition offsets ``0x40`` to ``0xff``, and ``0x1400`` to
+``0x1fff``. Reads of a write-only register return 0 with status OK.
 
 Register map
 ------------
@@ -608,8 +628,10 @@ Register map
      - eye map m, address a, 32-bit slice s; read only
 
 Pattern store writes. Slices 0 to 6 of any entry are collected in one staging
-register. A write to slice 7 writes the staged slices and slice 7 to entry e
-of both stores. Reads return the slice from the store.
+register, which resets to 0 and keeps its contents after use. Writes to slices
+0 to 6 are always accepted with status OK. A write to slice 7 writes the
+staged slices and slice 7 to entry e of both stores, and only this write can
+be refused with BUSY. Reads return the slice from the store.
 
 Top registers
 ~~~~~~~~~~~~~
@@ -684,7 +706,8 @@ Partition registers
      - ``REPAIR_A``, ``REPAIR_B``
      - RW
      - [5:0] FAIL0 lane, [6] FAIL0 enable, [13:8] FAIL1 lane, [14] FAIL1
-       enable (0); a lane number above 37 marks nothing
+       enable (0); a lane number above 37 marks nothing, and equal numbers
+       mark one lane (physical lane 37 then carries 0 on write)
    * - ``0x06``, ``0x07``
      - ``TAP_A``, ``TAP_B``
      - RW
@@ -703,6 +726,7 @@ Sweep time
 The sweep time of a channel is counted from the rise of its ``mc_trn_busy``
 for the write phase to the fall of its ``mc_trn_ack`` after the read phase.
 For four channels it runs from the first such rise to the last such fall. With
-the default settings, a controller that acknowledges within 8 cycles and a
-DRAM read latency of 20 cycles, one channel takes under 18,000 cycles and four
-channels under 36,000.
+the default settings, a controller that raises and drops ``mc_trn_ack``
+within 8 cycles of the change of ``mc_trn_busy`` (read phase end: within 8
+cycles of its drain time) and a DRAM read latency of 20 cycles, one channel
+takes under 18,000 cycles and four channels under 36,000.
