@@ -1,0 +1,217 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements and the
+plan alone. Each row below is a case in which the plan failed when it was
+worked through step by step. A serious case breaks function, timing or the
+floorplan, and a minor one is a gap or an inconsistency. The fixes are carried
+by the design plan and the interface specification. Tests are runs of the
+top-level testbench, named by their ``+test=`` argument.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The reader started at a synchronized distance of ``DEPTH``/2, but the
+       synchronized pointer is 2 to 3 cycles stale. At ``DEPTH`` 4 the true
+       distance was 4 or 5 and the first read returned the next lap's word,
+       still marked valid. A one-cycle start spread plus ±1 cycle of wander
+       does not fit in 4 entries.
+     - serious
+     - Start at a distance that gives a true residency of 2 to 3 cycles.
+       ``DEPTH`` 6 is planned (±1 cycle), and ``DEPTH`` 4 holds ±0.5. Latency
+       recomputed.
+     - ``start_phase`` (start phase stepped across a whole cycle, first word
+       out is word 0 with nothing lost or repeated, wander of +1 and -1 cycle,
+       and beyond it with overrun and underrun reported)
+   * - DR-2
+     - With one deskew register, group a at the low end of its residency and
+       group b two cycles higher in a back-to-back stream, words n and n+1 of
+       a both leave before word n of b, and one of them is lost.
+     - serious
+     - Both readers start in the same cycle, and each group has a two-word
+       queue.
+     - ``deskew`` (the two rclks of one channel at opposite residency limits,
+       back to back)
+   * - DR-3
+     - The PHY asserts ``rclk_a_rst_n`` mid-burst. The reader keeps reading
+       stale entries marked valid, deskew pairs them with live group b words,
+       and at release the write pointer jumps to 0, which is not a Gray step.
+     - serious
+     - The group reset enters ``core_clk``. While either group is in reset
+       both readers stop, words are dropped, ``mc_rd_valid`` is held low,
+       status is set, and a running sweep ends with an error and frees its
+       engine. After release the readers restart by the start rule.
+     - ``group_reset`` (mid-burst and mid-sweep, with a read in the first
+       cycle after release)
+   * - DR-4
+     - A functional read issued one cycle before ``mc_trn_busy`` rises
+       returns first. It is masked and counted as pattern word 0, all compares
+       are one word off and the eye map shows no eye. At the end, training
+       words in flight reach the controller as read data.
+     - serious
+     - ``mc_trn_ack`` from the controller and ``mc_trn_write`` for the phase.
+       Counting starts at the acknowledge, and words are discarded until it
+       falls.
+     - ``handoff`` (functional reads outstanding when a sweep starts, training
+       reads in flight when it ends)
+   * - DR-5
+     - With the store address taken from the engine state, the registered read
+       loads the word addressed a cycle earlier. Back-to-back pairs compare
+       against the previous word, or the first pair after a gap against the
+       next one.
+     - serious
+     - The engine keeps prefetched words in registers and the advance only
+       selects among them. The store address is off the advance path.
+     - ``user_pattern`` (user-pattern sweep with read gaps of each length from
+       1 to N, an open eye counts zero)
+   * - DR-6
+     - The write path maps 36 logical lanes onto 38, so physical lanes 36 and
+       37 hold nothing and count 255 at each tap. With lane 7 repaired the
+       region is written shifted and 31 lanes fail.
+     - serious
+     - In the write phase the engine words go straight to the 38 physical
+       lanes, bypassing write steering. The read compare uses identity
+       steering plus spares.
+     - ``repair`` (sweep with a lane repaired, the spares and all good lanes
+       show an eye)
+   * - DR-7
+     - ``core_rst_n`` falls between edges during a write. ``mc_wr_ready`` is a
+       synchronously reset flop and stays high, and the controller counts a
+       write that the reset discards. The same holds for ``mc_rd_valid``,
+       ``phy_wr_valid_g`` and ``ring_out_valid``.
+     - serious
+     - Each transfer-control output is gated at the port by the
+       asynchronously asserted reset of its domain.
+     - ``resets`` (each reset alone, asserted between edges in mid-transfer)
+   * - DR-8
+     - About 6,100 flops at ``DEPTH`` 4 (2,221 um2 as SDFHx1) left 0.046 um2
+       for each other cell in a 60 x 86 um partition at 58%. With the fixes
+       above the count is about 9,000 flops.
+     - serious
+     - Size from the flop count (about 4,400 um2 of cells, partitions about
+       80 x 94 um, block about 560 x 112 um) and set the outline from the
+       first synthesis.
+     - first synthesis of both levels (record in runs/), First synthesis
+       table of the plan
+   * - DR-9
+     - The rows of the latency table did not add up.
+     - minor
+     - Restated, 8 cycles at ``DEPTH`` 6.
+     - ``workload`` (``FIGURE read_latency_cycles``), ``start_phase``
+   * - DR-10
+     - Two stacked pattern stores need 93.6 um, more than an 86 um core.
+     - minor
+     - Stacked only in a core at least 94 um tall, otherwise side by side.
+     - floorplan check in CI (macro placement against the core height)
+   * - DR-11
+     - Sign-off holds port registers within 30 ps of their clock's mean
+       arrival, tighter than the 100 ps and 80 ps skew targets.
+     - minor
+     - Port registers are budgeted at ±30 ps and balanced as a group.
+     - sign-off clock check on port registers, both levels
+   * - DR-12
+     - ``mc_rd_ready`` low with a word valid would lose the word silently.
+     - minor
+     - The controller must hold it high. A dropped word is counted in
+       ``DROP_COUNT`` and flagged in ``STATUS.RD_DROP``.
+     - ``drops``
+   * - DR-13
+     - Write-leveling feedback sampled from rclk-domain DQ would be an
+       unlisted crossing.
+     - minor
+     - Feedback is taken from the buffer read side in ``core_clk``.
+     - sign-off clock-domain crossing check, ``write_level``
+   * - DR-14
+     - On a ring without ready, packets that arrive while the ring node is
+       still in reset are lost.
+     - minor
+     - ``ring_rst_n`` is common to the ring, and the master sends nothing for
+       three ring cycles after release.
+     - ``resets`` (``ring_rst_n`` alone), ``ring``
+   * - DR-15
+     - A 12-cycle settle left the PHY one or two cycles to apply a tap.
+     - minor
+     - Default settle 16 cycles, with the PHY tap update bounded at 8 cycles
+       in the interface specification.
+     - ``sweep`` (PHY model applies each tap up to 8 cycles late)
+   * - DR-16
+     - With two stores and a free choice of engine, a channel could be
+       compared against the pattern of the other store.
+     - minor
+     - User-pattern writes go to both stores, and a sweep names its pattern
+       source.
+     - ``user_pattern``, ``ring`` (user-pattern sweeps on both engines after
+       a pattern write)
+
+Second set
+----------
+
+These cases were worked through the plan after the fixes above, and each of
+them held. All are fixed except R-2, which is open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R-1
+     - Deskew pairs by count and does not realign. After one lost word, from a
+       group reset or an underrun at the start of a burst, deskew pairs halves
+       of two different beats from then on.
+     - serious
+     - After a restart, an overrun or underrun, or a queue overflow, deskew
+       drops words and clears both queues until both groups have been invalid
+       together for four cycles, and then resumes pairing.
+     - ``deskew`` (a group reset in a continuous stream, realignment once
+       traffic pauses), ``start_phase`` (underrun)
+   * - R-2
+     - The PHY read inputs are timed from the mean register clock, which hides
+       the 350 ps insertion of the rclk tree. Data changes 60 to 380 ps after
+       the pin edge, and a capture flop clocked 350 ps after that edge misses
+       hold by about 290 ps while the mean-arrival view of sign-off passes.
+     - serious
+     - Also time the inputs from the rclk port with the propagated tree at SS
+       and FF (a project script), and make capture pass in both views, with a
+       data delay that tracks the tree or a shorter tree. Open.
+     - ``scripts/check_rclk_capture.tcl`` (PHY inputs from the rclk pin with
+       the propagated tree, SS and FF)
+   * - R-3
+     - The controller cannot tell when the training reads have finished,
+       because ``mc_rd_valid`` is masked during training.
+     - serious
+     - The controller drops ``mc_trn_ack`` no earlier than its read latency
+       plus 9 cycles after its last training read command, and does not count
+       training returns.
+     - ``handoff`` (acknowledge dropped at the earliest allowed cycle, no
+       training word offered on ``mc_rd_valid``)
+   * - R-4
+     - Nothing aligned the training write data with the write commands of the
+       controller.
+     - serious
+     - In the write phase ``mc_wr_ready`` stays high and each accepted write
+       carries one engine word with the normal write latency. The engine steps
+       once per transfer.
+     - ``sweep`` (the controller model counts N pattern writes, and an open
+       eye counts zero)
+   * - R-5
+     - A ring write to a pattern store could wait for a whole user-pattern
+       sweep, and the ring has no way to be held off.
+     - minor
+     - While a user-pattern sweep runs on either engine, a pattern write is
+       refused at once with BUSY and neither store changes. Otherwise both
+       stores are written in the same cycle.
+     - ``user_pattern`` (pattern writes refused during the sweep), ``ring``
