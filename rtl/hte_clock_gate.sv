@@ -1,0 +1,16 @@
+// Integrated clock gate, held open during scan shift
+module hte_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_R u_cell (
+    .GCLK(gclk),
+    .ENA(enable),
+    .SE(scan_en),
+    .CLK(clk)
+  );
+
+endmodule
