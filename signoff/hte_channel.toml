@@ -1,2 +1,88 @@
 include = "signoff/hte_channel.limits.toml"
 design = "designs/hte_channel.json"
+
+[vars]
+results = "build/hte_channel/results"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hte_channel.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hte_channel.shift.sdc"]
+
+# Port budgets, derived from the top's in Partition port budgets
+[[timing.port]]
+name = ["phy_rd_data_*", "phy_rd_valid_*"]
+modes = ["func"]
+input_ns = [0.045, 0.395]
+
+[[timing.port]]
+name = ["phy_wr_data_*", "phy_wr_valid_*", "phy_dly_tap_*", "phy_wl_step_*", "phy_wl_up_*"]
+modes = ["func"]
+output_ns = [0.0, 0.37]
+
+[[timing.port]]
+name = ["mc_*"]
+modes = ["func"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.42]
+
+[[timing.port]]
+name = ["trn_*", "reg_*"]
+modes = ["func"]
+input_ns = [0.0, 0.5]
+output_ns = [0.0, 0.5]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 1.4]
+output_ns = [0.0, 1.4]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer_a.write_pointer*", "u_buffer_b.write_pointer*"]
+stages = 3
+reason = "elastic buffer write pointers, a Johnson code that changes one bit a step, each into a three-stage hte_sync in core_clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_buffer_a.entry_*", "u_buffer_b.entry_*"]
+reason = "entries are read through read_select, which follows the synchronized write pointer at a distance that keeps them still"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rclk_a_rst_n", "rclk_b_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through hte_reset_sync in each domain and, for the group resets, an hte_sync into core_clk"
+
+[[crossing]]
+scheme = "static"
+from = ["core_rst_n", "rclk_a_rst_n", "rclk_b_rst_n"]
+modes = ["shift"]
+reason = "the tester keeps every reset released while the chains shift, and test_mode bypasses the synchronizers"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis, and test_mode bypasses the clocks and resets only in test"
+
+# Power: fed over the M6 supply pins that the top's grid lands on
+[power]
+mode = "func"

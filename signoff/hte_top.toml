@@ -1,10 +1,104 @@
 include = "signoff/hte_top.limits.toml"
 design = "designs/hte_top.json"
 
+[vars]
+results = "build/hte_top/results"
+channel_views = "build/hte_channel/results"
+
+[files]
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
+
+# Modes
+[[mode]]
+name = "func"
+sdc = ["constraints/hte_top.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/hte_top.shift.sdc"]
+
+# Tester budgets in shift, and drivers and loads on the ports that the specification leaves out
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4.0
+
+# Macros
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/macros/fakeram_256x128.sv"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram_256x128.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram_256x128.lib"
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["rtl/macros/fakeram7_64x256.sv"]
+lef = "$FLOW_HOME/platforms/asap7/lef/fakeram7_64x256.lef"
+lib = "$FLOW_HOME/platforms/asap7/lib/NLDM/fakeram7_64x256.lib"
+
+[[macro]]
+name = "hte_channel"
+lef = "$channel_views/hte_channel.lef"
+gds = "$channel_views/6_final.gds"
+lib = { slow = "$channel_views/hte_channel_SS.lib", typical = "$channel_views/hte_channel_TT.lib", fast = "$channel_views/hte_channel_FF.lib" }
+
+# Crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ring_node.request", "u_registers.acknowledge", "u_core_reset_sync.stage*"]
+reason = "four-phase ring handshake and the core-side reset state, each into a two-stage hte_sync in the other clock"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ring_node.request_write", "u_ring_node.request_address*", "u_ring_node.request_data*", "u_registers.acknowledge_status*", "u_registers.acknowledge_data*"]
+reason = "the access and its response are held still while the handshake signal that carries them is up"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "ch*_rclk_a_rst_n", "ch*_rclk_b_rst_n"]
+to = ["u_channel*"]
+modes = ["func"]
+reason = "each partition releases its resets through its own synchronizers, signed off at its level"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "ring_rst_n"]
+modes = ["func"]
+reason = "asynchronous resets, released through hte_reset_sync in each clock domain of the top"
+
+[[crossing]]
+scheme = "static"
+from = ["core_rst_n", "ring_rst_n", "ch*_rclk_a_rst_n", "ch*_rclk_b_rst_n"]
+modes = ["shift"]
+reason = "the tester keeps every reset released while the chains shift, and test_mode bypasses the synchronizers"
+
+# Scan
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are put in after synthesis, and test_mode bypasses the clocks and resets only in test"
+
+# Power: a bump array on M9, each rail's bumps 50 um apart, over the 560 x 112 um die
+[power]
+mode = "func"
+sources.VDD = [
+    ["M9", 25.0, 28.0], ["M9", 75.0, 28.0], ["M9", 125.0, 28.0], ["M9", 175.0, 28.0], ["M9", 225.0, 28.0], ["M9", 275.0, 28.0],
+    ["M9", 325.0, 28.0], ["M9", 375.0, 28.0], ["M9", 425.0, 28.0], ["M9", 475.0, 28.0], ["M9", 525.0, 28.0],
+    ["M9", 25.0, 84.0], ["M9", 75.0, 84.0], ["M9", 125.0, 84.0], ["M9", 175.0, 84.0], ["M9", 225.0, 84.0], ["M9", 275.0, 84.0],
+    ["M9", 325.0, 84.0], ["M9", 375.0, 84.0], ["M9", 425.0, 84.0], ["M9", 475.0, 84.0], ["M9", 525.0, 84.0],
+]
+sources.VSS = [
+    ["M9", 50.0, 28.0], ["M9", 100.0, 28.0], ["M9", 150.0, 28.0], ["M9", 200.0, 28.0], ["M9", 250.0, 28.0], ["M9", 300.0, 28.0],
+    ["M9", 350.0, 28.0], ["M9", 400.0, 28.0], ["M9", 450.0, 28.0], ["M9", 500.0, 28.0], ["M9", 550.0, 28.0],
+    ["M9", 50.0, 84.0], ["M9", 100.0, 84.0], ["M9", 150.0, 84.0], ["M9", 200.0, 84.0], ["M9", 250.0, 84.0], ["M9", 300.0, 84.0],
+    ["M9", 350.0, 84.0], ["M9", 400.0, 84.0], ["M9", 450.0, 84.0], ["M9", 500.0, 84.0], ["M9", 550.0, 84.0],
+]

@@ -1,0 +1,131 @@
+Partition port budgets
+======================
+
+Each ``hte_channel`` is signed off on its own, so its ports need budgets of
+their own. We take them from the top's budgets and add what the top spends
+between its port and the partition pin. On the PHY and controller edges that is
+one port buffer and a short wire. On the inner short edge, where the partition
+talks to the top's own logic, it is the top's logic and the repeaters in the
+north strip.
+
+Both levels drive every input with a ``BUFx2_ASAP7_75t_R``, load every output
+with 4 fF and count budgets from the mean clock arrival at the registers. The
+driving cell therefore cancels between the levels, and only the top's own
+buffer and wire are added.
+
+Clock alignment
+---------------
+
+The top balances ``core_clk`` so that the partition's registers see the same
+mean arrival as its own, which is the 100 ps skew target across the levels. A
+``core_clk`` budget therefore moves from one level to the other with only the
+buffer and wire added.
+
+An ``rclk`` has no registers at the top. It crosses the south band to the
+partition pin through a buffer, as its read data does, so the two delays
+cancel except for their mismatch. Within one corner we allow 15 ps either way
+for it (one buffer type, loads within a factor of two).
+
+Derivation
+----------
+
+The buffer figures are a ``BUFx2_ASAP7_75t_R`` with 2 to 4 fF on its output,
+about 12 ps at FF and 36 ps at SS, plus 3 to 5 um of wire in the south band
+or about 15 um up the north strip. We round them up. For an output the spend is added
+to the output delay too, because it comes out of the time left to the
+partition.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition ports
+     - Clock
+     - Top budget (ps)
+     - Top buffer and wire (ps)
+     - Partition budget (ps)
+   * - ``phy_rd_data_g``, ``phy_rd_valid_g`` (in)
+     - ``rclk_g``
+     - 60 to 380
+     - -15 to +15, data against ``rclk_g``
+     - 45 to 395
+   * - ``phy_wr_data_g``, ``phy_wr_valid_g``, ``phy_dly_tap_g``,
+       ``phy_wl_step_g``, ``phy_wl_up_g`` (out)
+     - ``core_clk``
+     - 0 to 330
+     - 40
+     - 0 to 370
+   * - ``mc_rd_ready``, ``mc_wr_data``, ``mc_wr_valid``, ``mc_trn_ack`` (in)
+     - ``core_clk``
+     - 0 to 330
+     - 15 to 45
+     - 0 to 375
+   * - ``mc_rd_data``, ``mc_rd_valid``, ``mc_wr_ready``, ``mc_trn_busy``,
+       ``mc_trn_write`` (out)
+     - ``core_clk``
+     - 0 to 375
+     - 45
+     - 0 to 420
+   * - ``trn_*``, ``reg_*`` (in)
+     - ``core_clk``
+     - none, the far end is a top register
+     - 500, 60% of the cycle
+     - 0 to 500
+   * - ``trn_*``, ``reg_*`` (out)
+     - ``core_clk``
+     - none, the far end is a top register
+     - 500, 60% of the cycle
+     - 0 to 500
+   * - every port except clocks, resets and mode pins, shift mode
+     - ``scan_clk``
+     - 0 to 1000
+     - up to 400
+     - 0 to 1400
+
+The minimum of a ``core_clk`` input stays at 0 at the partition. We take no
+credit for the top's buffer there, so the partition fixes its own hold and the
+top keeps its few ps as margin.
+
+The training and register bus runs between registers at both levels in one
+``core_clk`` cycle. The top pays for clock to output, its own logic and up to
+about 350 um of repeated wire in the strip, so we give it 60% of the 833 ps
+cycle. That leaves the partition 833 - 500 - 25 = 308 ps for a flop, a little
+logic and the pin buffer on its side. ``trn_pattern``, for example, goes
+straight from the pin into the pattern register that loads with the north
+output register.
+
+In shift mode the tester's budget at the top ports is 1.0 ns each way, a fifth
+of the ``scan_clk`` period. The longest route from a shared top port to a
+partition pin runs along the strip and down a channel, and we allow 400 ps for
+it at SS. Every partition port gets that worst case, 1.4 ns.
+
+The figures above are estimates until the top is placed. The top's own
+sign-off times the partitions through their Liberty views, so it shows any
+budget that the top's layout does not keep.
+
+Read capture against the pin edge
+---------------------------------
+
+Sign-off counts the PHY read window from the mean arrival at the capture
+flops. The PHY launches against the ``rclk_g`` edge at the pin, though, and the
+capture flops see that edge one tree insertion later. With the planned 350 ps
+rclk insertion, the earliest data (45 ps after the pin edge) reaches a capture
+flop about 300 ps before the flop sees the edge that launched it, so the flop
+can take the new word a cycle early. That is a hold miss that the mean-arrival
+view cannot show.
+
+``scripts/check_rclk_capture.tcl`` times the read inputs in both views at SS
+and FF. It reads the latest ``hte_channel`` database (final, routed, clock
+tree, placed or synthesized), uses the propagated tree once one is built and
+the planned insertion before that, and fails when either view misses or when
+no database exists.
+
+.. code-block:: sh
+
+   openroad -no_init -exit scripts/check_rclk_capture.tcl
+   RCLK_CAPTURE_DB=build/hte_channel/results/3_place.odb openroad -no_init -exit scripts/check_rclk_capture.tcl
+
+It is expected to fail until the capture clocking changes. On the first
+synthesized netlist of the flow, with the planned insertion, the pin view
+missed hold by 317 ps at SS and 320 ps at FF in both groups (at
+``u_capture_g.data[0]``), while the mean view passed with 33 ps at SS and
+30 ps at FF. The placed and routed databases have not been checked yet.
