@@ -1,12 +1,14 @@
 // Mesochronous elastic buffer of one strobe group. The write side stores the
 // capture register into one entry every rclk cycle, addressed by a Johnson
 // counter, which is a cyclic Gray code of length DEPTH and crosses into core_clk
-// through hte_sync. The reader starts one entry behind the newest entry it sees
-// written, then keeps that distance by skipping or repeating one idle entry, and
-// reports drift it cannot absorb as an overrun or underrun before recentring.
+// through an hte_sync of SYNC_STAGES stages. The reader starts so that each
+// entry is read two to three cycles after its write, keeps that residency by
+// skipping or repeating one idle entry, and reports drift it cannot absorb as an
+// overrun or underrun before recentring.
 module hte_elastic_buffer #(
   parameter int DEPTH = 6,
-  parameter int WIDTH = 304
+  parameter int WIDTH = 304,
+  parameter int SYNC_STAGES = 3
 ) (
   input  logic             wr_clk,
   input  logic             wr_rst_n,
@@ -24,8 +26,12 @@ module hte_elastic_buffer #(
   output logic             rd_underrun
 );
 
-  // DEPTH must be even and at least 4
+  // DEPTH must be even and at least 4, SYNC_STAGES at least 2
   localparam int HALF = DEPTH / 2;
+
+  function automatic int wrap(input int index);
+    return ((index % DEPTH) + DEPTH) % DEPTH;
+  endfunction
 
   function automatic logic [HALF-1:0] johnson_code(input int index);
     logic [HALF-1:0] code;
@@ -68,7 +74,7 @@ module hte_elastic_buffer #(
 
   hte_sync #(
     .WIDTH(HALF),
-    .STAGES(2)
+    .STAGES(SYNC_STAGES)
   ) u_write_pointer_sync (
     .clk(rd_clk),
     .rst_n(rd_rst_n),
@@ -108,10 +114,14 @@ module hte_elastic_buffer #(
     end
   end
 
-  // Distance to the seen write pointer
+  // Residency of the entry read next
+
+  localparam int SEEN_BAND = SYNC_STAGES - 1;
+  localparam int START_AHEAD = SYNC_STAGES - 2;
 
   logic [DEPTH-1:0] read_select;
-  logic [DEPTH-1:0] distance;
+  logic [DEPTH-1:0] start_select;
+  logic [DEPTH-1:0] band;
   logic             overrun_zone;
   logic             too_close;
   logic             too_far;
@@ -119,29 +129,36 @@ module hte_elastic_buffer #(
   logic             behind;
   logic             came_from_far;
 
-  // distance[k] is set when the seen write pointer is k entries ahead of the
-  // entry read at the next edge. One entry ahead puts the true residency at two
-  // to three cycles, because the seen pointer is two to three cycles old.
+  // band[k] is set when the entry read at the next edge was written about k to
+  // k+1 cycles before that edge. The seen pointer is SYNC_STAGES - 1 to
+  // SYNC_STAGES cycles old, so the entry it names is in band SEEN_BAND and each
+  // entry further back is one band higher.
   always_comb begin
-    distance = '0;
+    band = '0;
     for (int k = 0; k < DEPTH; k++)
       for (int i = 0; i < DEPTH; i++)
-        distance[k] = distance[k] | (read_select[i] & write_seen_select[(i + k) % DEPTH]);
+        band[k] = band[k] | (read_select[i] & write_seen_select[wrap(i + k - SEEN_BAND)]);
+  end
+
+  // The reader starts in band 2. The seen pointer moves on one entry at the
+  // start edge, so the first entry lies START_AHEAD past it.
+  for (genvar i = 0; i < DEPTH; i++) begin : g_start_select
+    assign start_select[i] = write_seen_select[wrap(i - START_AHEAD)];
   end
 
   always_comb begin
     overrun_zone = 1'b0;
-    for (int k = 3; k < DEPTH - 1; k++)
-      overrun_zone = overrun_zone | distance[k];
+    for (int k = 4; k < DEPTH; k++)
+      overrun_zone = overrun_zone | band[k];
   end
 
-  // A distance of DEPTH-1 is either the writer one lap ahead or the reader past
-  // the writer. The zone seen before it tells the two apart.
+  // Band 0 is either the writer one lap ahead or the reader past the writer.
+  // The band seen before it tells the two apart.
   always_ff @(posedge rd_clk) begin
-    too_close <= distance[0];
-    too_far <= distance[2];
+    too_close <= band[1];
+    too_far <= band[3];
     past_far <= overrun_zone;
-    behind <= distance[DEPTH-1];
+    behind <= band[0];
     came_from_far <= too_far | past_far | (behind & came_from_far);
   end
 
@@ -172,7 +189,7 @@ module hte_elastic_buffer #(
   // reader is far behind the writer.
   always_ff @(posedge rd_clk) begin
     if (rd_start || recentre)
-      read_select <= write_seen_select;
+      read_select <= start_select;
     else if (skip_entry)
       read_select <= {read_select[DEPTH-3:0], read_select[DEPTH-1:DEPTH-2]};
     else if (!repeat_entry)

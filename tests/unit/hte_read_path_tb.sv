@@ -18,6 +18,11 @@ module hte_read_path_tb;
   localparam longint SAFE_FIRST = 750;
   localparam longint SAFE_LAST = DEPTH * PERIOD - 100;
 
+  // Until its rclk moves after the readers start, a group's entries are read two
+  // to three cycles after their write
+  localparam longint START_FIRST = 2 * PERIOD;
+  localparam longint START_LAST = 3 * PERIOD;
+
   // Clocks
 
   logic core_clk;
@@ -25,6 +30,7 @@ module hte_read_path_tb;
   bit   clock_stopped [2] = '{1'b1, 1'b1};
   int   start_phase [2] = '{137, 523};
   int   drift_left [2] = '{0, 0};
+  bit   moved_since_start [2] = '{1'b1, 1'b1};
 
   initial begin
     core_clk = 1'b0;
@@ -58,6 +64,8 @@ module hte_read_path_tb;
         else
           step = drift_left[g];
         drift_left[g] = drift_left[g] - step;
+        if (step != 0)
+          moved_since_start[g] = 1'b1;
         #(417 + step);
       end
     end
@@ -307,6 +315,10 @@ module hte_read_path_tb;
   real    worst_latency = 0.0;
   longint shortest_residency = 64'd1 << 40;
   longint longest_residency = 0;
+  longint shortest_start = 64'd1 << 40;
+  longint longest_start = 0;
+  int     start_reads [2] = '{0, 0};
+  bit     running_before [2] = '{1'b0, 1'b0};
   longint previous_edge = 0;
   bit     stop_before = 1'b1;
   bit     reset_before = 1'b1;
@@ -399,6 +411,18 @@ module hte_read_path_tb;
     if (tag[31:24] != epoch[7:0] || !write_time[group].exists(key))
       return;
     residency = previous_edge - write_time[group][key];
+    if (!moved_since_start[group]) begin
+      start_reads[group] = start_reads[group] + 1;
+      if (residency < shortest_start)
+        shortest_start = residency;
+      if (residency > longest_start)
+        longest_start = residency;
+      if (residency < START_FIRST || residency > START_LAST)
+        fail($sformatf("group %0d slot %0d read %0d ps after its write, outside the start band", group,
+                       slot_number, residency));
+    end
+    if (!strict)
+      return;
     if (residency < shortest_residency)
       shortest_residency = residency;
     if (residency > longest_residency)
@@ -420,9 +444,9 @@ module hte_read_path_tb;
   end
 
   task automatic check_edge();
-    if (strict && read_valid[0])
+    if (read_valid[0])
       check_read(0);
-    if (strict && read_valid[1])
+    if (read_valid[1])
       check_read(1);
     for (int g = 0; g < 2; g++)
       if (read_valid[g])
@@ -448,6 +472,11 @@ module hte_read_path_tb;
       realign_count = realign_count + 1;
     if (strict && realign)
       fail("realignment within the tolerance");
+    for (int g = 0; g < 2; g++) begin
+      if (running[g] && !running_before[g])
+        moved_since_start[g] = 1'b0;
+      running_before[g] = running[g];
+    end
     stop_before = stop;
     reset_before = !core_reset_n;
   endtask
@@ -460,9 +489,9 @@ module hte_read_path_tb;
   endtask
 
   task automatic report_scene();
-    $display("scene %-16s pairs %0d, widest wait %0d, overrun a/b %0d/%0d, underrun a/b %0d/%0d, realignments %0d, lost %0d",
+    $display("scene %-16s pairs %0d, widest wait %0d, overrun a/b %0d/%0d, underrun a/b %0d/%0d, realignments %0d, lost %0d, start reads a/b %0d/%0d",
              scene, pairs_in_scene, widest_wait, overrun_count[0], overrun_count[1], underrun_count[0],
-             underrun_count[1], realign_count, lost);
+             underrun_count[1], realign_count, lost, start_reads[0], start_reads[1]);
   endtask
 
   task automatic begin_scene(string name);
@@ -472,6 +501,7 @@ module hte_read_path_tb;
     realign_count = 0;
     pairs_in_scene = 0;
     widest_wait = 0;
+    start_reads = '{0, 0};
   endtask
 
   task automatic drift(int amount_a, int amount_b);
@@ -669,6 +699,21 @@ module hte_read_path_tb;
     strict_epoch(24, 300);
     drain();
 
+    // Core side reset in one long burst, so that the readers start on valid
+    // entries and cannot slip before the first words are read
+    begin_scene("start in burst");
+    traffic_epoch(1'b0, 8, 400, 400);
+    cycles(60);
+    #123;
+    core_rst_n = 1'b0;
+    cycles(5);
+    #301;
+    core_rst_n = 1'b1;
+    drain();
+    report_scene();
+    if (start_reads[0] == 0 || start_reads[1] == 0)
+      fail($sformatf("start residency seen on %0d/%0d words only", start_reads[0], start_reads[1]));
+
     // Group b falls two cycles behind group a during the idle lead, and deskew
     // restarts in traffic whose gaps are too short to show a common pause.
     // Pairing may resume only at the long gap in the middle.
@@ -697,6 +742,7 @@ module hte_read_path_tb;
 
     $display("pairs %0d, words lost in the error and reset scenes %0d", pairs, lost);
     $display("residency within the tolerance %0d to %0d ps", shortest_residency, longest_residency);
+    $display("residency after a start %0d to %0d ps", shortest_start, longest_start);
     $display("worst read latency within the tolerance %.3f core cycles (limit 9)", worst_latency);
     if (errors == 0 && pairs > 0)
       $display("BENCH PASS");
