@@ -110,7 +110,7 @@ module hte_registers (
   logic             execute;
   logic             top_write;
 
-  hte_sync #(.WIDTH(1), .STAGES(2)) u_request_sync (
+  hte_sync #(.WIDTH(1), .STAGES(3)) u_request_sync (
     .clk   (clk),
     .rst_n (rst_n),
     .d     (request),
