@@ -549,7 +549,7 @@ w = 0, 1, 2, the counts of lanes 16w to 16w+15, lane 16w+j in bits
 ``[8j+7:8j]`` of the 128-bit word. Word 2 holds lanes 32 to 37 in its low 48
 bits and 0 above. Word 3 of each tap is never written. A sweep writes the taps
 from ``SWEEP_TAPS.FIRST`` up to ``SWEEP_TAPS.LAST`` and leaves the others as
-they were. A sweep with FIRST above LAST ends at once with an error. Ring slice
+they were. With FIRST above LAST the sweep wraps from tap 63 to tap 0. Ring slice
 *s* of an eye-map word is its bits ``[32s+31:32s]``. Words never written since
 power-up, word 3 of every tap among them, are undefined.
 
@@ -604,8 +604,7 @@ otherwise).
 
 Status BUSY means that nothing was changed and the request may be sent again.
 Status ERROR means an address outside the map, a write to a read-only
-register, a ``SWEEP_CFG`` write with *N* outside 1 to 64 or pairs outside 1 to
-256 (nothing is changed), or a request while the core side is in reset. An
+register, or a request while the core side is in reset. An
 address in a space that names no register is outside the map: top offsets
 ``0x07`` to ``0xff``, partition offsets ``0x40`` to ``0xff``, and ``0x1400`` to
 ``0x1fff``. Reads of a write-only register return 0 with status OK.
@@ -674,8 +673,10 @@ Top registers
      - RW
      - [31:0] (0)
 
-Changing ``SWEEP_CFG`` or ``SWEEP_TAPS`` while a sweep runs affects only
-sweeps that start later. A channel's sweep or write leveling sets its DONE_C
+A sweep takes its settings from ``SWEEP_CFG`` and ``SWEEP_TAPS`` when its
+``SWEEP_START`` write is accepted, so later changes affect only later
+requests. A length *N* of 0 or above 64 runs as 64, and pairs per tap of 0 or
+above 256 run as 256. A channel's sweep or write leveling sets its DONE_C
 bit when it ends, and also its ERROR_C bit when it ended with an error.
 
 Partition registers

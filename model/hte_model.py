@@ -557,6 +557,18 @@ def sweep_taps_value(settings):
     return (settings.first & 0x3F) | ((settings.last & 0x3F) << 8)
 
 
+def settings_from_registers(cfg, taps, source="prbs"):
+    """The settings a sweep runs with, from SWEEP_CFG and SWEEP_TAPS as written."""
+    length = cfg & 0x7F
+    pairs = (cfg >> 16) & 0x1FF
+    if not 1 <= length <= PATTERN_ENTRIES:
+        length = PATTERN_ENTRIES
+    if not 1 <= pairs <= 256:
+        pairs = 256
+    return SweepSettings(length=length, settle=(cfg >> 8) & 0xFF, pairs=pairs,
+                         first=taps & 0x3F, last=(taps >> 8) & 0x3F, source=source)
+
+
 # Sweep time
 
 def sweep_time_terms(settings=None, acknowledge=8, dram_latency=20, read_latency=9):

@@ -410,3 +410,11 @@ def test_command_line_help():
         capture_output=True, text=True, check=True,
     )
     assert "cases" in result.stdout
+
+
+def test_register_settings_clamp_out_of_range_values():
+    settings = hte.settings_from_registers(0x0000_1000, 0x3F00)
+    assert (settings.length, settings.pairs, settings.settle) == (64, 256, 16)
+    settings = hte.settings_from_registers((300 << 16) | (5 << 8) | 65, 0x0105)
+    assert (settings.length, settings.pairs, settings.settle) == (64, 256, 5)
+    assert hte.sweep_taps(settings.first, settings.last) == [5, 6, 7, 8] + list(range(9, 64)) + [0, 1]
