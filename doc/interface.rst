@@ -275,7 +275,8 @@ Inner short edge
      - in
      - 1
      - one-cycle pulse: clear the counters and compare the next
-       ``trn_cmp_pairs`` valid pairs
+       ``trn_cmp_pairs`` valid pairs, counted from the second edge after
+       the pulse (the partition registers it at the pin)
    * - ``trn_cnt_valid``
      - out
      - 1

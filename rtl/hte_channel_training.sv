@@ -174,16 +174,22 @@ module hte_channel_training (
   logic       readout_active;
   logic [3:0] readout_beat;
 
-  assign window_begin = (trn_cmp_start || start_pending) && !readout_active && mc_trn_busy;
+  // The start comes across the top strip late in the cycle, so it is registered at the pin
+  // before it fans out to the counter clears.
+  logic       cmp_start_seen;
+
+  assign window_begin = (cmp_start_seen || start_pending) && !readout_active && mc_trn_busy;
   assign window_close = window_active && pair_valid && window_remaining == 9'd1;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_active <= 1'b0;
+      cmp_start_seen <= 1'b0;
       start_pending <= 1'b0;
       readout_active <= 1'b0;
     end else begin
-      start_pending <= (trn_cmp_start || start_pending) && readout_active && mc_trn_busy;
+      cmp_start_seen <= trn_cmp_start;
+      start_pending <= (cmp_start_seen || start_pending) && readout_active && mc_trn_busy;
 
       if (window_begin) begin
         window_active <= 1'b1;

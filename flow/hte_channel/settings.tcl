@@ -1,0 +1,26 @@
+# hte_channel stage settings
+
+# Views
+set macro_views {}
+
+# Floorplan
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set edge_layers_vertical {M5 M3}
+set edge_layers_horizontal {M4}
+
+# Power grid
+set supply_pin_layer M6
+
+# Scan: scan_in and scan_out bits of each clock root's chains
+set scan_chains {rclk_a {0 1} rclk_b {2 3} core_clk {4 5 6 7}}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M6
+
+# Placement
+set place_density 0.80
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* SDFL* DHL* DLL*}

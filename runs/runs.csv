@@ -1,0 +1,8 @@
+run,level,stage,wns_ns,tns_ns,hold_ns,overflow,drc,area_um2,cells
+first_synthesis,hte_channel,synthesis,,,,,,5859.7,41045
+first_synthesis_depth4,hte_channel,synthesis,,,,,,5141.9,36383
+first_synthesis,hte_top,synthesis,,,,,,3113.7,28880
+channel_placement_a,hte_channel,global placement,-0.181,-60.158,,,,6822,
+channel_placement_a,hte_channel,detailed placement,-0.083,-29.376,,,,6835.3,43995
+channel_placement_b,hte_channel,global placement,-0.127,-51.694,,,,6782,
+channel_placement_b,hte_channel,detailed placement,-0.047,-11.183,,,,6792.5,44319

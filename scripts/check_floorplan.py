@@ -1,0 +1,190 @@
+#!/usr/bin/env python3
+"""Hold a placed level and the flow's settings to the floorplan and scan targets.
+
+Run inside openroad's Python:
+    openroad -python -no_splash -exit scripts/check_floorplan.py hte_channel build/hte_channel/results/3_place.odb
+Every figure is printed. The exit status is 1 on any miss and 2 on a missing input.
+"""
+import json
+import os
+import re
+import sys
+
+import odb
+
+PLATFORM = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7")
+LEFS = ["lef/asap7_tech_1x_201209.lef"] + [f"lef/asap7sc7p5t_28_{vt}_1x_220121a.lef" for vt in ("L", "R", "SL")]
+
+# Targets
+PARTITION_UTILIZATION = (0.56, 0.60)
+PLACED_UTILIZATION_MAX = 0.70
+TOP_UTILIZATION_MAX = 0.52
+BLOCK_RATIO = (4.9, 5.1)
+PARTITION_GAP_MAX = 12.0
+MACRO_KEEP_OUT = 2.0
+LAYERS = {"hte_channel": ("M6", "M6"), "hte_top": ("M7", "M9")}
+SCAN_CHAINS = {
+    "hte_channel": {"rclk_a": [0, 1], "rclk_b": [2, 3], "core_clk": [4, 5, 6, 7]},
+    "hte_top": {"core_clk": [32, 33, 34], "ring_clk": [35]},
+}
+CHANNEL_EDGES = [
+    (r"^(phy_|rclk_)", "south", {"M3", "M5"}),
+    (r"^mc_", "north", {"M3", "M5"}),
+    (r"^(trn_|reg_|scan_|core_|test_mode)", "west", {"M4"}),
+]
+
+failures = []
+
+
+def check(ok, text):
+    print(("ok    " if ok else "MISS  ") + text)
+    if not ok:
+        failures.append(text)
+
+
+def missing(path):
+    print(f"MISSING  {path}")
+    sys.exit(2)
+
+
+def settings(level):
+    """The level's flow settings, as plain 'set NAME VALUE' lines."""
+    path = f"flow/{level}/settings.tcl"
+    if not os.path.isfile(path):
+        missing(path)
+    values = {}
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"\s*set\s+(\w+)\s+(.+?)\s*$", line)
+            if match:
+                values[match.group(1)] = match.group(2).strip("{}")
+    return values
+
+
+def edge_of(block, bterm):
+    die = block.getDieArea()
+    box = bterm.getBBox()
+    distances = {
+        "south": box.yMin() - die.yMin(),
+        "north": die.yMax() - box.yMax(),
+        "west": box.xMin() - die.xMin(),
+        "east": die.xMax() - box.xMax(),
+    }
+    return min(distances, key=distances.get)
+
+
+def pin_layers(bterm):
+    layers = set()
+    for pin in bterm.getBPins():
+        for box in pin.getBoxes():
+            layers.add(box.getTechLayer().getName())
+    return layers
+
+
+def main():
+    if len(sys.argv) != 3:
+        sys.exit("usage: check_floorplan.py LEVEL DATABASE")
+    level, path = sys.argv[1], sys.argv[2]
+    if level not in LAYERS:
+        sys.exit(f"unknown level {level}")
+    for required in [path] + [os.path.join(PLATFORM, lef) for lef in LEFS]:
+        if not os.path.isfile(required):
+            missing(required)
+    flow = settings(level)
+    results = os.path.dirname(path)
+    plan_path = os.path.join(results, "2_scan_chains.json")
+    if not os.path.isfile(plan_path):
+        missing(plan_path)
+
+    db = odb.dbDatabase.create()
+    odb.read_db(db, path)
+    block = db.getChip().getBlock()
+    micron = block.getDbUnitsPerMicron()
+    um = lambda value: value / micron
+    um2 = lambda value: value / micron / micron
+
+    # Outline and utilization
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    core_area = um2(core.area())
+    cells = [inst for inst in block.getInsts() if not inst.getMaster().isBlock()]
+    macros = [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
+    cell_area = sum(um2(inst.getMaster().getWidth() * inst.getMaster().getHeight()) for inst in cells)
+    print(f"      die {um(die.dx()):.3f} x {um(die.dy()):.3f} um, core {core_area:.1f} um2, "
+          f"{len(cells)} cells of {cell_area:.1f} um2, {len(macros)} macros")
+    if level == "hte_channel":
+        scan_path = os.path.join(results, "2_scan.odb")
+        if not os.path.isfile(scan_path):
+            missing(scan_path)
+        scan_db = odb.dbDatabase.create()
+        odb.read_db(scan_db, scan_path)
+        scan_block = scan_db.getChip().getBlock()
+        scan_area = sum(um2(inst.getMaster().getWidth() * inst.getMaster().getHeight())
+                        for inst in scan_block.getInsts() if not inst.getMaster().isBlock())
+        low, high = PARTITION_UTILIZATION
+        check(low <= scan_area / core_area <= high,
+              f"floorplan utilization {scan_area / core_area:.3f} with scan flops, planned 0.58")
+        check(cell_area / core_area <= PLACED_UTILIZATION_MAX,
+              f"placed utilization {cell_area / core_area:.3f}, at most {PLACED_UTILIZATION_MAX}")
+    else:
+        ratio = die.dx() / die.dy()
+        check(BLOCK_RATIO[0] <= ratio <= BLOCK_RATIO[1], f"outline ratio {ratio:.2f}, planned 5:1")
+
+    # Routing layers
+    top_layer, supply_layer = LAYERS[level]
+    check(flow.get("max_routing_layer") == top_layer,
+          f"signal routing up to {flow.get('max_routing_layer')}, planned {top_layer}")
+    check(flow.get("supply_pin_layer") == supply_layer,
+          f"supply pins on {flow.get('supply_pin_layer')}, planned {supply_layer}")
+    top_number = int(top_layer[1:])
+    high_pins = [bterm.getName() for bterm in block.getBTerms()
+                 if bterm.getSigType() not in ("POWER", "GROUND")
+                 and any(int(layer[1:]) > top_number for layer in pin_layers(bterm) if layer.startswith("M"))]
+    check(not high_pins, f"{len(high_pins)} signal pins above {top_layer}")
+
+    # Pin sides
+    if level == "hte_channel":
+        misplaced = []
+        unplaced = []
+        for bterm in block.getBTerms():
+            if bterm.getSigType() in ("POWER", "GROUND"):
+                continue
+            if not bterm.getBPins() or bterm.getBPins()[0].getPlacementStatus() == "NONE":
+                unplaced.append(bterm.getName())
+                continue
+            for pattern, side, layers in CHANNEL_EDGES:
+                if re.match(pattern, bterm.getName()):
+                    if edge_of(block, bterm) != side or not pin_layers(bterm) <= layers:
+                        misplaced.append(bterm.getName())
+                    break
+            else:
+                misplaced.append(bterm.getName())
+        check(not unplaced, f"{len(unplaced)} unplaced pins {unplaced[:5]}")
+        check(not misplaced, f"{len(misplaced)} pins off their edge or layer {misplaced[:5]}")
+
+    # Scan plan
+    with open(plan_path) as handle:
+        plan = json.load(handle)
+    planned = {}
+    for chain in plan["chains"]:
+        planned.setdefault(chain["clock"], []).append(chain["index"])
+    check(planned == SCAN_CHAINS[level], f"chains by clock {planned}, planned {SCAN_CHAINS[level]}")
+    members = {name for names in plan["flops"].values() for name in names}
+    sequential = {inst.getName(): inst.getMaster().getName() for inst in cells if inst.getMaster().isSequential()}
+    scan_flops = {name for name, master in sequential.items() if master.startswith("SDF")}
+    plain = sorted(name for name, master in sequential.items()
+                   if not master.startswith(("SDF", "DFFASRHQN", "ICG")))
+    check(not plain, f"{len(plain)} flops without a scan twin {plain[:5]}")
+    check(scan_flops == members,
+          f"{len(scan_flops)} scan flops, {len(members)} in the chain plan, "
+          f"{len(scan_flops - members)} unplanned, {len(members - scan_flops)} gone")
+    lengths = [chain["length"] for chain in plan["chains"]]
+    print(f"      chain lengths {lengths}, {len(plan['crossing'])} crossing receivers kept off chain ends")
+
+    if failures:
+        print(f"check_floorplan: {len(failures)} misses")
+        sys.exit(1)
+    print("check_floorplan: all targets met")
+
+
+main()
