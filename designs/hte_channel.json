@@ -67,13 +67,32 @@
       "rtl/hte_ring_node.sv",
       "rtl/hte_registers.sv",
       "rtl/hte_top.sv",
+      "rtl/macros/fakeram_256x128.sv",
+      "rtl/macros/fakeram7_64x256.sv",
+      "tb/hte_tb_pkg.sv",
+      "tb/hte_rclk_source.sv",
+      "tb/hte_phy_model.sv",
+      "tb/hte_dram_model.sv",
+      "tb/hte_mc_model.sv",
+      "tb/hte_ring_master.sv",
       "tb/hte_tb.sv"
     ],
     "inc": [],
     "data": [],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=repair",
+      "+test=sweep",
+      "+test=write_level",
+      "+test=ring",
+      "+test=resets",
+      "+test=start_phase",
+      "+test=deskew",
+      "+test=group_reset",
+      "+test=handoff",
+      "+test=user_pattern",
+      "+test=drops"
     ],
     "instance": "dut.u_channel0"
   },

@@ -1,0 +1,179 @@
+// PHY of one strobe group: read launch on rclk, delay taps, read eye and write-leveling feedback
+module hte_phy_model
+  import hte_tb_pkg::*;
+#(
+  parameter int CHANNEL = 0,
+  parameter int GROUP = 0
+) (
+  input  logic        core_clk,
+  input  longint      core_cycle,
+  input  logic        rclk,
+  input  longint      rclk_index,
+  input  launch_t     launch,
+  output lane_word_t  phy_rd_data,
+  output logic        phy_rd_valid,
+  input  logic [5:0]  phy_dly_tap,
+  input  logic        phy_wl_step,
+  input  logic        phy_wl_up,
+  input  int          wl_threshold,
+  input  int          clear_serial,
+  output phy_status_t status
+);
+
+  typedef struct {
+    longint      index;
+    lane_word_t  data;
+    logic [11:0] tag;
+    logic        leveling;
+  } word_t;
+
+  word_t       waiting [$];
+  logic [63:0] core_random = 64'h1234_5678_9abc_def1 ^ 64'(CHANNEL * 977 + GROUP * 31);
+  logic [63:0] rclk_random = 64'h0fed_cba9_8765_4321 ^ 64'(CHANNEL * 613 + GROUP * 57);
+
+  // Delay tap, as applied
+  logic [5:0]  tap_sampled = '0;
+  logic [5:0]  tap_applied = '0;
+  logic        settling = 1'b0;
+  longint      apply_cycle = 0;
+  logic [63:0] taps_seen = '0;
+
+  // Write-leveling strobe position
+  int          position = 0;
+  int          steps_up = 0;
+  int          steps_down = 0;
+  int          order_errors = 0;
+  int          min_step_spacing = 1000000;
+  longint      last_step_cycle = -1;
+  int          cleared = 0;
+
+  initial begin
+    phy_rd_data = '0;
+    phy_rd_valid = 1'b0;
+  end
+
+  // Core side: taps, strobe steps, words handed over by the DRAM
+  always @(posedge core_clk) begin
+    if (clear_serial != cleared) begin
+      cleared = clear_serial;
+      taps_seen = '0;
+      position = 0;
+      steps_up = 0;
+      steps_down = 0;
+      order_errors = 0;
+      min_step_spacing = 1000000;
+      last_step_cycle = -1;
+    end
+
+    taps_seen[phy_dly_tap] = 1'b1;
+    if (phy_dly_tap != tap_sampled) begin
+      tap_sampled = phy_dly_tap;
+      settling = 1'b1;
+      apply_cycle = core_cycle + longint'(random_range(core_random, 0, 7));
+    end
+    if (settling && core_cycle >= apply_cycle) begin
+      tap_applied = tap_sampled;
+      settling = 1'b0;
+    end
+
+    if (phy_wl_step) begin
+      if (phy_wl_up) begin
+        position++;
+        steps_up++;
+      end else begin
+        position--;
+        steps_down++;
+        if (steps_up > 0)
+          order_errors++;
+      end
+      if (last_step_cycle >= 0 && core_cycle - last_step_cycle < longint'(min_step_spacing))
+        min_step_spacing = int'(core_cycle - last_step_cycle);
+      last_step_cycle = core_cycle;
+    end
+
+    if (launch.valid)
+      waiting.push_back('{launch.index, GROUP ? launch.data_b : launch.data_a, launch.tag, launch.leveling});
+
+    status <= '{
+      steps_up: 32'(steps_up),
+      steps_down: 32'(steps_down),
+      order_errors: 32'(order_errors),
+      min_step_spacing: 32'(min_step_spacing),
+      position: 32'(position),
+      taps_seen: taps_seen,
+      tap_applied: tap_applied
+    };
+  end
+
+  // Read eye: outside its eye, or while a new tap settles, a lane returns a corrupted byte
+  function automatic lane_word_t through_eye(lane_word_t data);
+    lane_word_t result;
+    result = data;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (settling || tap_applied < eye_low[CHANNEL][GROUP][lane] || tap_applied > eye_high[CHANNEL][GROUP][lane])
+        result[8*lane +: 8] = data[8*lane +: 8] ^ 8'(random_range(rclk_random, 1, 255));
+    end
+    return result;
+  endfunction
+
+  // Write-leveling feedback, with a few lanes wrong in every word and one word in eight wrong
+  int leveling_words = 0;
+
+  function automatic lane_word_t leveling_word();
+    lane_word_t word;
+    logic       sample;
+    int         flips;
+    int         lane;
+    sample = (position >= wl_threshold);
+    for (int i = 0; i < 4; i++)
+      word[64*i +: 64] = next_random(rclk_random);
+    word[303:256] = 48'(next_random(rclk_random));
+    for (int lane = 0; lane < DQ_LANES; lane++)
+      word[8*lane] = sample;
+    flips = random_range(rclk_random, 0, 7);
+    for (int i = 0; i < flips; i++) begin
+      lane = random_range(rclk_random, 0, DQ_LANES - 1);
+      word[8*lane] = !word[8*lane];
+    end
+    leveling_words++;
+    if (leveling_words % 8 == 3) begin
+      for (int lane = 0; lane < DQ_LANES; lane++)
+        word[8*lane] ^= 1'b1;
+    end
+    return word;
+  endfunction
+
+  // rclk side: the word launched at the previous edge is captured at this one
+  logic        launched = 1'b0;
+  logic [11:0] launched_tag = '0;
+
+  always @(posedge rclk) begin
+    lane_word_t next_data;
+    logic       next_valid;
+    word_t      entry;
+    int         delay_ps;
+
+    if (launched)
+      capture_time[CHANNEL][GROUP][launched_tag] = $realtime;
+
+    next_valid = 1'b0;
+    next_data = '0;
+    if (waiting.size() > 0 && waiting[0].index <= rclk_index) begin
+      entry = waiting.pop_front();
+      next_valid = 1'b1;
+      next_data = entry.leveling ? leveling_word() : through_eye(entry.data);
+      launched_tag = entry.tag;
+    end else begin
+      for (int i = 0; i < 4; i++)
+        next_data[64*i +: 64] = next_random(rclk_random);
+      next_data[303:256] = 48'(next_random(rclk_random));
+    end
+    launched = next_valid;
+
+    delay_ps = random_range(rclk_random, 60, 380);
+    #(real'(delay_ps) / 1000.0);
+    phy_rd_data = next_data;
+    phy_rd_valid = next_valid;
+  end
+
+endmodule

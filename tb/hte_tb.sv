@@ -1,0 +1,1522 @@
+// Self-checking testbench of hte_top; +test=NAME picks the run
+module hte_tb;
+  import hte_tb_pkg::*;
+
+  localparam longint ORIGIN_PS = 2000;
+  localparam int GROUP_RESET_GRACE = 12;
+
+  // Clocks and resets
+  real         period_ns = 0.833;
+  longint      period_ps = 833;
+  longint      core_cycle = 0;
+  logic        core_clk = 1'b0;
+  logic        ring_clk = 1'b0;
+  logic        core_rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
+  logic        rclk_rst_n [CHANNELS][2];
+  logic        rclk [CHANNELS][2];
+  longint      rclk_index [CHANNELS][2];
+  int          rclk_phase [CHANNELS][2];
+  int          rclk_center [CHANNELS][2];
+  int          rclk_wander [CHANNELS][2];
+  int          rclk_slew [CHANNELS][2];
+  logic        rclk_down [CHANNELS][2];
+  logic        rclk_jump [CHANNELS][2];
+
+  // Design ports
+  lane_word_t  phy_rd_data [CHANNELS][2];
+  logic        phy_rd_valid [CHANNELS][2];
+  lane_word_t  phy_wr_data [CHANNELS][2];
+  logic        phy_wr_valid [CHANNELS][2];
+  logic [5:0]  phy_dly_tap [CHANNELS][2];
+  logic        phy_wl_step [CHANNELS][2];
+  logic        phy_wl_up [CHANNELS][2];
+  north_word_t mc_rd_data [CHANNELS];
+  logic        mc_rd_valid [CHANNELS];
+  logic        mc_rd_ready [CHANNELS];
+  north_word_t mc_wr_data [CHANNELS];
+  logic        mc_wr_valid [CHANNELS];
+  logic        mc_wr_ready [CHANNELS];
+  logic        mc_trn_busy [CHANNELS];
+  logic        mc_trn_write [CHANNELS];
+  logic        mc_trn_ack [CHANNELS];
+  logic        ring_in_valid;
+  logic [31:0] ring_in_data;
+  logic        ring_out_valid;
+  logic [31:0] ring_out_data;
+  logic        scan_clk = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [35:0] scan_in = '0;
+  logic [35:0] scan_out;
+
+  // Model settings and results
+  logic [5:0]          saved_low [CHANNELS][2][LANES];
+  logic [5:0]          saved_high [CHANNELS][2][LANES];
+  int                  wl_threshold [CHANNELS][2];
+  int                  phy_clear [CHANNELS][2];
+  phy_status_t         phy_status [CHANNELS][2];
+  logic [15:0]         repair [CHANNELS][2];
+  logic                pattern_user [CHANNELS];
+  logic                leveling [CHANNELS];
+  logic [31:0]         staging [8];
+  traffic_t            job [CHANNELS];
+  int                  job_serial [CHANNELS];
+  controller_control_t control [CHANNELS];
+  controller_status_t  mc_status [CHANNELS];
+  real                 worst_latency [CHANNELS];
+  real                 slowest_burst [CHANNELS];
+  dram_command_t       command [CHANNELS];
+  launch_t             launch [CHANNELS];
+  expected_t           expected [CHANNELS];
+  int                  writes_received [CHANNELS];
+
+  logic [63:0] test_random = 64'h7e57_0000_2545_f491;
+  string       test_name = "workload";
+  real         watchdog_ns = 100000.0;
+  logic        monitors_armed = 1'b0;
+
+  initial begin
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int g = 0; g < 2; g++) begin
+        rclk_rst_n[c][g] = 1'b1;
+        rclk_center[c][g] = g == 0 ? random_range(test_random, 0, 832) : rclk_center[c][0] + random_range(test_random, 0, 208);
+        rclk_wander[c][g] = 0;
+        rclk_slew[c][g] = 800;
+        rclk_down[c][g] = 1'b0;
+        rclk_jump[c][g] = 1'b0;
+        wl_threshold[c][g] = 0;
+        phy_clear[c][g] = 0;
+        repair[c][g] = '0;
+        for (int lane = 0; lane < LANES; lane++) begin
+          eye_low[c][g][lane] = 6'd0;
+          eye_high[c][g][lane] = 6'd63;
+        end
+      end
+      pattern_user[c] = 1'b0;
+      leveling[c] = 1'b0;
+      job[c] = '0;
+      job_serial[c] = 0;
+      control[c] = '{pattern_words: 7'd64, ack_delay: 8'd2, ack_extra: 8'd0, training_gaps: 8'd0,
+                     ready_low_after: 16'd0, ready_low_cycles: 8'd0};
+    end
+    for (int e = 0; e < PATTERN_ENTRIES; e++)
+      user_pattern[e] = '0;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int g = 0; g < 2; g++)
+        for (int i = 0; i < TAGS; i++)
+          capture_time[c][g][i] = 0.0;
+    for (int s = 0; s < 8; s++)
+      staging[s] = '0;
+  end
+
+  // core_clk at +period_ns, ring_clk at 4 ns
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    period_ps = longint'(period_ns * 1000.0);
+    forever begin
+      #((real'(ORIGIN_PS + (core_cycle + 1) * period_ps) - now_ps()) / 1000.0);
+      core_cycle = core_cycle + 1;
+      edge_count = core_cycle;
+      core_clk = 1'b1;
+      #(real'(period_ps / 2) / 1000.0);
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    #1.3;
+    forever begin
+      ring_clk = 1'b1;
+      #2.0;
+      ring_clk = 1'b0;
+      #2.0;
+    end
+  end
+
+  // Every reset asserted together, early and asynchronously
+  initial begin
+    #0.1;
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    for (int c = 0; c < CHANNELS; c++)
+      for (int g = 0; g < 2; g++)
+        rclk_rst_n[c][g] = 1'b0;
+  end
+
+  hte_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .scan_clk(scan_clk),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data),
+    .ch0_rclk_a(rclk[0][0]),
+    .ch0_rclk_a_rst_n(rclk_rst_n[0][0]),
+    .ch0_phy_rd_data_a(phy_rd_data[0][0]),
+    .ch0_phy_rd_valid_a(phy_rd_valid[0][0]),
+    .ch0_phy_wr_data_a(phy_wr_data[0][0]),
+    .ch0_phy_wr_valid_a(phy_wr_valid[0][0]),
+    .ch0_phy_dly_tap_a(phy_dly_tap[0][0]),
+    .ch0_phy_wl_step_a(phy_wl_step[0][0]),
+    .ch0_phy_wl_up_a(phy_wl_up[0][0]),
+    .ch0_rclk_b(rclk[0][1]),
+    .ch0_rclk_b_rst_n(rclk_rst_n[0][1]),
+    .ch0_phy_rd_data_b(phy_rd_data[0][1]),
+    .ch0_phy_rd_valid_b(phy_rd_valid[0][1]),
+    .ch0_phy_wr_data_b(phy_wr_data[0][1]),
+    .ch0_phy_wr_valid_b(phy_wr_valid[0][1]),
+    .ch0_phy_dly_tap_b(phy_dly_tap[0][1]),
+    .ch0_phy_wl_step_b(phy_wl_step[0][1]),
+    .ch0_phy_wl_up_b(phy_wl_up[0][1]),
+    .ch0_mc_rd_data(mc_rd_data[0]),
+    .ch0_mc_rd_valid(mc_rd_valid[0]),
+    .ch0_mc_rd_ready(mc_rd_ready[0]),
+    .ch0_mc_wr_data(mc_wr_data[0]),
+    .ch0_mc_wr_valid(mc_wr_valid[0]),
+    .ch0_mc_wr_ready(mc_wr_ready[0]),
+    .ch0_mc_trn_busy(mc_trn_busy[0]),
+    .ch0_mc_trn_write(mc_trn_write[0]),
+    .ch0_mc_trn_ack(mc_trn_ack[0]),
+    .ch1_rclk_a(rclk[1][0]),
+    .ch1_rclk_a_rst_n(rclk_rst_n[1][0]),
+    .ch1_phy_rd_data_a(phy_rd_data[1][0]),
+    .ch1_phy_rd_valid_a(phy_rd_valid[1][0]),
+    .ch1_phy_wr_data_a(phy_wr_data[1][0]),
+    .ch1_phy_wr_valid_a(phy_wr_valid[1][0]),
+    .ch1_phy_dly_tap_a(phy_dly_tap[1][0]),
+    .ch1_phy_wl_step_a(phy_wl_step[1][0]),
+    .ch1_phy_wl_up_a(phy_wl_up[1][0]),
+    .ch1_rclk_b(rclk[1][1]),
+    .ch1_rclk_b_rst_n(rclk_rst_n[1][1]),
+    .ch1_phy_rd_data_b(phy_rd_data[1][1]),
+    .ch1_phy_rd_valid_b(phy_rd_valid[1][1]),
+    .ch1_phy_wr_data_b(phy_wr_data[1][1]),
+    .ch1_phy_wr_valid_b(phy_wr_valid[1][1]),
+    .ch1_phy_dly_tap_b(phy_dly_tap[1][1]),
+    .ch1_phy_wl_step_b(phy_wl_step[1][1]),
+    .ch1_phy_wl_up_b(phy_wl_up[1][1]),
+    .ch1_mc_rd_data(mc_rd_data[1]),
+    .ch1_mc_rd_valid(mc_rd_valid[1]),
+    .ch1_mc_rd_ready(mc_rd_ready[1]),
+    .ch1_mc_wr_data(mc_wr_data[1]),
+    .ch1_mc_wr_valid(mc_wr_valid[1]),
+    .ch1_mc_wr_ready(mc_wr_ready[1]),
+    .ch1_mc_trn_busy(mc_trn_busy[1]),
+    .ch1_mc_trn_write(mc_trn_write[1]),
+    .ch1_mc_trn_ack(mc_trn_ack[1]),
+    .ch2_rclk_a(rclk[2][0]),
+    .ch2_rclk_a_rst_n(rclk_rst_n[2][0]),
+    .ch2_phy_rd_data_a(phy_rd_data[2][0]),
+    .ch2_phy_rd_valid_a(phy_rd_valid[2][0]),
+    .ch2_phy_wr_data_a(phy_wr_data[2][0]),
+    .ch2_phy_wr_valid_a(phy_wr_valid[2][0]),
+    .ch2_phy_dly_tap_a(phy_dly_tap[2][0]),
+    .ch2_phy_wl_step_a(phy_wl_step[2][0]),
+    .ch2_phy_wl_up_a(phy_wl_up[2][0]),
+    .ch2_rclk_b(rclk[2][1]),
+    .ch2_rclk_b_rst_n(rclk_rst_n[2][1]),
+    .ch2_phy_rd_data_b(phy_rd_data[2][1]),
+    .ch2_phy_rd_valid_b(phy_rd_valid[2][1]),
+    .ch2_phy_wr_data_b(phy_wr_data[2][1]),
+    .ch2_phy_wr_valid_b(phy_wr_valid[2][1]),
+    .ch2_phy_dly_tap_b(phy_dly_tap[2][1]),
+    .ch2_phy_wl_step_b(phy_wl_step[2][1]),
+    .ch2_phy_wl_up_b(phy_wl_up[2][1]),
+    .ch2_mc_rd_data(mc_rd_data[2]),
+    .ch2_mc_rd_valid(mc_rd_valid[2]),
+    .ch2_mc_rd_ready(mc_rd_ready[2]),
+    .ch2_mc_wr_data(mc_wr_data[2]),
+    .ch2_mc_wr_valid(mc_wr_valid[2]),
+    .ch2_mc_wr_ready(mc_wr_ready[2]),
+    .ch2_mc_trn_busy(mc_trn_busy[2]),
+    .ch2_mc_trn_write(mc_trn_write[2]),
+    .ch2_mc_trn_ack(mc_trn_ack[2]),
+    .ch3_rclk_a(rclk[3][0]),
+    .ch3_rclk_a_rst_n(rclk_rst_n[3][0]),
+    .ch3_phy_rd_data_a(phy_rd_data[3][0]),
+    .ch3_phy_rd_valid_a(phy_rd_valid[3][0]),
+    .ch3_phy_wr_data_a(phy_wr_data[3][0]),
+    .ch3_phy_wr_valid_a(phy_wr_valid[3][0]),
+    .ch3_phy_dly_tap_a(phy_dly_tap[3][0]),
+    .ch3_phy_wl_step_a(phy_wl_step[3][0]),
+    .ch3_phy_wl_up_a(phy_wl_up[3][0]),
+    .ch3_rclk_b(rclk[3][1]),
+    .ch3_rclk_b_rst_n(rclk_rst_n[3][1]),
+    .ch3_phy_rd_data_b(phy_rd_data[3][1]),
+    .ch3_phy_rd_valid_b(phy_rd_valid[3][1]),
+    .ch3_phy_wr_data_b(phy_wr_data[3][1]),
+    .ch3_phy_wr_valid_b(phy_wr_valid[3][1]),
+    .ch3_phy_dly_tap_b(phy_dly_tap[3][1]),
+    .ch3_phy_wl_step_b(phy_wl_step[3][1]),
+    .ch3_phy_wl_up_b(phy_wl_up[3][1]),
+    .ch3_mc_rd_data(mc_rd_data[3]),
+    .ch3_mc_rd_valid(mc_rd_valid[3]),
+    .ch3_mc_rd_ready(mc_rd_ready[3]),
+    .ch3_mc_wr_data(mc_wr_data[3]),
+    .ch3_mc_wr_valid(mc_wr_valid[3]),
+    .ch3_mc_wr_ready(mc_wr_ready[3]),
+    .ch3_mc_trn_busy(mc_trn_busy[3]),
+    .ch3_mc_trn_write(mc_trn_write[3]),
+    .ch3_mc_trn_ack(mc_trn_ack[3])
+  );
+
+  // Channel models
+  for (genvar c = 0; c < CHANNELS; c++) begin : channel
+    hte_mc_model #(.CHANNEL(c)) u_controller (
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .core_cycle(core_cycle),
+      .period_ps(period_ps),
+      .mc_rd_data(mc_rd_data[c]),
+      .mc_rd_valid(mc_rd_valid[c]),
+      .mc_rd_ready(mc_rd_ready[c]),
+      .mc_wr_data(mc_wr_data[c]),
+      .mc_wr_valid(mc_wr_valid[c]),
+      .mc_wr_ready(mc_wr_ready[c]),
+      .mc_trn_busy(mc_trn_busy[c]),
+      .mc_trn_write(mc_trn_write[c]),
+      .mc_trn_ack(mc_trn_ack[c]),
+      .command(command[c]),
+      .expected(expected[c]),
+      .job(job[c]),
+      .control(control[c]),
+      .status(mc_status[c]),
+      .worst_latency(worst_latency[c]),
+      .slowest_burst(slowest_burst[c])
+    );
+
+    hte_dram_model #(.CHANNEL(c)) u_dram (
+      .core_clk(core_clk),
+      .core_rst_n(core_rst_n),
+      .core_cycle(core_cycle),
+      .command(command[c]),
+      .phy_wr_data_a(phy_wr_data[c][0]),
+      .phy_wr_data_b(phy_wr_data[c][1]),
+      .phy_wr_valid_a(phy_wr_valid[c][0]),
+      .phy_wr_valid_b(phy_wr_valid[c][1]),
+      .repair_a(repair[c][0]),
+      .repair_b(repair[c][1]),
+      .pattern_user(pattern_user[c]),
+      .leveling(leveling[c]),
+      .launch(launch[c]),
+      .expected(expected[c]),
+      .writes_received(writes_received[c])
+    );
+
+    for (genvar g = 0; g < 2; g++) begin : group
+      hte_rclk_source u_source (
+        .period_ps(period_ps),
+        .origin_ps(ORIGIN_PS),
+        .center_ps(rclk_center[c][g]),
+        .wander_ps(rclk_wander[c][g]),
+        .slew_fs(rclk_slew[c][g]),
+        .start_down(rclk_down[c][g]),
+        .jump(rclk_jump[c][g]),
+        .rclk(rclk[c][g]),
+        .edge_index(rclk_index[c][g]),
+        .phase_ps(rclk_phase[c][g])
+      );
+
+      hte_phy_model #(.CHANNEL(c), .GROUP(g)) u_phy (
+        .core_clk(core_clk),
+        .core_cycle(core_cycle),
+        .rclk(rclk[c][g]),
+        .rclk_index(rclk_index[c][g]),
+        .launch(launch[c]),
+        .phy_rd_data(phy_rd_data[c][g]),
+        .phy_rd_valid(phy_rd_valid[c][g]),
+        .phy_dly_tap(phy_dly_tap[c][g]),
+        .phy_wl_step(phy_wl_step[c][g]),
+        .phy_wl_up(phy_wl_up[c][g]),
+        .wl_threshold(wl_threshold[c][g]),
+        .clear_serial(phy_clear[c][g]),
+        .status(phy_status[c][g])
+      );
+    end
+  end
+
+  hte_ring_master u_ring_master (
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_valid(ring_in_valid),
+    .ring_in_data(ring_in_data),
+    .ring_out_valid(ring_out_valid),
+    .ring_out_data(ring_out_data)
+  );
+
+  // No port accepts or offers a transfer in reset, nor in the three edges after core_rst_n rises
+  int     core_edges_after_release = 1000;
+  logic   in_group_reset [CHANNELS];
+  longint group_reset_edge [CHANNELS];
+
+  initial
+    for (int c = 0; c < CHANNELS; c++) begin
+      in_group_reset[c] = 1'b0;
+      group_reset_edge[c] = 0;
+    end
+
+  function automatic void check_quiet(string when, logic writes_too);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (mc_wr_ready[c])
+        fail($sformatf("channel %0d: mc_wr_ready high %s", c, when));
+      if (mc_rd_valid[c])
+        fail($sformatf("channel %0d: mc_rd_valid high %s", c, when));
+      if (writes_too && (phy_wr_valid[c][0] || phy_wr_valid[c][1]))
+        fail($sformatf("channel %0d: phy_wr_valid high %s", c, when));
+    end
+  endfunction
+
+  always @(negedge core_rst_n)
+    if (monitors_armed) begin
+      #0.001;
+      check_quiet("as core_rst_n falls", 1'b1);
+    end
+
+  always @(posedge core_clk) begin
+    if (!core_rst_n)
+      core_edges_after_release = 0;
+    else if (core_edges_after_release < 1000)
+      core_edges_after_release++;
+    if (monitors_armed && core_edges_after_release <= 3)
+      check_quiet(pick(core_rst_n, "within three edges of core_rst_n rising", "in core reset"), !core_rst_n);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (!rclk_rst_n[c][0] || !rclk_rst_n[c][1]) begin
+        if (!in_group_reset[c]) begin
+          in_group_reset[c] = 1'b1;
+          group_reset_edge[c] = core_cycle;
+        end
+        if (monitors_armed && core_cycle > group_reset_edge[c] + GROUP_RESET_GRACE && mc_rd_valid[c])
+          fail($sformatf("channel %0d: mc_rd_valid high with a group in reset", c));
+      end else begin
+        in_group_reset[c] = 1'b0;
+      end
+    end
+
+    if (error_count >= ERROR_LIMIT) begin
+      $display("BENCH FAIL after %0d errors", error_count);
+      $finish;
+    end
+  end
+
+  always begin
+    #1000.0;
+    if (now_ps() > watchdog_ns * 1000.0) begin
+      $display("BENCH FAIL watchdog: test %s still running at core edge %0d", test_name, core_cycle);
+      $finish;
+    end
+  end
+
+  // Waiting
+  task automatic wait_core(input int cycles);
+    repeat (cycles) @(posedge core_clk);
+    #0.1;
+  endtask
+
+  task automatic mid_core();
+    @(posedge core_clk);
+    #(0.4 * period_ns);
+  endtask
+
+  task automatic mid_ring();
+    @(posedge ring_clk);
+    #1.6;
+  endtask
+
+  // Ring access
+  task automatic ring_access(input logic write, input logic [31:0] address, input logic [31:0] data,
+                             output logic [31:0] read_data, input int want);
+    int status_code;
+    u_ring_master.access(write, address, data, read_data, status_code);
+    if (status_code != want)
+      fail($sformatf("ring %s %08h: status %0d, expected %0d", pick(write, "write", "read"), address, status_code, want));
+  endtask
+
+  task automatic ring_write(input logic [31:0] address, input logic [31:0] data, input int want = RING_OK);
+    logic [31:0] unused;
+    ring_access(1'b1, address, data, unused, want);
+  endtask
+
+  task automatic ring_read(input logic [31:0] address, output logic [31:0] data, input int want = RING_OK);
+    ring_access(1'b0, address, '0, data, want);
+  endtask
+
+  task automatic ring_check(input logic [31:0] address, input logic [31:0] value, input logic [31:0] mask,
+                            input string what);
+    logic [31:0] data;
+    ring_read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s (%08h) reads %08h, expected %08h under mask %08h", what, address, data, value, mask));
+  endtask
+
+  task automatic clear_status(input int c);
+    ring_write(partition_address(c, R_STATUS), 32'h1ff);
+  endtask
+
+  task automatic set_repair(input int c, input int g, input logic [15:0] value);
+    ring_write(partition_address(c, R_REPAIR_A + g), 32'(value));
+    repair[c][g] = value;
+  endtask
+
+  task automatic write_pattern_entry(input int entry, input logic [255:0] value);
+    for (int s = 0; s < 8; s++)
+      ring_write(pattern_address(entry, s), value[32*s +: 32]);
+    user_pattern[entry] = value;
+  endtask
+
+  task automatic check_pattern_entry(input int entry);
+    for (int s = 0; s < 8; s++)
+      ring_check(pattern_address(entry, s), user_pattern[entry][32*s +: 32], '1, $sformatf("pattern entry %0d", entry));
+  endtask
+
+  // Ordinary traffic
+  task automatic start_job(input int c, input logic write, input int words, input int burst, input int gap,
+                           input logic [31:0] base, input check_t check);
+    job_serial[c]++;
+    job[c] = '{serial: 32'(job_serial[c]), write: write, words: 32'(words), burst: 16'(burst), gap: 16'(gap),
+               base: base, check: check};
+  endtask
+
+  task automatic wait_job(input int c, input int limit);
+    longint start;
+    start = core_cycle;
+    while (int'(mc_status[c].done_serial) != job_serial[c]) begin
+      if (core_cycle - start > longint'(limit)) begin
+        fail($sformatf("channel %0d: traffic job %0d not done after %0d cycles", c, job_serial[c], limit));
+        return;
+      end
+      @(posedge core_clk);
+    end
+    #0.1;
+  endtask
+
+  task automatic wait_jobs(input logic [3:0] channels, input int limit);
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c])
+        wait_job(c, limit);
+  endtask
+
+  // Eyes
+  function automatic void random_eyes(int c, int g, int low_min, int low_max, int high_min, int high_max);
+    for (int lane = 0; lane < LANES; lane++) begin
+      eye_low[c][g][lane] = 6'(random_range(test_random, low_min, low_max));
+      eye_high[c][g][lane] = 6'(random_range(test_random, high_min, high_max));
+    end
+  endfunction
+
+  function automatic void open_eyes(int c, int g);
+    for (int lane = 0; lane < LANES; lane++) begin
+      eye_low[c][g][lane] = 6'd0;
+      eye_high[c][g][lane] = 6'd63;
+    end
+  endfunction
+
+  function automatic void break_lane(int c, int g, int lane);
+    eye_low[c][g][lane] = 6'd63;
+    eye_high[c][g][lane] = 6'd0;
+  endfunction
+
+  function automatic void save_eyes();
+    saved_low = eye_low;
+    saved_high = eye_high;
+  endfunction
+
+  // Sweeps
+  int sweep_words = 64;
+  int sweep_pairs = 256;
+  int sweep_first = 0;
+  int sweep_last = 63;
+
+  task automatic configure_sweep(input int words, input int settle, input int pairs, input int first, input int last);
+    ring_write(REG_SWEEP_CFG, 32'(words) | (32'(settle) << 8) | (32'(pairs) << 16));
+    ring_write(REG_SWEEP_TAPS, 32'(first) | (32'(last) << 8));
+    sweep_words = words;
+    sweep_pairs = pairs;
+    sweep_first = first;
+    sweep_last = last;
+  endtask
+
+  task automatic start_sweep(input logic [3:0] channels, input logic user);
+    ring_write(REG_SWEEP_STATUS, 32'hff0);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (channels[c]) begin
+        control[c].pattern_words = 7'(sweep_words);
+        pattern_user[c] = user;
+        phy_clear[c][0]++;
+        phy_clear[c][1]++;
+      end
+    end
+    wait_core(2);
+    ring_write(REG_SWEEP_START, 32'(channels) | (32'(user) << 8));
+  endtask
+
+  // Sweep or write leveling finished on every channel of the mask
+  task automatic wait_sweep(input logic [3:0] channels, input int limit, output logic [31:0] sweep_status);
+    longint start;
+    start = core_cycle;
+    forever begin
+      wait_core(400);
+      ring_read(REG_SWEEP_STATUS, sweep_status);
+      if ((sweep_status[3:0] & channels) == 4'h0 && (sweep_status[7:4] & channels) == channels)
+        return;
+      if (core_cycle - start > longint'(limit)) begin
+        fail($sformatf("sweep of channels %04b not done after %0d cycles (SWEEP_STATUS %08h)", channels, limit,
+                       sweep_status));
+        return;
+      end
+    end
+  endtask
+
+  task automatic expect_sweep_end(input logic [3:0] channels, input logic [3:0] errors, input int limit);
+    logic [31:0] sweep_status;
+    wait_sweep(channels, limit, sweep_status);
+    if ((sweep_status[11:8] & channels) != errors)
+      fail($sformatf("SWEEP_STATUS %08h: ERROR bits %04b on channels %04b, expected %04b", sweep_status,
+                     sweep_status[11:8] & channels, channels, errors));
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (channels[c] && errors[c] == 1'b0) begin
+        for (int tap = sweep_first; tap <= sweep_last; tap++)
+          if (!phy_status[c][0].taps_seen[tap] || !phy_status[c][1].taps_seen[tap])
+            fail($sformatf("channel %0d: tap %0d never driven on phy_dly_tap during the sweep", c, tap));
+      end
+    end
+  endtask
+
+  // Counts of one tap in an eye map against the eye given to each lane
+  task automatic check_eye_tap(input int c, input int g, input int tap, input logic use_saved);
+    logic [31:0] value;
+    int          lane;
+    int          low;
+    int          high;
+    logic [7:0]  wanted;
+    logic [7:0]  outside;
+    outside = sweep_pairs > 255 ? 8'd255 : 8'(sweep_pairs);
+    for (int w = 0; w < 3; w++) begin
+      for (int s = 0; s < 4; s++) begin
+        ring_read(eye_address(2 * c + g, tap, w, s), value);
+        for (int j = 0; j < 4; j++) begin
+          lane = 16 * w + 4 * s + j;
+          wanted = 8'd0;
+          if (lane < LANES) begin
+            low = use_saved ? int'(saved_low[c][g][lane]) : int'(eye_low[c][g][lane]);
+            high = use_saved ? int'(saved_high[c][g][lane]) : int'(eye_high[c][g][lane]);
+            wanted = (tap >= low && tap <= high) ? 8'd0 : outside;
+          end
+          if (value[8*j +: 8] != wanted)
+            fail($sformatf("eye map %0d (channel %0d group %s) tap %0d lane %0d: count %0d, expected %0d", 2 * c + g, c,
+                           pick(g, "b", "a"), tap, lane, value[8*j +: 8], wanted));
+        end
+      end
+    end
+  endtask
+
+  task automatic restart_groups(input logic [3:0] channels);
+    mid_core();
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c]) begin
+        rclk_rst_n[c][0] = 1'b0;
+        rclk_rst_n[c][1] = 1'b0;
+      end
+    wait_core(3);
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c]) begin
+        rclk_jump[c][0] = 1'b1;
+        rclk_jump[c][1] = 1'b1;
+      end
+    wait_core(3);
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c]) begin
+        rclk_jump[c][0] = 1'b0;
+        rclk_jump[c][1] = 1'b0;
+      end
+    wait_core(3);
+    mid_core();
+    for (int c = 0; c < CHANNELS; c++)
+      if (channels[c]) begin
+        rclk_rst_n[c][0] = 1'b1;
+        rclk_rst_n[c][1] = 1'b1;
+      end
+    wait_core(40);
+  endtask
+
+  task automatic start_up();
+    wait_core(30);
+    mid_core();
+    for (int c = 0; c < CHANNELS; c++)
+      for (int g = 0; g < 2; g++)
+        rclk_rst_n[c][g] = 1'b1;
+    wait_core(6);
+    mid_core();
+    core_rst_n = 1'b1;
+    mid_ring();
+    ring_rst_n = 1'b1;
+    wait_core(60);
+    monitors_armed = 1'b1;
+  endtask
+
+  task automatic check_status_bits(input int c, input logic [8:0] want_set, input logic [8:0] want_clear);
+    logic [31:0] value;
+    ring_read(partition_address(c, R_STATUS), value);
+    if ((value[8:0] & want_set) != want_set || (value[8:0] & want_clear) != 9'h0)
+      fail($sformatf("channel %0d: STATUS %03h, expected bits %03h set and %03h clear", c, value[8:0], want_set,
+                     want_clear));
+  endtask
+
+  task automatic wait_read_phase(input int c, input int limit);
+    longint start;
+    start = core_cycle;
+    while (!(mc_status[c].acked && !mc_status[c].acked_write)) begin
+      if (core_cycle - start > longint'(limit)) begin
+        fail($sformatf("channel %0d: no training read phase within %0d cycles", c, limit));
+        return;
+      end
+      @(posedge core_clk);
+    end
+    #0.1;
+  endtask
+
+  // Sustained reads on every channel with the rclks wandering
+  task automatic test_workload();
+    real bits;
+    real latency;
+    watchdog_ns = 40000.0;
+    for (int c = 0; c < CHANNELS; c++)
+      clear_status(c);
+
+    // Each group wanders up to 0.85 cycle either way on its own course. The centres lie within a
+    // quarter cycle of each other, because the two-word deskew queues hold groups less than two
+    // cycles apart.
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int g = 0; g < 2; g++) begin
+        rclk_slew[c][g] = random_range(test_random, 600, 1000);
+        rclk_down[c][g] = 1'(random_range(test_random, 0, 1));
+        rclk_wander[c][g] = int'(0.85 * real'(period_ps));
+      end
+    end
+
+    for (int c = 0; c < CHANNELS; c++)
+      start_job(c, 1'b0, 16 * 256, 256, 3, 32'h0001_0000 * 32'(c + 1), CHECK_STRICT);
+    wait_jobs(4'hf, 30000);
+
+    bits = 0.0;
+    latency = 0.0;
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (mc_status[c].delivered != 32'(16 * 256))
+        fail($sformatf("channel %0d: %0d words delivered of %0d", c, mc_status[c].delivered, 16 * 256));
+      bits += 512.0 * (slowest_burst[c] < 1.0 ? slowest_burst[c] : 1.0);
+      if (worst_latency[c] > latency)
+        latency = worst_latency[c];
+    end
+    $display("FIGURE read_dq_bits_per_cycle %0.1f", bits);
+    $display("FIGURE read_latency_cycles %0.2f", latency);
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int g = 0; g < 2; g++)
+        rclk_wander[c][g] = 0;
+      check_status_bits(c, 9'h000, 9'h07c);
+      ring_check(partition_address(c, R_DROP_COUNT), 32'h0, 32'hffff, "DROP_COUNT after the workload");
+    end
+  endtask
+
+  // Write and read paths through lane repair, and a sweep with a lane repaired
+  task automatic test_repair();
+    logic [37:0] failed;
+    watchdog_ns = 60000.0;
+
+    // A spare lane, a lane above 37, a disabled entry and a lane named twice are among them
+    set_repair(0, 0, 16'h0047);
+    set_repair(0, 1, 16'h7200);
+    set_repair(1, 0, 16'h6540);
+    set_repair(1, 1, 16'h6300);
+    set_repair(2, 0, 16'h6564);
+    set_repair(2, 1, 16'h001f);
+    set_repair(3, 0, 16'h4c4c);
+    set_repair(3, 1, 16'h4a41);
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int g = 0; g < 2; g++) begin
+        ring_check(partition_address(c, R_REPAIR_A + g), 32'(repair[c][g]), 32'h7f7f, "REPAIR");
+        failed = failed_lanes(repair[c][g]);
+        for (int lane = 0; lane < LANES; lane++)
+          if (failed[lane])
+            break_lane(c, g, lane);
+      end
+    end
+
+    for (int c = 0; c < CHANNELS; c++)
+      start_job(c, 1'b1, 48, 8, 1, 32'h0002_0000 + 32'h1000 * 32'(c), CHECK_STRICT);
+    wait_jobs(4'hf, 2000);
+    wait_core(4);
+    for (int c = 0; c < CHANNELS; c++) begin
+      if (writes_received[c] != 48)
+        fail($sformatf("channel %0d: %0d writes reached the PHY of 48", c, writes_received[c]));
+      start_job(c, 1'b0, 48, 16, 2, 32'h0002_0000 + 32'h1000 * 32'(c), CHECK_STRICT);
+    end
+    wait_jobs(4'hf, 2000);
+
+    // DR-6: sweep with lane 7 of group a repaired; the spares and every good lane show an eye
+    random_eyes(0, 0, 19, 21, 22, 24);
+    random_eyes(0, 1, 19, 21, 22, 24);
+    break_lane(0, 0, 7);
+    configure_sweep(16, 16, 32, 18, 25);
+    start_sweep(4'h1, 1'b0);
+    expect_sweep_end(4'h1, 4'h0, 8000);
+    for (int tap = 18; tap <= 25; tap++)
+      check_eye_tap(0, 0, tap, 1'b0);
+    check_eye_tap(0, 1, 18, 1'b0);
+    check_eye_tap(0, 1, 21, 1'b0);
+    check_eye_tap(0, 1, 24, 1'b0);
+
+    // A sweep over taps 22 and 23 leaves the others as they were
+    save_eyes();
+    random_eyes(0, 1, 30, 40, 41, 50);
+    configure_sweep(16, 16, 32, 22, 23);
+    start_sweep(4'h1, 1'b0);
+    expect_sweep_end(4'h1, 4'h0, 4000);
+    check_eye_tap(0, 1, 21, 1'b1);
+    check_eye_tap(0, 1, 22, 1'b0);
+    check_eye_tap(0, 1, 23, 1'b0);
+    check_eye_tap(0, 1, 24, 1'b1);
+
+    // Repair is back in force after the sweeps, on both paths
+    open_eyes(0, 0);
+    open_eyes(0, 1);
+    break_lane(0, 0, 7);
+    wait_core(20);
+    start_job(0, 1'b0, 48, 16, 2, 32'h0002_0000, CHECK_STRICT);
+    wait_job(0, 2000);
+    start_job(0, 1'b1, 16, 0, 0, 32'h0002_0800, CHECK_STRICT);
+    wait_job(0, 1000);
+    start_job(0, 1'b0, 16, 0, 0, 32'h0002_0800, CHECK_STRICT);
+    wait_job(0, 1000);
+  endtask
+
+  // Full sweeps of one and of four channels
+  task automatic test_sweep();
+    logic [31:0] value;
+    longint      first_rise;
+    longint      last_fall;
+    watchdog_ns = 150000.0;
+    ring_check(REG_SWEEP_CFG, 32'h0100_1040, 32'h01ff_ff7f, "SWEEP_CFG reset value");
+    ring_check(REG_SWEEP_TAPS, 32'h0000_3f00, 32'h0000_3f3f, "SWEEP_TAPS reset value");
+    for (int c = 0; c < CHANNELS; c++)
+      for (int g = 0; g < 2; g++)
+        random_eyes(c, g, 16, 26, 36, 48);
+
+    // A TAP_A write during the sweep reaches phy_dly_tap_a when the sweep ends
+    start_sweep(4'h1, 1'b0);
+    wait_read_phase(0, 2000);
+    ring_write(partition_address(0, R_TAP_A), 32'd33);
+    expect_sweep_end(4'h1, 4'h0, 40000);
+    $display("FIGURE sweep_cycles %0d", mc_status[0].sweep_end_cycle - mc_status[0].sweep_start_cycle);
+    if (phy_dly_tap[0][0] != 6'd33 || phy_dly_tap[0][1] != 6'd0)
+      fail($sformatf("after the sweep phy_dly_tap_a is %0d and _b %0d, expected 33 and 0", phy_dly_tap[0][0],
+                     phy_dly_tap[0][1]));
+    ring_write(partition_address(0, R_TAP_A), 32'd0);
+    check_eye_tap(0, 0, 21, 1'b0);
+    check_eye_tap(0, 0, 42, 1'b0);
+    check_eye_tap(0, 1, 24, 1'b0);
+    check_eye_tap(0, 1, 63, 1'b0);
+
+    start_sweep(4'hf, 1'b0);
+    expect_sweep_end(4'hf, 4'h0, 80000);
+    first_rise = longint'(mc_status[0].sweep_start_cycle);
+    last_fall = longint'(mc_status[0].sweep_end_cycle);
+    for (int c = 1; c < CHANNELS; c++) begin
+      if (longint'(mc_status[c].sweep_start_cycle) < first_rise)
+        first_rise = longint'(mc_status[c].sweep_start_cycle);
+      if (longint'(mc_status[c].sweep_end_cycle) > last_fall)
+        last_fall = longint'(mc_status[c].sweep_end_cycle);
+    end
+    $display("FIGURE sweep_all_cycles %0d", last_fall - first_rise);
+    check_eye_tap(0, 0, 31, 1'b0);
+    check_eye_tap(1, 0, 19, 1'b0);
+    check_eye_tap(1, 1, 45, 1'b0);
+    check_eye_tap(2, 0, 23, 1'b0);
+    check_eye_tap(2, 1, 38, 1'b0);
+    check_eye_tap(3, 0, 0, 1'b0);
+    check_eye_tap(3, 1, 25, 1'b0);
+
+    ring_write(REG_SWEEP_STATUS, 32'hff0);
+    ring_check(REG_SWEEP_STATUS, 32'h0, 32'h3fff, "SWEEP_STATUS after clearing");
+  endtask
+
+  // Write leveling on every channel; the last group never finds its edge
+  task automatic test_write_level();
+    int          thresholds [8];
+    int          threshold;
+    int          want_up;
+    int          want_down;
+    logic [31:0] value;
+    phy_status_t seen;
+    watchdog_ns = 40000.0;
+    thresholds = '{5, -3, 0, 12, -9, 1, 40, 90};
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int g = 0; g < 2; g++) begin
+        wl_threshold[c][g] = thresholds[2 * c + g];
+        phy_clear[c][g]++;
+      end
+      leveling[c] = 1'b1;
+    end
+    ring_write(REG_SWEEP_STATUS, 32'hff0);
+    wait_core(2);
+    ring_write(REG_WL_START, 32'hf);
+    wait_sweep(4'hf, 20000, value);
+    if (value[10:8] != 3'b000)
+      fail($sformatf("SWEEP_STATUS %08h: leveling of channels 0 to 2 ended with an error", value));
+    for (int c = 0; c < CHANNELS; c++)
+      leveling[c] = 1'b0;
+
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int g = 0; g < 2; g++) begin
+        threshold = thresholds[2 * c + g];
+        seen = phy_status[c][g];
+        ring_read(partition_address(c, R_WL_STATUS_A + g), value);
+        if (threshold > 64) begin
+          want_up = 64;
+          want_down = 0;
+          if (value[1] != 1'b1)
+            fail($sformatf("channel %0d group %0d: WL_STATUS %08h without ERROR after 64 steps", c, g, value));
+        end else begin
+          want_up = threshold > 0 ? threshold : 1;
+          want_down = threshold > 0 ? 0 : 1 - threshold;
+          if (value[1:0] != 2'b01 || $signed(value[15:8]) != threshold)
+            fail($sformatf("channel %0d group %0d: WL_STATUS %08h, expected DONE and OFFSET %0d", c, g, value,
+                           threshold));
+          if (int'($signed(seen.position)) != threshold)
+            fail($sformatf("channel %0d group %0d: strobe left at step %0d, edge at %0d", c, g,
+                           $signed(seen.position), threshold));
+        end
+        if (int'(seen.steps_up) != want_up || int'(seen.steps_down) != want_down)
+          fail($sformatf("channel %0d group %0d: %0d steps up and %0d down, expected %0d and %0d", c, g,
+                         seen.steps_up, seen.steps_down, want_up, want_down));
+        if (seen.order_errors != 0)
+          fail($sformatf("channel %0d group %0d: stepped down after stepping up", c, g));
+        if (seen.min_step_spacing < 32)
+          fail($sformatf("channel %0d group %0d: steps only %0d cycles apart", c, g, seen.min_step_spacing));
+      end
+    end
+  endtask
+  // Registers, eye maps and pattern stores over the ring, and packets for other nodes
+  task automatic test_ring();
+    logic [31:0]  value;
+    logic [255:0] entry;
+    logic [3:0]   tag_waiting;
+    logic [3:0]   tag_refused;
+    int           status_code;
+    int           forwarded_before;
+    int           phases_before;
+    logic [31:0]  undecoded [9];
+    watchdog_ns = 100000.0;
+
+    // Top registers
+    ring_check(REG_ID, ID_VALUE, '1, "ID");
+    ring_write(REG_ID, 32'h0, RING_ERROR);
+    ring_check(REG_ID, ID_VALUE, '1, "ID after a write");
+    ring_check(REG_SCRATCH, 32'h0, '1, "SCRATCH reset value");
+    ring_write(REG_SCRATCH, 32'hdead_beef);
+    ring_check(REG_SCRATCH, 32'hdead_beef, '1, "SCRATCH");
+    ring_write(REG_SCRATCH, 32'h1234_5678);
+    ring_check(REG_SCRATCH, 32'h1234_5678, '1, "SCRATCH");
+    ring_check(REG_SWEEP_CFG, 32'h0100_1040, 32'h01ff_ff7f, "SWEEP_CFG reset value");
+    ring_check(REG_SWEEP_TAPS, 32'h0000_3f00, 32'h0000_3f3f, "SWEEP_TAPS reset value");
+    ring_write(REG_SWEEP_CFG, 32'h0040_0820);
+    ring_check(REG_SWEEP_CFG, 32'h0040_0820, 32'h01ff_ff7f, "SWEEP_CFG");
+    ring_write(REG_SWEEP_TAPS, 32'h0000_2a15);
+    ring_check(REG_SWEEP_TAPS, 32'h0000_2a15, 32'h0000_3f3f, "SWEEP_TAPS");
+    ring_check(REG_SWEEP_STATUS, 32'h0, 32'h3fff, "SWEEP_STATUS after reset");
+
+    // Partition registers of every channel
+    for (int c = 0; c < CHANNELS; c++) begin
+      clear_status(c);
+      ring_check(partition_address(c, R_STATUS), 32'h0, 32'h1ff, "STATUS after clearing");
+      ring_check(partition_address(c, R_LIVE), 32'h4, 32'h1f, "LIVE");
+      ring_check(partition_address(c, R_DROP_COUNT), 32'h0, 32'hffff, "DROP_COUNT reset value");
+      ring_write(partition_address(c, R_DROP_COUNT), 32'h1);
+      ring_write(partition_address(c, R_LIVE), 32'h0, RING_ERROR);
+      for (int g = 0; g < 2; g++) begin
+        set_repair(c, g, 16'h4c47 + 16'(c * 16'h0101 + g));
+        ring_check(partition_address(c, R_REPAIR_A + g), 32'(repair[c][g]), 32'h7f7f, "REPAIR");
+        set_repair(c, g, 16'h0);
+        ring_write(partition_address(c, R_TAP_A + g), 32'(5 + 2 * c + g));
+        ring_check(partition_address(c, R_TAP_A + g), 32'(5 + 2 * c + g), 32'h3f, "TAP");
+        if (phy_dly_tap[c][g] != 6'(5 + 2 * c + g))
+          fail($sformatf("channel %0d: phy_dly_tap_%s is %0d after a TAP write of %0d", c, pick(g, "b", "a"),
+                         phy_dly_tap[c][g], 5 + 2 * c + g));
+        ring_write(partition_address(c, R_TAP_A + g), 32'h0);
+        ring_check(partition_address(c, R_WL_STATUS_A + g), 32'h0, 32'hff03, "WL_STATUS reset value");
+        ring_write(partition_address(c, R_WL_STATUS_A + g), 32'h0, RING_ERROR);
+      end
+      ring_read(partition_address(c, 'h03), value, RING_ERROR);
+      ring_write(partition_address(c, 'h03), 32'h1, RING_ERROR);
+      ring_read(partition_address(c, 'h0a), value, RING_ERROR);
+      ring_read(partition_address(c, 'h3f), value, RING_ERROR);
+      ring_read(partition_address(c, 'h40), value, RING_ERROR);
+    end
+
+    // Addresses outside the map
+    undecoded = '{32'h0000_0007, 32'h0000_00ff, 32'h0000_0800, 32'h0000_1400, 32'h0000_2200, 32'h0000_3000,
+                  32'h0000_6000, 32'h0001_4000, 32'h8000_0000};
+    foreach (undecoded[i])
+      ring_read(undecoded[i], value, RING_ERROR);
+    ring_write(32'h0000_3000, 32'h1, RING_ERROR);
+    ring_write(eye_address(0, 0, 0, 0), 32'h1, RING_ERROR);
+
+    // Pattern stores
+    for (int e = 0; e < 8; e++) begin
+      for (int s = 0; s < 8; s++)
+        entry[32*s +: 32] = 32'(next_random(test_random));
+      write_pattern_entry(e, entry);
+    end
+    check_pattern_entry(0);
+    check_pattern_entry(7);
+
+    // Slices 0 to 6 are staged in one register, whatever entry they name
+    for (int s = 0; s < 8; s++)
+      entry[32*s +: 32] = 32'(next_random(test_random));
+    for (int s = 0; s < 7; s++)
+      ring_write(pattern_address(20, s), entry[32*s +: 32]);
+    ring_write(pattern_address(21, 7), entry[255:224]);
+    user_pattern[21] = entry;
+    check_pattern_entry(21);
+
+    // Packets for other nodes, requests and responses, back to back
+    forwarded_before = u_ring_master.forwarded;
+    u_ring_master.send_foreign(1'b0, 1'b0, 2'd0, 8'd1, 4'd12, 32'h0000_1234, 32'h0);
+    u_ring_master.send_foreign(1'b0, 1'b1, 2'd0, 8'd2, 4'd13, 32'h0000_0006, 32'hcafe_f00d);
+    u_ring_master.send_foreign(1'b0, 1'b0, 2'd0, 8'h80, 4'd14, 32'h0000_4000, 32'h0);
+    u_ring_master.send_foreign(1'b0, 1'b1, 2'd0, 8'hff, 4'd15, 32'h0000_1001, 32'h5);
+    u_ring_master.send_foreign(1'b1, 1'b0, 2'd1, 8'h00, 4'd3, 32'h0000_0006, 32'h77);
+    u_ring_master.send_foreign(1'b1, 1'b1, 2'd3, 8'h05, 4'd9, 32'h0000_1004, 32'h0);
+
+    // Our request among them, with other nodes' responses right behind it
+    ring_check(REG_SCRATCH, 32'h1234_5678, '1, "SCRATCH among packets for other nodes");
+    fork
+      ring_check(REG_ID, ID_VALUE, '1, "ID with responses of other nodes behind it");
+      begin
+        #0.01;
+        u_ring_master.send_foreign(1'b1, 1'b0, 2'd0, 8'h00, 4'd1, 32'h0000_0000, 32'h1111_1111);
+        u_ring_master.send_foreign(1'b1, 1'b0, 2'd2, 8'h01, 4'd2, 32'h0000_0001, 32'h0);
+        u_ring_master.send_foreign(1'b1, 1'b1, 2'd0, 8'h07, 4'd4, 32'h0000_0002, 32'h0);
+      end
+    join
+    repeat (12) @(posedge ring_clk);
+    if (u_ring_master.forwarded - forwarded_before != 27)
+      fail($sformatf("ring: %0d beats passed through, expected 27", u_ring_master.forwarded - forwarded_before));
+
+    // User-pattern sweeps on both engines; meanwhile the sweep settings change for later sweeps
+    for (int c = 0; c < 2; c++)
+      for (int g = 0; g < 2; g++)
+        random_eyes(c, g, 0, 1, 2, 3);
+    configure_sweep(8, 16, 64, 0, 3);
+    start_sweep(4'h3, 1'b1);
+    ring_write(REG_SWEEP_TAPS, 32'h0000_0605);
+    ring_write(REG_SWEEP_CFG, 32'h0010_1008);
+
+    // A pattern read with both stores in use waits for a sweep to end
+    tag_waiting = u_ring_master.spare_tag();
+    u_ring_master.send_request(1'b0, pattern_address(2, 1), 32'h0, tag_waiting);
+    repeat (10) @(posedge ring_clk);
+
+    // A request while the node's previous one is in progress is refused at once
+    tag_refused = u_ring_master.spare_tag();
+    u_ring_master.send_request(1'b1, REG_SCRATCH, 32'h5555_aaaa, tag_refused);
+    u_ring_master.wait_response(tag_refused, value, status_code);
+    if (status_code != RING_BUSY)
+      fail($sformatf("ring: second request in progress answered with status %0d, expected BUSY", status_code));
+    u_ring_master.wait_response(tag_waiting, value, status_code);
+    if (status_code != RING_WAITED || value != user_pattern[2][63:32])
+      fail($sformatf("ring: pattern read during two user-pattern sweeps: status %0d data %08h, expected WAITED %08h",
+                     status_code, value, user_pattern[2][63:32]));
+    expect_sweep_end(4'h3, 4'h0, 8000);
+    ring_check(REG_SCRATCH, 32'h1234_5678, '1, "SCRATCH after a refused write");
+    for (int tap = 0; tap < 4; tap++)
+      check_eye_tap(0, 0, tap, 1'b0);
+    check_eye_tap(1, 1, 3, 1'b0);
+    for (int c = 0; c < 2; c++)
+      for (int g = 0; g < 2; g++)
+        if (phy_status[c][g].taps_seen[6:5] != 2'b00)
+          fail($sformatf("channel %0d: the running sweep took up SWEEP_TAPS written after its start", c));
+
+    // The next sweep takes the new settings; a second start for a busy channel is ignored
+    sweep_words = 8;
+    sweep_pairs = 16;
+    sweep_first = 5;
+    sweep_last = 6;
+    random_eyes(2, 0, 4, 6, 5, 9);
+    random_eyes(2, 1, 4, 6, 5, 9);
+    phases_before = int'(mc_status[2].phases);
+    start_sweep(4'h4, 1'b0);
+    ring_write(REG_SWEEP_START, 32'h4);
+    expect_sweep_end(4'h4, 4'h0, 4000);
+    wait_core(64);
+    if (int'(mc_status[2].phases) != phases_before + 2)
+      fail($sformatf("channel 2: %0d training phases for one sweep, expected 2", int'(mc_status[2].phases) - phases_before));
+    if (phy_status[2][0].taps_seen[3:1] != 3'b000)
+      fail("channel 2: the sweep kept the old SWEEP_TAPS");
+    check_eye_tap(2, 0, 5, 1'b0);
+    check_eye_tap(2, 1, 6, 1'b0);
+    ring_write(REG_SWEEP_STATUS, 32'hff0);
+  endtask
+
+  // Each reset alone, asserted between edges in mid-traffic
+  task automatic test_resets();
+    logic [31:0] value;
+    logic [3:0]  tag;
+    int          status_code;
+    int          waited;
+    watchdog_ns = 80000.0;
+
+    // DR-7: core_rst_n falls during a write transfer, a read transfer and a PHY write
+    ring_write(REG_SCRATCH, 32'ha5a5_5a5a);
+    ring_write(partition_address(2, R_TAP_A), 32'd7);
+    start_job(0, 1'b1, 600, 0, 0, 32'h0003_0000, CHECK_STRICT);
+    start_job(1, 1'b0, 500, 0, 0, 32'h0003_1000, CHECK_LOSSY);
+    start_job(2, 1'b0, 500, 0, 0, 32'h0003_2000, CHECK_LOSSY);
+    start_job(3, 1'b1, 600, 50, 2, 32'h0003_3000, CHECK_STRICT);
+    wait_core(80);
+    waited = 0;
+    while (!(mc_wr_valid[0] && mc_wr_ready[0] && mc_rd_valid[1] && phy_wr_valid[0][0]) && waited < 200) begin
+      @(posedge core_clk);
+      waited++;
+    end
+    if (waited >= 200)
+      fail("no cycle with write, read and PHY transfers together before the core reset");
+    #(0.3 * period_ns);
+    core_rst_n = 1'b0;
+
+    // Requests while the core side is in reset end with ERROR
+    ring_read(REG_SCRATCH, value, RING_ERROR);
+    ring_read(partition_address(1, R_STATUS), value, RING_ERROR);
+    wait_core(5);
+
+    // The write on offer in the first cycle after release waits for mc_wr_ready
+    mid_core();
+    core_rst_n = 1'b1;
+    if (!mc_wr_valid[0])
+      fail("channel 0 offers no write as core_rst_n rises");
+    wait_jobs(4'hf, 4000);
+    wait_core(20);
+    ring_check(REG_SCRATCH, 32'h0, '1, "SCRATCH after core reset");
+    ring_check(partition_address(2, R_TAP_A), 32'h0, 32'h3f, "TAP_A after core reset");
+    if (phy_dly_tap[2][0] != 6'd0)
+      fail("channel 2: phy_dly_tap_a not back to 0 after core reset");
+    for (int c = 0; c < CHANNELS; c++)
+      start_job(c, 1'b0, 64, 16, 2, 32'h0003_0000 + 32'h1000 * 32'(c), CHECK_STRICT);
+    wait_jobs(4'hf, 2000);
+
+    // DR-14: ring_rst_n falls while our node sends a response, which is lost
+    tag = u_ring_master.spare_tag();
+    u_ring_master.send_request(1'b0, REG_ID, 32'h0, tag);
+    waited = 0;
+    do begin
+      @(posedge ring_clk);
+      waited++;
+    end while (!ring_out_valid && waited < 200);
+    #1.0;
+    ring_rst_n = 1'b0;
+    u_ring_master.wait_response(tag, value, status_code);
+    if (status_code != 4)
+      fail($sformatf("ring: response cut by ring_rst_n still arrived with status %0d", status_code));
+    repeat (4) @(posedge ring_clk);
+
+    // Packets queued in reset leave in the first cycle the master may send
+    for (int c = 0; c < CHANNELS; c++)
+      start_job(c, 1'b0, 300, 60, 2, 32'h0003_4000 + 32'h1000 * 32'(c), CHECK_STRICT);
+    tag = u_ring_master.spare_tag();
+    u_ring_master.send_request(1'b0, REG_SCRATCH, 32'h0, tag);
+    u_ring_master.send_foreign(1'b0, 1'b0, 2'd0, 8'd3, 4'd14, 32'h0000_1234, 32'h0);
+    mid_ring();
+    ring_rst_n = 1'b1;
+    u_ring_master.wait_response(tag, value, status_code);
+    if (status_code != RING_OK || value != 32'h0)
+      fail($sformatf("ring: first request after ring reset got status %0d data %08h", status_code, value));
+
+    // A write handed to the core side and a packet in flight, both cut by ring_rst_n
+    tag = u_ring_master.spare_tag();
+    u_ring_master.send_request(1'b1, REG_SCRATCH, 32'h0000_0077, tag);
+    u_ring_master.send_foreign(1'b0, 1'b0, 2'd0, 8'd2, 4'd13, 32'h0000_0055, 32'h0);
+    waited = 0;
+    while (u_ring_master.sending.size() != 0 && waited < 100) begin
+      @(posedge ring_clk);
+      waited++;
+    end
+    @(posedge ring_clk);
+    #1.0;
+    ring_rst_n = 1'b0;
+    u_ring_master.wait_response(tag, value, status_code);
+    if (status_code != 4)
+      fail($sformatf("ring: response to a write cut by ring_rst_n arrived with status %0d", status_code));
+    repeat (4) @(posedge ring_clk);
+    mid_ring();
+    ring_rst_n = 1'b1;
+    ring_read(REG_SCRATCH, value);
+    if (value != 32'h77 && value != 32'h0)
+      fail($sformatf("SCRATCH reads %08h after a write cut by ring_rst_n", value));
+    note($sformatf("the write cut by ring_rst_n %s the core side", pick(value == 32'h77, "reached", "did not reach")));
+    wait_jobs(4'hf, 4000);
+
+    // An rclk group reset in mid-burst, and a read burst right after its release
+    clear_status(1);
+    start_job(1, 1'b0, 250, 0, 0, 32'h0003_5000, CHECK_LOSSY);
+    for (int c = 0; c < CHANNELS; c++)
+      if (c != 1)
+        start_job(c, 1'b0, 600, 100, 3, 32'h0003_8000 + 32'h1000 * 32'(c), CHECK_STRICT);
+    wait_core(100);
+    mid_core();
+    rclk_rst_n[1][1] = 1'b0;
+    ring_check(partition_address(1, R_LIVE), 32'h2, 32'h7, "LIVE with group b in reset");
+    wait_job(1, 2000);
+    wait_core(10);
+    mid_core();
+    rclk_rst_n[1][1] = 1'b1;
+    start_job(1, 1'b0, 32, 0, 0, 32'h0003_6000, CHECK_STRICT);
+    wait_jobs(4'hf, 4000);
+    check_status_bits(1, 9'h002, 9'h001);
+    clear_status(1);
+  endtask
+
+  // DR-1: the elastic buffer start, and wander within and beyond one cycle
+  task automatic test_start_phase();
+    int p;
+    watchdog_ns = 60000.0;
+    p = int'(period_ps);
+
+    for (int step = 0; step < 8; step++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        rclk_center[c][0] = (step * p / 8 + c * p / 32) % p;
+        rclk_center[c][1] = (step * p / 8 + p / 2 + c * p / 32 + p / 64) % p;
+      end
+      restart_groups(4'hf);
+      for (int c = 0; c < CHANNELS; c++)
+        start_job(c, 1'b0, 24, 0, 0, 32'h0004_0000 + 32'h1000 * 32'(c) + 32'h100 * 32'(step), CHECK_STRICT);
+      wait_jobs(4'hf, 1000);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      clear_status(c);
+
+    // Channels 0 and 1 move one cycle within a gap-free burst; 2 and 3 move well beyond it
+    for (int g = 0; g < 2; g++) begin
+      rclk_slew[0][g] = 700;
+      rclk_slew[1][g] = 700;
+      rclk_center[0][g] += int'(0.95 * real'(p));
+      rclk_center[1][g] -= int'(0.95 * real'(p));
+    end
+    rclk_slew[2][0] = 2000;
+    rclk_center[2][0] += int'(2.6 * real'(p));
+    rclk_slew[3][1] = 4500;
+    rclk_center[3][1] -= int'(5.5 * real'(p));
+    start_job(0, 1'b0, 1300, 0, 0, 32'h0004_8000, CHECK_STRICT);
+    start_job(1, 1'b0, 1300, 0, 0, 32'h0004_9000, CHECK_STRICT);
+    start_job(2, 1'b0, 1300, 0, 0, 32'h0004_a000, CHECK_LOOSE);
+    start_job(3, 1'b0, 1300, 0, 0, 32'h0004_b000, CHECK_LOOSE);
+    wait_jobs(4'hf, 4000);
+    check_status_bits(0, 9'h000, 9'h03c);
+    check_status_bits(1, 9'h000, 9'h03c);
+    check_status_bits(2, 9'(1 << underrun_bit(0)), 9'h000);
+    check_status_bits(3, 9'(1 << overrun_bit(1)), 9'h000);
+
+    // Groups that far apart overflow the deskew queues, so the PHY restarts them
+    rclk_center[2][0] -= int'(2.6 * real'(p));
+    rclk_center[3][1] += int'(5.5 * real'(p));
+    restart_groups(4'hc);
+    for (int c = 0; c < CHANNELS; c++)
+      clear_status(c);
+    for (int c = 0; c < CHANNELS; c++)
+      start_job(c, 1'b0, 64, 16, 2, 32'h0004_c000 + 32'h100 * 32'(c), CHECK_STRICT);
+    wait_jobs(4'hf, 1000);
+
+    // Channels 0 and 1 back the other way, then two cycles with idle entries between bursts
+    for (int g = 0; g < 2; g++) begin
+      rclk_center[0][g] -= int'(0.95 * real'(p));
+      rclk_center[1][g] += int'(0.95 * real'(p));
+    end
+    start_job(0, 1'b0, 1300, 0, 0, 32'h0004_d000, CHECK_STRICT);
+    start_job(1, 1'b0, 1300, 0, 0, 32'h0004_e000, CHECK_STRICT);
+    wait_jobs(4'h3, 4000);
+    for (int g = 0; g < 2; g++) begin
+      rclk_slew[0][g] = 1500;
+      rclk_slew[1][g] = 1500;
+      rclk_center[0][g] += int'(1.9 * real'(p));
+      rclk_center[1][g] -= int'(1.9 * real'(p));
+    end
+    start_job(0, 1'b0, 1300, 100, 4, 32'h0005_0000, CHECK_STRICT);
+    start_job(1, 1'b0, 1300, 100, 4, 32'h0005_1000, CHECK_STRICT);
+    wait_jobs(4'h3, 4000);
+    check_status_bits(0, 9'h000, 9'h03c);
+    check_status_bits(1, 9'h000, 9'h03c);
+  endtask
+  // DR-2: the groups of a channel at opposite ends of the residency band; realignment after a group reset
+  task automatic test_deskew();
+    int p;
+    int side [CHANNELS];
+    watchdog_ns = 60000.0;
+    p = int'(period_ps);
+    side = '{1, -1, 1, -1};
+
+    rclk_center[0][0] = p / 20;
+    rclk_center[0][1] = p - p / 20;
+    rclk_center[1][0] = p - p / 20;
+    rclk_center[1][1] = p / 20;
+    rclk_center[2][0] = p * 3 / 10;
+    rclk_center[2][1] = p * 8 / 10;
+    rclk_center[3][0] = p * 6 / 10;
+    rclk_center[3][1] = p / 10;
+    restart_groups(4'hf);
+    for (int c = 0; c < CHANNELS; c++)
+      clear_status(c);
+
+    // Back to back, each pair of groups drifting apart by almost two cycles
+    for (int c = 0; c < CHANNELS; c++) begin
+      rclk_center[c][0] -= side[c] * int'(0.95 * real'(p));
+      rclk_center[c][1] += side[c] * int'(0.95 * real'(p));
+      start_job(c, 1'b0, 1400, 0, 0, 32'h0006_0000 + 32'h1000 * 32'(c), CHECK_STRICT);
+    end
+    wait_jobs(4'hf, 4000);
+    for (int c = 0; c < CHANNELS; c++)
+      check_status_bits(c, 9'h000, 9'h03c);
+
+    // Once the readers recentre, groups almost three cycles apart would overflow the deskew queues
+    for (int c = 0; c < CHANNELS; c++) begin
+      rclk_center[c][0] += side[c] * int'(0.95 * real'(p));
+      rclk_center[c][1] -= side[c] * int'(0.95 * real'(p));
+    end
+    restart_groups(4'hf);
+    for (int c = 0; c < CHANNELS; c++)
+      start_job(c, 1'b0, 400, 64, 2, 32'h0006_8000 + 32'h1000 * 32'(c), CHECK_STRICT);
+    wait_jobs(4'hf, 2000);
+
+    // A group reset in a continuous stream: deskew realigns once traffic pauses
+    for (int c = 0; c < CHANNELS; c++)
+      clear_status(c);
+    start_job(0, 1'b0, 900, 0, 0, 32'h0007_0000, CHECK_LOSSY);
+    start_job(1, 1'b0, 900, 0, 0, 32'h0007_1000, CHECK_STRICT);
+    start_job(2, 1'b0, 900, 0, 0, 32'h0007_2000, CHECK_LOSSY);
+    start_job(3, 1'b0, 900, 0, 0, 32'h0007_3000, CHECK_STRICT);
+    wait_core(200);
+    mid_core();
+    rclk_rst_n[0][0] = 1'b0;
+    rclk_rst_n[2][1] = 1'b0;
+    wait_core(60);
+    mid_core();
+    rclk_rst_n[0][0] = 1'b1;
+    rclk_rst_n[2][1] = 1'b1;
+    wait_jobs(4'hf, 4000);
+    wait_core(20);
+    start_job(0, 1'b0, 300, 50, 3, 32'h0007_8000, CHECK_STRICT);
+    start_job(2, 1'b0, 300, 50, 3, 32'h0007_9000, CHECK_STRICT);
+    wait_jobs(4'h5, 2000);
+    check_status_bits(0, 9'(1 << STATUS_GRP_RESET_A | 1 << STATUS_REALIGN), 9'h000);
+    check_status_bits(2, 9'(1 << (STATUS_GRP_RESET_A + 1) | 1 << STATUS_REALIGN), 9'h000);
+  endtask
+
+  // DR-3: rclk_a_rst_n in mid-burst and in mid-sweep, with a read in the first cycle after release
+  task automatic test_group_reset();
+    watchdog_ns = 60000.0;
+    for (int c = 0; c < CHANNELS; c++)
+      clear_status(c);
+
+    start_job(1, 1'b0, 260, 0, 0, 32'h0008_0000, CHECK_LOSSY);
+    start_job(0, 1'b0, 400, 0, 0, 32'h0008_1000, CHECK_STRICT);
+    wait_core(120);
+    mid_core();
+    rclk_rst_n[1][0] = 1'b0;
+    ring_check(partition_address(1, R_LIVE), 32'h1, 32'h7, "LIVE with group a in reset");
+    wait_jobs(4'h3, 2000);
+    wait_core(10);
+    mid_core();
+    rclk_rst_n[1][0] = 1'b1;
+    start_job(1, 1'b0, 1, 0, 0, 32'h0008_2000, CHECK_STRICT);
+    wait_job(1, 200);
+    start_job(1, 1'b0, 64, 16, 2, 32'h0008_2100, CHECK_STRICT);
+    wait_job(1, 1000);
+    check_status_bits(1, 9'h001, 9'h000);
+    clear_status(1);
+
+    // Mid-sweep: the sweep ends with ERROR and frees its engine
+    configure_sweep(16, 16, 32, 0, 15);
+    start_sweep(4'h4, 1'b0);
+    wait_read_phase(2, 2000);
+    ring_check(partition_address(2, R_LIVE), 32'h1c, 32'h1f, "LIVE during a sweep");
+    wait_core(150);
+    mid_core();
+    rclk_rst_n[2][0] = 1'b0;
+    expect_sweep_end(4'h4, 4'h4, 4000);
+    ring_check(REG_SWEEP_STATUS, 32'h0, 32'h3000, "engine busy after the failed sweep");
+    check_status_bits(2, 9'(1 << STATUS_TRN_ERROR | 1 << STATUS_GRP_RESET_A), 9'h000);
+    if (phy_status[2][1].taps_seen[2])
+      check_eye_tap(2, 1, 0, 1'b0);
+    wait_core(10);
+    mid_core();
+    rclk_rst_n[2][0] = 1'b1;
+    start_job(2, 1'b0, 1, 0, 0, 32'h0008_3000, CHECK_STRICT);
+    wait_job(2, 200);
+    clear_status(2);
+
+    configure_sweep(16, 16, 16, 0, 1);
+    start_sweep(4'h4, 1'b0);
+    expect_sweep_end(4'h4, 4'h0, 4000);
+    check_eye_tap(2, 0, 1, 1'b0);
+
+    // A sweep asked for while a group is in reset ends at once with an error
+    mid_core();
+    rclk_rst_n[3][1] = 1'b0;
+    wait_core(10);
+    start_sweep(4'h8, 1'b0);
+    expect_sweep_end(4'h8, 4'h8, 2000);
+    mid_core();
+    rclk_rst_n[3][1] = 1'b1;
+    wait_core(40);
+    start_job(3, 1'b0, 32, 0, 0, 32'h0008_4000, CHECK_STRICT);
+    wait_job(3, 1000);
+  endtask
+
+  // DR-4: ordinary reads outstanding as a sweep starts, training reads in flight as it ends
+  task automatic test_handoff();
+    watchdog_ns = 60000.0;
+    for (int c = 0; c < 2; c++)
+      for (int g = 0; g < 2; g++)
+        random_eyes(c, g, 0, 0, 1, 5);
+    configure_sweep(16, 16, 32, 0, 7);
+    control[1].ack_delay = 8'd40;
+
+    start_job(0, 1'b0, 3000, 500, 1, 32'h0009_0000, CHECK_STRICT);
+    start_job(1, 1'b1, 2500, 0, 0, 32'h0009_8000, CHECK_STRICT);
+    start_job(2, 1'b0, 2000, 0, 0, 32'h000a_0000, CHECK_STRICT);
+    wait_core(300);
+    start_sweep(4'h3, 1'b0);
+    expect_sweep_end(4'h3, 4'h0, 20000);
+    wait_jobs(4'h7, 20000);
+    if (mc_status[0].delivered != 32'd3000)
+      fail($sformatf("channel 0: %0d words delivered of 3000", mc_status[0].delivered));
+    for (int c = 0; c < 2; c++)
+      for (int g = 0; g < 2; g++) begin
+        check_eye_tap(c, g, 1, 1'b0);
+        check_eye_tap(c, g, 4, 1'b0);
+      end
+    start_job(1, 1'b0, 200, 0, 0, 32'h0009_8000, CHECK_STRICT);
+    wait_job(1, 1000);
+    control[1].ack_delay = 8'd2;
+  endtask
+
+  // DR-5: a user-pattern sweep with read gaps of every length, and pattern writes refused meanwhile
+  task automatic test_user_pattern();
+    logic [255:0] entry;
+    watchdog_ns = 80000.0;
+    for (int e = 0; e < 12; e++) begin
+      for (int s = 0; s < 8; s++)
+        entry[32*s +: 32] = 32'(next_random(test_random));
+      write_pattern_entry(e, entry);
+    end
+    check_pattern_entry(0);
+    check_pattern_entry(11);
+
+    random_eyes(0, 0, 28, 29, 30, 31);
+    random_eyes(0, 1, 28, 29, 30, 31);
+    control[0].training_gaps = 8'd12;
+    configure_sweep(12, 16, 64, 27, 31);
+    start_sweep(4'h1, 1'b1);
+    wait_read_phase(0, 2000);
+    entry = ~user_pattern[3];
+    ring_write(pattern_address(3, 7), entry[255:224], RING_BUSY);
+    ring_check(pattern_address(5, 2), user_pattern[5][95:64], '1, "pattern entry 5 during a user-pattern sweep");
+    expect_sweep_end(4'h1, 4'h0, 20000);
+    control[0].training_gaps = 8'd0;
+    check_pattern_entry(3);
+    for (int tap = 27; tap <= 31; tap++)
+      check_eye_tap(0, 0, tap, 1'b0);
+    check_eye_tap(0, 1, 27, 1'b0);
+    check_eye_tap(0, 1, 30, 1'b0);
+
+    // Entry 3 is intact in both stores: one user-pattern sweep on each engine
+    random_eyes(1, 0, 28, 29, 30, 31);
+    random_eyes(1, 1, 28, 29, 30, 31);
+    configure_sweep(12, 16, 64, 30, 30);
+    start_sweep(4'h3, 1'b1);
+    expect_sweep_end(4'h3, 4'h0, 8000);
+    for (int c = 0; c < 2; c++)
+      for (int g = 0; g < 2; g++)
+        check_eye_tap(c, g, 30, 1'b0);
+  endtask
+
+  // DR-12: mc_rd_ready low with a word due drops it and counts it
+  task automatic test_drops();
+    watchdog_ns = 40000.0;
+    for (int c = 0; c < CHANNELS; c++)
+      clear_status(c);
+
+    control[0] = '{pattern_words: 7'd64, ack_delay: 8'd2, ack_extra: 8'd0, training_gaps: 8'd0,
+                   ready_low_after: 16'd40, ready_low_cycles: 8'd5};
+    control[1] = '{pattern_words: 7'd64, ack_delay: 8'd2, ack_extra: 8'd0, training_gaps: 8'd0,
+                   ready_low_after: 16'd64, ready_low_cycles: 8'd8};
+    control[2] = '{pattern_words: 7'd64, ack_delay: 8'd2, ack_extra: 8'd0, training_gaps: 8'd0,
+                   ready_low_after: 16'd10, ready_low_cycles: 8'd1};
+    start_job(0, 1'b0, 100, 0, 0, 32'h000b_0000, CHECK_STRICT);
+    start_job(1, 1'b0, 64, 0, 0, 32'h000b_1000, CHECK_STRICT);
+    start_job(2, 1'b0, 50, 0, 0, 32'h000b_2000, CHECK_STRICT);
+    start_job(3, 1'b0, 50, 0, 0, 32'h000b_3000, CHECK_STRICT);
+    wait_jobs(4'hf, 2000);
+    wait_core(20);
+
+    if (mc_status[0].dropped != 32'd5 || mc_status[1].dropped != 32'd0 || mc_status[2].dropped != 32'd1)
+      fail($sformatf("words offered with mc_rd_ready low: %0d, %0d, %0d on channels 0 to 2, expected 5, 0, 1",
+                     mc_status[0].dropped, mc_status[1].dropped, mc_status[2].dropped));
+    ring_check(partition_address(0, R_DROP_COUNT), 32'd5, 32'hffff, "DROP_COUNT of channel 0");
+    ring_check(partition_address(1, R_DROP_COUNT), 32'd0, 32'hffff, "DROP_COUNT of channel 1");
+    ring_check(partition_address(2, R_DROP_COUNT), 32'd1, 32'hffff, "DROP_COUNT of channel 2");
+    ring_check(partition_address(3, R_DROP_COUNT), 32'd0, 32'hffff, "DROP_COUNT of channel 3");
+    check_status_bits(0, 9'(1 << STATUS_RD_DROP), 9'h000);
+    check_status_bits(1, 9'h000, 9'(1 << STATUS_RD_DROP));
+    check_status_bits(2, 9'(1 << STATUS_RD_DROP), 9'h000);
+    check_status_bits(3, 9'h000, 9'(1 << STATUS_RD_DROP));
+
+    // Any write clears DROP_COUNT; RD_DROP clears by writing one
+    ring_write(partition_address(0, R_DROP_COUNT), 32'h0);
+    ring_check(partition_address(0, R_DROP_COUNT), 32'd0, 32'hffff, "DROP_COUNT after a write");
+    ring_write(partition_address(0, R_STATUS), 32'(1 << STATUS_RD_DROP));
+    check_status_bits(0, 9'h000, 9'(1 << STATUS_RD_DROP));
+
+    // And counting starts again from zero
+    control[0].ready_low_cycles = 8'd3;
+    start_job(0, 1'b0, 100, 0, 0, 32'h000b_4000, CHECK_STRICT);
+    wait_job(0, 1000);
+    wait_core(20);
+    ring_check(partition_address(0, R_DROP_COUNT), 32'd3, 32'hffff, "DROP_COUNT of channel 0 after clearing");
+    for (int c = 0; c < 3; c++)
+      control[c].ready_low_after = 16'd0;
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    start_up();
+    case (test_name)
+      "workload": test_workload();
+      "repair": test_repair();
+      "sweep": test_sweep();
+      "write_level": test_write_level();
+      "ring": test_ring();
+      "resets": test_resets();
+      "start_phase": test_start_phase();
+      "deskew": test_deskew();
+      "group_reset": test_group_reset();
+      "handoff": test_handoff();
+      "user_pattern": test_user_pattern();
+      "drops": test_drops();
+      default: fail($sformatf("no test named %s", test_name));
+    endcase
+    wait_core(64);
+    if (error_count == 0)
+      $display("BENCH PASS");
+    else
+      $display("BENCH FAIL %0d errors in test %s", error_count, test_name);
+    $finish;
+  end
+
+endmodule
