@@ -35,11 +35,11 @@ Levels
    * - channel partition
      - ``hte_channel``
      - ``u_channel0`` to ``u_channel3`` in ``hte_top``
-     - about 23,000 each
+     - about 41,000 each (23,000 before the first synthesis)
    * - top
      - ``hte_top``
      - the block
-     - about 13,000 plus 10 SRAM macros
+     - about 29,000 plus 10 SRAM macros (13,000 before the first synthesis)
 
 Each level is hardened and signed off as a separate design. A partition is
 tested where it stands, by the top-level testbench.
@@ -821,40 +821,54 @@ and band, and block area = partitions + (top cells + macros) / 0.52 at 5:1.
      - First synthesis
    * - partition flops
      - 9,000
-     -
+     - 10,053
    * - partition cells
      - 23,000
-     -
+     - 41,140
    * - partition cell area (um2)
      - 4,400
-     -
+     - 5,875
    * - partition area at 58% (um2)
      - 7,590
-     -
+     - 11,892 (scan-sized cells)
    * - partition outline (um)
      - 80.7 x 94
-     -
+     - 101.95 x 116.64
    * - top flops
      - 4,100
-     -
+     - 4,327
    * - top cells
      - 13,000
-     -
+     - 28,942
    * - top cell area (um2)
      - 2,200
-     -
+     - 3,111
    * - macro area (um2)
      - 14,348
-     -
+     - 14,348
    * - block area (um2)
      - 62,183
-     -
+     - 95,290
    * - block outline at 5:1 (um)
      - 560 x 112
-     -
+     - 689.5 x 138.2
    * - top utilization
      - 51%
      -
+
+Both levels came out well above the estimate, and the planned sizes are
+corrected to the measured ones. Nothing was padded or cut to get there. A
+generic Yosys synthesis of the partition's units alone, without cell mapping,
+shows where the gates go: 29,100 for the partition, of which the two elastic
+buffers take 11,300, deskew 3,100, the two compare units 5,000 and the four
+repair units 4,100. Each of the 2 x 6 buffer entries holds a 304-bit word
+behind a load enable, and the enable muxes are a large part of the buffers.
+The cell mapping for 1.2 GHz then adds the buffers and inverters of the ABC
+speed script.
+
+Clock gating of each buffer entry in place of the load enables would remove
+most of the entry muxes. It is left as an option, because the entry clocks
+would then need their own balancing against the capture flops.
 
 Power
 -----
@@ -1118,7 +1132,8 @@ Budgets
    * - read latency
      - 9 cycles (8.15 planned)
    * - cells
-     - partition about 23,000, top about 13,000, about 105,000 in all
+     - partition about 41,000, top about 29,000, about 193,000 in all (the
+       estimate of 23,000, 13,000 and 105,000 corrected at the first synthesis)
    * - SLVT
      - at most 32% of cells
    * - utilization

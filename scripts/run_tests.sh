@@ -1,0 +1,67 @@
+#!/usr/bin/env bash
+# Test command: model, unit benches, sign-off function checks, flow through placement
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+# The flow runs at a pinned thread count, since placement repeats exactly only at one
+FLOW_THREADS=8
+THREADS="${CHECK_THREADS:-6}"
+OUT=build/ci
+rm -rf "$OUT" build/signoff-ci
+mkdir -p "$OUT"
+
+# A step writes its log and its status, so that lanes can run side by side
+step() {
+    local name="$1"
+    shift
+    local start=$SECONDS
+    if "$@" >"$OUT/$name.log" 2>&1; then
+        echo "PASS $name ($((SECONDS - start)) s)" | tee "$OUT/$name.status"
+    else
+        echo "FAIL $name ($((SECONDS - start)) s)" | tee "$OUT/$name.status"
+        return 1
+    fi
+}
+
+signoff_only() {
+    local level="$1" checks="$2"
+    signoff run "signoff/$level.toml" --only "$checks" -j "$THREADS" --out "build/signoff-ci/$level-$checks"
+}
+
+# Function lane: model, unit benches, then each level's bench and mutants
+function_lane() {
+    step model python3 -m pytest -q -p no:cacheprovider tests
+    step unit_read_path tests/unit/run_read_path.sh
+    step unit_channel tests/unit/run_channel.sh
+    step unit_top tests/unit/run_top_units.sh
+    step top_bench signoff_only hte_top lock,design,bench
+    step channel_bench signoff_only hte_channel lock,design,bench
+    step top_mutants signoff_only hte_top mutants
+    step channel_mutants signoff_only hte_channel mutants
+}
+
+# Flow lane: partition through placement, each flow check on its bad input,
+# early sign-off of both levels, floorplan and scan targets
+flow_lane() {
+    step flow make NUM_CORES="$FLOW_THREADS" ci-flow &&
+        step flow_checks make NUM_CORES="$FLOW_THREADS" ci-flow-cases
+    step early make NUM_CORES="$FLOW_THREADS" early
+    step floorplan make check-floorplan
+}
+
+function_lane &
+flow_lane &
+wait
+
+passed=$(cat "$OUT"/*.status | grep -c '^PASS')
+failed=$(cat "$OUT"/*.status | grep -c '^FAIL')
+for status in "$OUT"/*.status; do
+    if grep -q '^FAIL' "$status"; then
+        log="${status%.status}.log"
+        echo "--- last lines of $log"
+        tail -n 30 "$log"
+    fi
+done
+expected=12
+echo "ci: $passed passed, $failed failed of $expected steps"
+[ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
