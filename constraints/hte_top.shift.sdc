@@ -20,6 +20,9 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 # The tester keeps every reset released while the chains shift, so the bypassed reset paths hold still.
 set_case_analysis 1 [get_ports {core_rst_n ring_rst_n ch*_rclk_a_rst_n ch*_rclk_b_rst_n}]
+# The tester holds the function clocks low while the chains shift. The partitions
+# mux scan_clk in behind their own clock pins, so these pins carry no clock here.
+set_case_analysis 0 [get_ports {core_clk ring_clk ch*_rclk_a ch*_rclk_b}]
 
 # Drivers and loads
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
