@@ -6,53 +6,62 @@ OPENROAD ?= openroad
 PYTHON ?= python3
 
 ROOT := $(CURDIR)
+BUILD ?= build
+BUILD_PATH = $(abspath $(BUILD))
 STAGE := $(PYTHON) $(ROOT)/flow/scripts/stage.py
 export NUM_CORES
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) FLOW_VARIANT=base
 
-.PHONY: synth-channel synth-top place-channel place-top global-place-channel ci-flow early check-floorplan
+# Test command: model, benches, sign-off function checks, flow through placement
+.PHONY: ci
+ci:
+	scripts/run_tests.sh
+
+.PHONY: synth-channel synth-top floorplan-channel global-place-channel place-channel abstract-channel floorplan-top place-top ci-flow ci-flow-cases early check-floorplan pictures
 
 # Synthesis
 
 CHANNEL_RTL ?= $(shell flow/scripts/design_files.py designs/hte_channel.json)
 CHANNEL_SDC ?= constraints/hte_channel.func.sdc
-CHANNEL_ORFS := $(ROOT)/build/hte_channel/orfs/results/asap7/hte_channel/base
-CHANNEL_SYNTH_ARGS = DESIGN_CONFIG=$(ROOT)/flow/hte_channel/config.mk WORK_HOME=$(ROOT)/build/hte_channel/orfs \
+CHANNEL_ORFS := $(BUILD_PATH)/hte_channel/orfs/results/asap7/hte_channel/base
+CHANNEL_SYNTH_ARGS = DESIGN_CONFIG=$(ROOT)/flow/hte_channel/config.mk WORK_HOME=$(BUILD_PATH)/hte_channel/orfs \
 	VERILOG_FILES="$(addprefix $(ROOT)/,$(CHANNEL_RTL))" SDC_FILE=$(ROOT)/$(CHANNEL_SDC)
 CHANNEL_SYNTH_INPUTS = $(CHANNEL_RTL) $(CHANNEL_SDC) flow/hte_channel/config.mk
 
 synth-channel:
-	$(STAGE) --out build/hte_channel/results/1_2_yosys.v $(addprefix --in ,$(CHANNEL_SYNTH_INPUTS)) \
-	  --log build/hte_channel/logs/1_2_yosys.log -- \
+	$(STAGE) --out $(BUILD)/hte_channel/results/1_2_yosys.v $(addprefix --in ,$(CHANNEL_SYNTH_INPUTS)) \
+	  --log $(BUILD)/hte_channel/logs/1_2_yosys.log -- \
 	  sh -c '$(ORFS) $(CHANNEL_SYNTH_ARGS) clean_synth && $(ORFS) $(CHANNEL_SYNTH_ARGS) $(CHANNEL_ORFS)/1_2_yosys.v && \
-	  cp $(CHANNEL_ORFS)/1_2_yosys.v build/hte_channel/results/1_2_yosys.v && \
-	  cp $(ROOT)/build/hte_channel/orfs/reports/asap7/hte_channel/base/synth_stat.txt build/hte_channel/results/1_synth_stat.txt'
+	  cp $(CHANNEL_ORFS)/1_2_yosys.v $(BUILD)/hte_channel/results/1_2_yosys.v && \
+	  cp $(BUILD_PATH)/hte_channel/orfs/reports/asap7/hte_channel/base/synth_stat.txt $(BUILD)/hte_channel/results/1_synth_stat.txt'
 
 TOP_RTL ?= $(shell flow/scripts/design_files.py designs/hte_top.json)
 TOP_SDC ?= constraints/hte_top.func.sdc
-TOP_ORFS := $(ROOT)/build/hte_top/orfs/results/asap7/hte_top/base
-TOP_SYNTH_ARGS = DESIGN_CONFIG=$(ROOT)/flow/hte_top/config.mk WORK_HOME=$(ROOT)/build/hte_top/orfs \
+TOP_ORFS := $(BUILD_PATH)/hte_top/orfs/results/asap7/hte_top/base
+TOP_SYNTH_ARGS = DESIGN_CONFIG=$(ROOT)/flow/hte_top/config.mk WORK_HOME=$(BUILD_PATH)/hte_top/orfs \
 	VERILOG_FILES="$(addprefix $(ROOT)/,$(TOP_RTL))" SDC_FILE=$(ROOT)/$(TOP_SDC)
-TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) flow/hte_top/config.mk
+TOP_SYNTH_INPUTS = $(TOP_RTL) $(TOP_SDC) flow/hte_top/config.mk flow/scripts/drop_block_parameters.py
 
 synth-top:
-	$(STAGE) --out build/hte_top/results/1_2_yosys.v $(addprefix --in ,$(TOP_SYNTH_INPUTS)) \
-	  --log build/hte_top/logs/1_2_yosys.log -- \
+	$(STAGE) --out $(BUILD)/hte_top/results/1_2_yosys.v $(addprefix --in ,$(TOP_SYNTH_INPUTS)) \
+	  --log $(BUILD)/hte_top/logs/1_2_yosys.log -- \
 	  sh -c '$(ORFS) $(TOP_SYNTH_ARGS) clean_synth && $(ORFS) $(TOP_SYNTH_ARGS) $(TOP_ORFS)/1_2_yosys.v && \
-	  cp $(TOP_ORFS)/1_2_yosys.v build/hte_top/results/1_2_yosys.v && \
-	  cp $(ROOT)/build/hte_top/orfs/reports/asap7/hte_top/base/synth_stat.txt build/hte_top/results/1_synth_stat.txt'
+	  $(PYTHON) flow/scripts/drop_block_parameters.py hte_channel $(TOP_ORFS)/1_2_yosys.v $(BUILD)/hte_top/results/1_2_yosys.v && \
+	  cp $(BUILD_PATH)/hte_top/orfs/reports/asap7/hte_top/base/synth_stat.txt $(BUILD)/hte_top/results/1_synth_stat.txt'
 
 # Placement stages in openroad, each rerun only when its inputs change
 
-LOAD = flow/scripts/load.tcl
-OUTLINE_INPUTS = flow/scripts/outline.tcl build/hte_channel/results/1_synth_stat.txt build/hte_top/results/1_synth_stat.txt
+LOAD = flow/scripts/load.tcl flow/scripts/checks.tcl
+OUTLINE_INPUTS = flow/scripts/outline.tcl $(BUILD)/hte_channel/results/1_synth_stat.txt $(BUILD)/hte_top/results/1_synth_stat.txt
 
-# $(call openroad_stage,LEVEL,SDC,OUTPUT,SCRIPT,INPUTS)
-openroad_stage = $(STAGE) --out build/$(1)/results/$(3).odb $(addprefix --in ,$(4) $(5) $(LOAD) flow/$(1)/settings.tcl $(2)) \
-	--set FLOW_LEVEL=$(1) --set RESULTS_DIR=build/$(1)/results --set SDC_FILE=$(2) --env FLOW_HOME=$(FLOW_HOME) \
-	--env NUM_CORES=$(NUM_CORES) --log build/$(1)/logs/$(3).log -- $(OPENROAD) -no_splash -exit $(4)
+# $(call openroad_stage,LEVEL,SDC,OUTPUT,SCRIPT,INPUTS[,SETTINGS])
+# OUTPUT is a file name under results, with .odb taken as the default suffix.
+openroad_stage = $(STAGE) --out $(BUILD)/$(1)/results/$(if $(suffix $(3)),$(3),$(3).odb) \
+	$(addprefix --in ,$(4) $(5) $(LOAD) flow/$(1)/settings.tcl $(2)) $(addprefix --set ,$(6)) \
+	--set FLOW_LEVEL=$(1) --set RESULTS_DIR=$(BUILD)/$(1)/results --set SDC_FILE=$(2) --env FLOW_HOME=$(FLOW_HOME) \
+	--env NUM_CORES=$(NUM_CORES) --log $(BUILD)/$(1)/logs/$(basename $(3)).log -- $(OPENROAD) -no_splash -exit $(4)
 
-CHANNEL_RESULTS = build/hte_channel/results
+CHANNEL_RESULTS = $(BUILD)/hte_channel/results
 
 floorplan-channel: synth-channel synth-top
 	$(call openroad_stage,hte_channel,$(CHANNEL_SDC),2_floorplan,flow/hte_channel/floorplan.tcl,$(CHANNEL_RESULTS)/1_2_yosys.v $(OUTLINE_INPUTS))
@@ -65,3 +74,58 @@ global-place-channel: floorplan-channel
 
 place-channel: global-place-channel
 	$(call openroad_stage,hte_channel,$(CHANNEL_SDC),3_place,flow/scripts/place.tcl,$(CHANNEL_RESULTS)/3_1_global_place.odb flow/scripts/timing.tcl)
+
+# Partition views for the top, from the placed partition: one corner a session
+
+CORNERS = SS TT FF
+
+abstract-channel: place-channel
+	$(call openroad_stage,hte_channel,$(CHANNEL_SDC),hte_channel.lef,flow/scripts/abstract_lef.tcl,$(CHANNEL_RESULTS)/3_place.odb)
+	$(foreach corner,$(CORNERS),$(call openroad_stage,hte_channel,$(CHANNEL_SDC),hte_channel_$(corner).lib,flow/scripts/timing_model.tcl,$(CHANNEL_RESULTS)/3_place.odb,FLOW_CORNER=$(corner)) && ) true
+
+# Top placement stages
+
+TOP_RESULTS = $(BUILD)/hte_top/results
+TOP_VIEWS = $(CHANNEL_RESULTS)/hte_channel.lef $(CHANNEL_RESULTS)/hte_channel_SS.lib
+
+floorplan-top: synth-channel synth-top abstract-channel
+	$(call openroad_stage,hte_top,$(TOP_SDC),2_floorplan,flow/hte_top/floorplan.tcl,$(TOP_RESULTS)/1_2_yosys.v $(TOP_VIEWS) $(OUTLINE_INPUTS))
+	$(call openroad_stage,hte_top,$(TOP_SDC),2_pins,flow/hte_top/pins.tcl,$(TOP_RESULTS)/2_floorplan.odb $(TOP_VIEWS))
+	$(call openroad_stage,hte_top,$(TOP_SDC),2_pdn,flow/hte_top/pdn.tcl,$(TOP_RESULTS)/2_pins.odb $(TOP_VIEWS))
+
+place-top: floorplan-top
+	$(call openroad_stage,hte_top,$(TOP_SDC),2_scan,flow/scripts/scan.tcl,$(TOP_RESULTS)/2_pdn.odb $(TOP_VIEWS))
+	$(call openroad_stage,hte_top,$(TOP_SDC),3_1_global_place,flow/scripts/global_place.tcl,$(TOP_RESULTS)/2_scan.odb flow/scripts/timing.tcl $(TOP_VIEWS))
+	$(call openroad_stage,hte_top,$(TOP_SDC),3_place,flow/scripts/place.tcl,$(TOP_RESULTS)/3_1_global_place.odb flow/scripts/timing.tcl $(TOP_VIEWS))
+
+# Checks
+
+# The partition through detailed placement, stopped by the flow's own checks
+# (SDC objects, unconstrained endpoints, macros, supplies)
+ci-flow: place-channel
+
+# Each of those checks, and the floorplan check, on its bad input
+ci-flow-cases: place-channel
+	BUILD=$(BUILD) NUM_CORES=$(NUM_CORES) tests/flow/run_checks.sh
+
+early: place-channel synth-top
+	signoff run signoff/hte_channel.toml -j $(NUM_CORES) --early $(CHANNEL_RESULTS)/3_place.odb --out $(BUILD)/signoff-early/hte_channel
+	signoff run signoff/hte_top.toml -j $(NUM_CORES) --early $(TOP_RESULTS)/1_2_yosys.v --out $(BUILD)/signoff-early/hte_top
+
+# A level without a placed database fails here. CI places only the partition
+# and narrows the list: make check-floorplan FLOORPLAN_LEVELS=hte_channel
+FLOORPLAN_LEVELS ?= hte_channel hte_top
+
+check-floorplan:
+	status=0; for level in $(FLOORPLAN_LEVELS); do \
+	  $(OPENROAD) -python -no_splash -exit scripts/check_floorplan.py $$level $(BUILD)/$$level/results/3_place.odb || status=1; \
+	done; exit $$status
+
+# Pictures of the placed levels for the run records
+PYTHON_EXE ?= python3
+
+pictures:
+	PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -python -no_splash -exit scripts/layout_picture.py \
+	  $(CHANNEL_RESULTS)/3_place.odb runs/hte_channel_placed.png 500
+	PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -python -no_splash -exit scripts/layout_picture.py \
+	  $(TOP_RESULTS)/3_place.odb runs/hte_top_placed.png 1200

@@ -6,3 +6,11 @@ channel_placement_a,hte_channel,global placement,-0.181,-60.158,,,,6822,
 channel_placement_a,hte_channel,detailed placement,-0.083,-29.376,,,,6835.3,43995
 channel_placement_b,hte_channel,global placement,-0.127,-51.694,,,,6782,
 channel_placement_b,hte_channel,detailed placement,-0.047,-11.183,,,,6792.5,44319
+channel_registered_start,hte_channel,global placement,0.014,0,,,,,
+channel_registered_start,hte_channel,detailed placement,0.011,0,,,,,
+channel_placement_d,hte_channel,global placement,0.001,0,,,,6782.8,44172
+channel_placement_d,hte_channel,detailed placement,0.010,0,,,,6782.8,44172
+top_placement_a,hte_top,global placement,-0.063,-13.851,,,,,
+top_placement_a,hte_top,detailed placement,0.000,0,,,,,
+top_placement_b,hte_top,global placement,-0.040,-13.104,,,,4902.4,49117
+top_placement_b,hte_top,detailed placement,0.000,0,,,,4921.2,49181

@@ -27,6 +27,16 @@ SCAN_CHAINS = {
     "hte_channel": {"rclk_a": [0, 1], "rclk_b": [2, 3], "core_clk": [4, 5, 6, 7]},
     "hte_top": {"core_clk": [32, 33, 34], "ring_clk": [35]},
 }
+TOP_EDGES = [
+    (r"^ch(\d)_(phy_|rclk_)", "south", {"M5", "M7"}),
+    (r"^ch(\d)_mc_", "north", {"M5", "M7"}),
+    (r"^ring_in_", "west", {"M4"}),
+    (r"^ring_out_", "east", {"M4"}),
+    (r"^core_clk$", "south", {"M5", "M7"}),
+    (r"^(ring_clk|scan_clk|scan_en|test_mode|core_rst_n|ring_rst_n|scan_in|scan_out)", "north", {"M5", "M7"}),
+]
+PARTITION_ORIENT = {"u_channel0": "MY", "u_channel1": "MY", "u_channel2": "R0", "u_channel3": "R0"}
+STORE_STACK_HEIGHT = 94.0
 CHANNEL_EDGES = [
     (r"^(phy_|rclk_)", "south", {"M3", "M5"}),
     (r"^mc_", "north", {"M3", "M5"}),
@@ -81,6 +91,117 @@ def pin_layers(bterm):
     return layers
 
 
+
+def box_of(inst):
+    box = inst.getBBox()
+    return box.xMin(), box.yMin(), box.xMax(), box.yMax()
+
+
+def check_top(block, um, um2, cells, macros, core_area, legal):
+    """Partitions, SRAM row, keep-outs, top utilization and top pins."""
+    partitions = {inst.getName(): inst for inst in macros if inst.getMaster().getName() == "hte_channel"}
+    check(sorted(partitions) == sorted(PARTITION_ORIENT), f"partitions {sorted(partitions)}")
+    for name, orient in PARTITION_ORIENT.items():
+        if name in partitions:
+            check(partitions[name].getOrient() == orient,
+                  f"{name} {partitions[name].getOrient()}, planned {orient}")
+    if len(partitions) == 4:
+        boxes = [box_of(partitions[name]) for name in sorted(partitions)]
+        check(len({box[1] for box in boxes}) == 1 and um(boxes[0][1] - block.getCoreArea().yMin()) < 5.0,
+              f"partitions in one row on the south edge, at y = {um(boxes[0][1]):.3f} um")
+        gaps = [um(boxes[1][0] - boxes[0][2]), um(boxes[3][0] - boxes[2][2])]
+        check(all(0 < gap <= PARTITION_GAP_MAX for gap in gaps),
+              f"channels ch0|ch1 and ch2|ch3 {gaps[0]:.3f} and {gaps[1]:.3f} um, at most {PARTITION_GAP_MAX}")
+        centre = (boxes[1][2], boxes[2][0])
+    else:
+        centre = (block.getCoreArea().xMin(), block.getCoreArea().xMax())
+
+    # Eye maps: each channel's pair faces across a pin channel, pins on the
+    # left edge, so group 0 is mirrored and stands west of group 1
+    eye_maps = {}
+    stores = []
+    for inst in macros:
+        name = inst.getName().replace("\\", "")
+        match = re.match(r"g_channel\[(\d)\]\.g_group\[(\d)\]", name)
+        if inst.getMaster().getName() == "fakeram_256x128" and match:
+            eye_maps[(int(match.group(1)), int(match.group(2)))] = inst
+        elif inst.getMaster().getName() == "fakeram7_64x256":
+            stores.append(inst)
+    check(len(eye_maps) == 8 and len(stores) == 2, f"{len(eye_maps)} eye maps and {len(stores)} pattern stores")
+    for channel in range(4):
+        if (channel, 0) not in eye_maps or (channel, 1) not in eye_maps:
+            continue
+        west, east = eye_maps[(channel, 0)], eye_maps[(channel, 1)]
+        gap = um(box_of(east)[0] - box_of(west)[2])
+        check(west.getOrient() == "MY" and east.getOrient() == "R0" and gap >= 2 * MACRO_KEEP_OUT
+              and box_of(west)[1] == box_of(east)[1],
+              f"eye maps of ch{channel} {west.getOrient()} and {east.getOrient()}, facing across {gap:.2f} um")
+    sram = list(eye_maps.values()) + stores
+    check(all(centre[0] < box_of(inst)[0] and box_of(inst)[2] < centre[1] for inst in sram),
+          "SRAMs between the partitions")
+    # The stores' pins are on their west edge as drawn, which faces the engines
+    check(all(inst.getOrient() == "R0" for inst in stores),
+          f"pattern stores {sorted(str(inst.getOrient()) for inst in stores)}, planned R0 with pins toward the engines")
+    if len(stores) == 2:
+        lower, upper = sorted(stores, key=lambda inst: box_of(inst)[1])
+        core_height = um(block.getCoreArea().dy())
+        stacked = box_of(lower)[0] == box_of(upper)[0] and box_of(lower)[3] == box_of(upper)[1]
+        side_by_side = box_of(lower)[1] == box_of(upper)[1]
+        planned = "stacked" if core_height >= STORE_STACK_HEIGHT else "side by side"
+        check(stacked if planned == "stacked" else side_by_side,
+              f"pattern stores {'stacked' if stacked else 'side by side' if side_by_side else 'apart'}, "
+              f"planned {planned} in a core {core_height:.1f} um tall")
+
+    # Keep-outs: no cell within the halo of a macro, once cells are legal
+    placed = cells if legal else []
+    if not legal:
+        print("      keep-outs are judged on the detailed placement only")
+    keep_out = int(MACRO_KEEP_OUT * block.getDbUnitsPerMicron())
+    intruders = []
+    for inst in placed:
+        if inst.getPlacementStatus() == "NONE":
+            continue
+        x0, y0, x1, y1 = box_of(inst)
+        for macro in macros:
+            mx0, my0, mx1, my1 = box_of(macro)
+            if x0 < mx1 + keep_out and mx0 - keep_out < x1 and y0 < my1 + keep_out and my0 - keep_out < y1:
+                intruders.append(inst.getName())
+                break
+    check(not intruders, f"{len(intruders)} cells inside a macro's {MACRO_KEEP_OUT} um keep-out {intruders[:5]}")
+
+    # Utilization of the top's own area: its cells and SRAMs over the core without the partitions
+    own_area = core_area - sum(um2((box[2] - box[0]) * (box[3] - box[1]))
+                               for box in (box_of(inst) for inst in partitions.values()))
+    used = sum(um2(inst.getMaster().getWidth() * inst.getMaster().getHeight()) for inst in cells + sram)
+    check(used / own_area <= TOP_UTILIZATION_MAX,
+          f"top utilization {used / own_area:.3f} of {own_area:.0f} um2 outside the partitions, at most {TOP_UTILIZATION_MAX}")
+
+    # Pins: by edge, and a channel's PHY and controller pins over that channel
+    misplaced = []
+    unplaced = []
+    for bterm in block.getBTerms():
+        if bterm.getSigType() in ("POWER", "GROUND"):
+            continue
+        if not bterm.getBPins() or bterm.getBPins()[0].getPlacementStatus() == "NONE":
+            unplaced.append(bterm.getName())
+            continue
+        for pattern, side, layers in TOP_EDGES:
+            match = re.match(pattern, bterm.getName())
+            if match:
+                ok = edge_of(block, bterm) == side and pin_layers(bterm) <= layers
+                if ok and pattern.startswith("^ch"):
+                    partition = partitions.get(f"u_channel{match.group(1)}")
+                    box = bterm.getBBox()
+                    ok = partition is not None and box_of(partition)[0] <= box.xMin() and box.xMax() <= box_of(partition)[2]
+                if not ok:
+                    misplaced.append(bterm.getName())
+                break
+        else:
+            misplaced.append(bterm.getName())
+    check(not unplaced, f"{len(unplaced)} unplaced pins {unplaced[:5]}")
+    check(not misplaced, f"{len(misplaced)} pins off their edge, layer or channel {misplaced[:5]}")
+
+
 def main():
     if len(sys.argv) != 3:
         sys.exit("usage: check_floorplan.py LEVEL DATABASE")
@@ -129,6 +250,7 @@ def main():
     else:
         ratio = die.dx() / die.dy()
         check(BLOCK_RATIO[0] <= ratio <= BLOCK_RATIO[1], f"outline ratio {ratio:.2f}, planned 5:1")
+        check_top(block, um, um2, cells, macros, core_area, os.path.basename(path) == "3_place.odb")
 
     # Routing layers
     top_layer, supply_layer = LAYERS[level]

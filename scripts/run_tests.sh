@@ -5,7 +5,7 @@ cd "$(dirname "$0")/.."
 
 # The flow runs at a pinned thread count, since placement repeats exactly only at one
 FLOW_THREADS=8
-THREADS="${CHECK_THREADS:-6}"
+THREADS="${CHECK_THREADS:-4}"
 OUT=build/ci
 rm -rf "$OUT" build/signoff-ci
 mkdir -p "$OUT"
@@ -28,28 +28,34 @@ signoff_only() {
     signoff run "signoff/$level.toml" --only "$checks" -j "$THREADS" --out "build/signoff-ci/$level-$checks"
 }
 
-# Function lane: model, unit benches, then each level's bench and mutants
-function_lane() {
+# Function lanes: model and unit benches, then each level's bench and mutants
+top_lane() {
     step model python3 -m pytest -q -p no:cacheprovider tests
     step unit_read_path tests/unit/run_read_path.sh
     step unit_channel tests/unit/run_channel.sh
     step unit_top tests/unit/run_top_units.sh
     step top_bench signoff_only hte_top lock,design,bench
-    step channel_bench signoff_only hte_channel lock,design,bench
     step top_mutants signoff_only hte_top mutants
+}
+
+channel_lane() {
+    step channel_bench signoff_only hte_channel lock,design,bench
     step channel_mutants signoff_only hte_channel mutants
 }
 
 # Flow lane: partition through placement, each flow check on its bad input,
-# early sign-off of both levels, floorplan and scan targets
+# early sign-off of both levels, floorplan and scan targets, four-state reset
+# check of the synthesized netlists
 flow_lane() {
     step flow make NUM_CORES="$FLOW_THREADS" ci-flow &&
         step flow_checks make NUM_CORES="$FLOW_THREADS" ci-flow-cases
     step early make NUM_CORES="$FLOW_THREADS" early
-    step floorplan make check-floorplan
+    step floorplan make check-floorplan FLOORPLAN_LEVELS=hte_channel
+    step reset_x scripts/check_reset_x.sh
 }
 
-function_lane &
+top_lane &
+channel_lane &
 flow_lane &
 wait
 
@@ -62,6 +68,6 @@ for status in "$OUT"/*.status; do
         tail -n 30 "$log"
     fi
 done
-expected=12
+expected=13
 echo "ci: $passed passed, $failed failed of $expected steps"
 [ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]

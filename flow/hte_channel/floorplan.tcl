@@ -17,5 +17,7 @@ repair_tie_fanout -separation 2.0 [get_lib_pins TIEHIx1_ASAP7_75t_L/H]
 # Taps
 tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell
 
+source flow/scripts/checks.tcl
+check_macros
 report_design_area
 write_db $results/2_floorplan.odb

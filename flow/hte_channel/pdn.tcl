@@ -20,5 +20,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 pdngen
 check_power_grid -net VDD
 check_power_grid -net VSS
+source flow/scripts/checks.tcl
+check_supplies
 
 write_db $results/2_pdn.odb

@@ -2,13 +2,16 @@
 
 # Views
 set macro_views {}
+set block_views {}
 
 # Floorplan
 set tap_cell TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Pins
-set edge_layers_vertical {M5 M3}
+# South and north pins use M5 alone: a mirrored copy can be put on the top's
+# tracks for one vertical pitch, not for M3 and M5 at once.
+set edge_layers_vertical {M5}
 set edge_layers_horizontal {M4}
 
 # Power grid

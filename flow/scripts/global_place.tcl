@@ -7,7 +7,12 @@ buffer_ports
 global_placement -density $place_density -timing_driven -routability_driven -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 
+# Port and timing-driven buffers come without supplies
+global_connect
+check_supplies
+
 report_design_area
 report_worst_slack -max
 report_tns
+utl::info FLW 18 "[sta::endpoint_violation_count max] endpoints fail setup"
 write_db $results/3_1_global_place.odb

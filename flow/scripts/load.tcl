@@ -2,6 +2,7 @@
 set level $::env(FLOW_LEVEL)
 set results $::env(RESULTS_DIR)
 set platform $::env(FLOW_HOME)/platforms/asap7
+set corner [expr {[info exists ::env(FLOW_CORNER)] ? $::env(FLOW_CORNER) : "SS"}]
 source flow/$level/settings.tcl
 source $platform/liberty_suppressions.tcl
 
@@ -10,14 +11,14 @@ foreach vt {L R SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
-# SS libraries only: placement is repaired at the slow corner
+# One corner a session, SS unless a view is written: placement is repaired at the slow corner
 foreach vt {LVT RVT SLVT} {
-  foreach lib [lsort [glob $platform/lib/NLDM/asap7sc7p5t_{AO,INVBUF,OA,SIMPLE,SEQ}_${vt}_SS_nldm_*]] {
-    read_liberty $lib
+  foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+    read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib*]
   }
 }
 
-foreach macro $macro_views {
+foreach macro [concat $macro_views $block_views] {
   read_lef [lindex $macro 0]
   read_liberty [lindex $macro 1]
 }

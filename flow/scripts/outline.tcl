@@ -24,7 +24,7 @@ set scan_growth [expr {[[[ord::get_db] findMaster SDFHx1_ASAP7_75t_L] getWidth] 
 set scan_growth [expr {$scan_growth * 0.27 / [[ord::get_db_tech] getDbUnitsPerMicron]}]
 
 foreach synth_level {hte_channel hte_top} {
-  set stat [open build/$synth_level/results/1_synth_stat.txt]
+  set stat [open [file dirname [file dirname $results]]/$synth_level/results/1_synth_stat.txt]
   set cell_area($synth_level) 0.0
   set macro_area($synth_level) 0.0
   while {[gets $stat line] >= 0} {

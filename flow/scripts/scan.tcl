@@ -1,7 +1,8 @@
 # Scan flops in place of plain ones, and the plan of the chains
 source flow/scripts/load.tcl
 read_db $results/2_pdn.odb
-read_sdc $::env(SDC_FILE)
+source flow/scripts/checks.tcl
+read_sdc_checked $::env(SDC_FILE)
 
 set block [ord::get_db_block]
 set scan_enable [[$block findBTerm scan_en] getNet]

@@ -1,5 +1,6 @@
 # Slow corner timing for placement and repair
-read_sdc $::env(SDC_FILE)
+source flow/scripts/checks.tcl
+read_sdc_checked $::env(SDC_FILE)
 source $platform/setRC.tcl
 
 # The flow repairs at 25 ps setup uncertainty and 5% OCV whatever the SDC says
@@ -16,3 +17,5 @@ foreach macro $macro_views {
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+check_constrained

@@ -1,0 +1,30 @@
+# hte_top stage settings
+
+# Views
+set macro_views [list \
+  [list $platform/lef/fakeram_256x128.lef $platform/lib/NLDM/fakeram_256x128.lib] \
+  [list $platform/lef/fakeram7_64x256.lef $platform/lib/NLDM/fakeram7_64x256.lib]]
+set channel_views [file dirname [file dirname $results]]/hte_channel/results
+set block_views [list [list $channel_views/hte_channel.lef $channel_views/hte_channel_$corner.lib]]
+
+# Floorplan
+set tap_cell TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Pins
+set edge_layers_vertical {M5}
+set edge_layers_horizontal {M4}
+
+# Power grid
+set supply_pin_layer M9
+
+# Scan: scan_in and scan_out bits of each clock root's chains
+set scan_chains {core_clk {32 33 34} ring_clk {35}}
+
+# Routing
+set min_routing_layer M2
+set max_routing_layer M7
+
+# Placement
+set place_density 0.70
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* SDFL* DHL* DLL*}
