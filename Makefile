@@ -17,6 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) FLOW_VARIANT=base
 ci:
 	scripts/run_tests.sh
 
+.PHONY: stitch-channel check-scan-channel check-reset-x
 .PHONY: synth-channel synth-top floorplan-channel global-place-channel place-channel abstract-channel floorplan-top place-top ci-flow ci-flow-cases early check-floorplan pictures
 
 # Synthesis
@@ -75,6 +76,14 @@ global-place-channel: floorplan-channel
 place-channel: global-place-channel
 	$(call openroad_stage,hte_channel,$(CHANNEL_SDC),3_place,flow/scripts/place.tcl,$(CHANNEL_RESULTS)/3_1_global_place.odb flow/scripts/timing.tcl)
 
+# Scan chains stitched by location, and a shift simulation through each
+
+stitch-channel: place-channel
+	$(call openroad_stage,hte_channel,$(CHANNEL_SDC),3_stitch,flow/scripts/stitch.tcl,$(CHANNEL_RESULTS)/3_place.odb $(CHANNEL_RESULTS)/2_scan_chains.json)
+
+check-scan-channel: stitch-channel
+	BUILD=$(BUILD) scripts/check_scan_shift.sh hte_channel $(CHANNEL_RESULTS)/3_stitch.odb
+
 # Partition views for the top, from the placed partition: one corner a session
 
 CORNERS = SS TT FF
@@ -129,3 +138,7 @@ pictures:
 	  $(CHANNEL_RESULTS)/3_place.odb runs/hte_channel_placed.png 500
 	PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -python -no_splash -exit scripts/layout_picture.py \
 	  $(TOP_RESULTS)/3_place.odb runs/hte_top_placed.png 1200
+
+# Four-state simulation of both synthesized netlists: no control output unknown after reset
+check-reset-x: synth-channel synth-top
+	BUILD=$(BUILD) scripts/check_reset_x.sh

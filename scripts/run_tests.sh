@@ -43,15 +43,20 @@ channel_lane() {
     step channel_mutants signoff_only hte_channel mutants
 }
 
-# Flow lane: partition through placement, each flow check on its bad input,
-# early sign-off of both levels, floorplan and scan targets, four-state reset
-# check of the synthesized netlists
+# Flow lane: partition through placement, then side by side each flow check
+# on its bad input, the floorplan and scan targets with a shift simulation
+# through the stitched chains, early sign-off of both levels, and the
+# four-state reset check of the synthesized netlists
 flow_lane() {
-    step flow make NUM_CORES="$FLOW_THREADS" ci-flow &&
+    step flow make NUM_CORES="$FLOW_THREADS" ci-flow || return
+    (
         step flow_checks make NUM_CORES="$FLOW_THREADS" ci-flow-cases
-    step early make NUM_CORES="$FLOW_THREADS" early
-    step floorplan make check-floorplan FLOORPLAN_LEVELS=hte_channel
-    step reset_x scripts/check_reset_x.sh
+        step floorplan make check-floorplan FLOORPLAN_LEVELS=hte_channel
+        step scan make NUM_CORES="$FLOW_THREADS" check-scan-channel
+    ) &
+    step early make NUM_CORES="$FLOW_THREADS" early &
+    step reset_x make check-reset-x &
+    wait
 }
 
 top_lane &
@@ -68,6 +73,6 @@ for status in "$OUT"/*.status; do
         tail -n 30 "$log"
     fi
 done
-expected=13
+expected=14
 echo "ci: $passed passed, $failed failed of $expected steps"
 [ "$failed" -eq 0 ] && [ "$passed" -eq "$expected" ]
