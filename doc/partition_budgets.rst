@@ -102,6 +102,19 @@ The figures above are estimates until the top is placed. The top's own
 sign-off times the partitions through their Liberty views, so it shows any
 budget that the top's layout does not keep.
 
+At the first placement of the top (run b of the top placement record) the
+top spends more than its 500 ps on two of these ports. The pattern reaches
+the ``trn_pattern`` pins of ch3 at 621.5 ps, and ``trn_advance`` takes 582 ps
+from the ch0 pin to the engine registers. Both loops still close at the top,
+with 33 ps and 0.3 ps to spare, because the Liberty view of the placed
+partition carries the partition's real delay behind each pin, which is shorter
+than its budget. The partition's own sign-off at 500 ps is therefore
+optimistic for these pins, and the budgets must be split again before the
+clock trees are balanced: either the partition takes ``trn_pattern`` and
+``trn_phase`` straight into a register at the pin and accepts an input budget
+of about 650 ps, or the top gives the advance and pattern wires a stronger
+repeater plan. The 100 ps of cross-level skew is not yet in these figures.
+
 Read capture against the pin edge
 ---------------------------------
 
