@@ -88,6 +88,10 @@ module hte_mc_model
   logic        ready_low_done = 1'b0;
   realtime     previous_edge = 0.0;
 
+  // Last ordinary read offered, for the check that a burst arrives unbroken
+  longint      previous_issue = -100;
+  longint      previous_arrival = -100;
+
   initial begin
     mc_rd_ready = 1'b1;
     mc_wr_data = '0;
@@ -154,6 +158,11 @@ module hte_mc_model
     case (waiting[0].check)
       CHECK_STRICT: begin
         entry = waiting.pop_front();
+        if (entry.cycle == previous_issue + 1 && core_cycle != previous_arrival + 1)
+          fail($sformatf("channel %0d: read tag %0d came %0d cycles after the read issued just before it", CHANNEL,
+                         entry.tag, core_cycle - previous_arrival));
+        previous_issue = entry.cycle;
+        previous_arrival = core_cycle;
         if (word != entry.word) begin
           found = find_word(word);
           fail($sformatf("channel %0d: read tag %0d wrong in lanes%s%s", CHANNEL, entry.tag,
@@ -164,6 +173,7 @@ module hte_mc_model
         end
       end
       CHECK_LOSSY: begin
+        previous_issue = -100;
         found = find_word(word);
         if (found < 0) begin
           fail($sformatf("channel %0d: read word matches no outstanding read (mixed or repeated beat)", CHANNEL));
@@ -175,6 +185,7 @@ module hte_mc_model
         end
       end
       default: begin
+        previous_issue = -100;
         found = find_word(word);
         if (found < 0)
           fail($sformatf("channel %0d: read word matches no outstanding read (mixed beat)", CHANNEL));
@@ -217,6 +228,7 @@ module hte_mc_model
 
     if (!core_rst_n) begin
       last_reset_cycle = core_cycle;
+      previous_issue = -100;
       waiting.delete();
       if (state != NORMAL) begin
         if (state == ACKED && phase_write)
@@ -232,8 +244,11 @@ module hte_mc_model
     if (mc_rd_valid) begin
       if (!mc_rd_ready) begin
         dropped++;
-        if (waiting.size() > 0)
+        if (waiting.size() > 0) begin
+          previous_issue = waiting[0].cycle;
+          previous_arrival = core_cycle;
           void'(waiting.pop_front());
+        end
       end else begin
         check_word(mc_rd_data);
       end

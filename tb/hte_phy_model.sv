@@ -16,6 +16,7 @@ module hte_phy_model
   input  logic        phy_wl_step,
   input  logic        phy_wl_up,
   input  int          wl_threshold,
+  input  logic        wl_margin,
   input  int          clear_serial,
   output phy_status_t status
 );
@@ -105,34 +106,72 @@ module hte_phy_model
     };
   end
 
+  // Draws on the rclk side. These step the state here with xorshift, because the package's inout
+  // generators, called from a function of this module, can leave the state at zero in Verilator 5.046.
+  function automatic logic [63:0] rclk_word();
+    rclk_random = xorshift(rclk_random);
+    return rclk_random;
+  endfunction
+
+  function automatic int rclk_range(int low, int high);
+    rclk_random = xorshift(rclk_random);
+    return low + int'(rclk_random[62:31] % 64'(high - low + 1));
+  endfunction
+
   // Read eye: outside its eye, or while a new tap settles, a lane returns a corrupted byte
   function automatic lane_word_t through_eye(lane_word_t data);
     lane_word_t result;
     result = data;
     for (int lane = 0; lane < LANES; lane++) begin
       if (settling || tap_applied < eye_low[CHANNEL][GROUP][lane] || tap_applied > eye_high[CHANNEL][GROUP][lane])
-        result[8*lane +: 8] = data[8*lane +: 8] ^ 8'(random_range(rclk_random, 1, 255));
+        result[8*lane +: 8] = data[8*lane +: 8] ^ 8'(rclk_range(1, 255));
     end
     return result;
   endfunction
 
-  // Write-leveling feedback, with a few lanes wrong in every word and one word in eight wrong
+  // Write-leveling feedback, with a few lanes wrong in every word and one word in eight wrong.
+  // At the margin a word holds 17 to 21 ones when it votes 1 and 12 to 16 when it votes 0, on lanes
+  // picked at random. Votes then repeat every 16 words with 9 ones past the edge and 8 before it,
+  // so any 16 words in a row sit one vote from the other sample.
   int leveling_words = 0;
 
   function automatic lane_word_t leveling_word();
     lane_word_t word;
     logic       sample;
+    logic       vote;
     int         flips;
     int         lane;
+    int         ones;
+    int         order [DQ_LANES];
+    int         pick_index;
+    int         swap;
     sample = (position >= wl_threshold);
     for (int i = 0; i < 4; i++)
-      word[64*i +: 64] = next_random(rclk_random);
-    word[303:256] = 48'(next_random(rclk_random));
+      word[64*i +: 64] = rclk_word();
+    word[303:256] = 48'(rclk_word());
+
+    if (wl_margin) begin
+      vote = (leveling_words * 7) % 16 < (sample ? 9 : 8);
+      leveling_words++;
+      ones = vote ? rclk_range(17, 21) : rclk_range(12, 16);
+      for (int i = 0; i < DQ_LANES; i++)
+        order[i] = i;
+      for (int i = 0; i < DQ_LANES - 1; i++) begin
+        pick_index = rclk_range(i, DQ_LANES - 1);
+        swap = order[i];
+        order[i] = order[pick_index];
+        order[pick_index] = swap;
+      end
+      for (int i = 0; i < DQ_LANES; i++)
+        word[8*order[i]] = i < ones;
+      return word;
+    end
+
     for (int lane = 0; lane < DQ_LANES; lane++)
       word[8*lane] = sample;
-    flips = random_range(rclk_random, 0, 7);
+    flips = rclk_range(0, 7);
     for (int i = 0; i < flips; i++) begin
-      lane = random_range(rclk_random, 0, DQ_LANES - 1);
+      lane = rclk_range(0, DQ_LANES - 1);
       word[8*lane] = !word[8*lane];
     end
     leveling_words++;
@@ -165,12 +204,12 @@ module hte_phy_model
       launched_tag = entry.tag;
     end else begin
       for (int i = 0; i < 4; i++)
-        next_data[64*i +: 64] = next_random(rclk_random);
-      next_data[303:256] = 48'(next_random(rclk_random));
+        next_data[64*i +: 64] = rclk_word();
+      next_data[303:256] = 48'(rclk_word());
     end
     launched = next_valid;
 
-    delay_ps = random_range(rclk_random, 60, 380);
+    delay_ps = rclk_range(60, 380);
     #(real'(delay_ps) / 1000.0);
     phy_rd_data = next_data;
     phy_rd_valid = next_valid;

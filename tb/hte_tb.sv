@@ -54,6 +54,7 @@ module hte_tb;
   logic [5:0]          saved_low [CHANNELS][2][LANES];
   logic [5:0]          saved_high [CHANNELS][2][LANES];
   int                  wl_threshold [CHANNELS][2];
+  logic                wl_margin [CHANNELS][2];
   int                  phy_clear [CHANNELS][2];
   phy_status_t         phy_status [CHANNELS][2];
   logic [15:0]         repair [CHANNELS][2];
@@ -86,6 +87,7 @@ module hte_tb;
         rclk_down[c][g] = 1'b0;
         rclk_jump[c][g] = 1'b0;
         wl_threshold[c][g] = 0;
+        wl_margin[c][g] = 1'b0;
         phy_clear[c][g] = 0;
         repair[c][g] = '0;
         for (int lane = 0; lane < LANES; lane++) begin
@@ -337,6 +339,7 @@ module hte_tb;
         .phy_wl_step(phy_wl_step[c][g]),
         .phy_wl_up(phy_wl_up[c][g]),
         .wl_threshold(wl_threshold[c][g]),
+        .wl_margin(wl_margin[c][g]),
         .clear_serial(phy_clear[c][g]),
         .status(phy_status[c][g])
       );
@@ -729,6 +732,8 @@ module hte_tb;
   // Write and read paths through lane repair, and a sweep with a lane repaired
   task automatic test_repair();
     logic [37:0] failed;
+    int          low_lane;
+    int          high_lane;
     watchdog_ns = 60000.0;
 
     // A spare lane, a lane above 37, a disabled entry and a lane named twice are among them
@@ -796,6 +801,44 @@ module hte_tb;
     wait_job(0, 1000);
     start_job(0, 1'b0, 16, 0, 0, 32'h0002_0800, CHECK_STRICT);
     wait_job(0, 1000);
+
+    // Two different lanes in every group, in either order: spread out and once side by side, the
+    // lowest two, and the top two or one at each end. Lanes above both move by two on each path,
+    // and the repaired lanes return garbage on reads.
+    for (int round = 0; round < 3; round++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int g = 0; g < 2; g++) begin
+          case (round)
+            0: begin
+              low_lane = 2 + 5 * c + g;
+              high_lane = c == 3 && g == 1 ? low_lane + 1 : 30 - 3 * c - 2 * g;
+            end
+            1: begin
+              low_lane = 0;
+              high_lane = 1;
+            end
+            default: begin
+              low_lane = (c + g) % 2 == 0 ? 0 : 36;
+              high_lane = 37;
+            end
+          endcase
+          if ((c + g + round) % 2 == 0)
+            set_repair(c, g, 16'h4040 | 16'(low_lane) | 16'(high_lane) << 8);
+          else
+            set_repair(c, g, 16'h4040 | 16'(high_lane) | 16'(low_lane) << 8);
+          open_eyes(c, g);
+          break_lane(c, g, low_lane);
+          break_lane(c, g, high_lane);
+        end
+      end
+      wait_core(20);
+      for (int c = 0; c < CHANNELS; c++)
+        start_job(c, 1'b1, 40, 10, 1, 32'h0002_8000 + 32'h1000 * 32'(c) + 32'h100 * 32'(round), CHECK_STRICT);
+      wait_jobs(4'hf, 2000);
+      for (int c = 0; c < CHANNELS; c++)
+        start_job(c, 1'b0, 40, 10, 1, 32'h0002_8000 + 32'h1000 * 32'(c) + 32'h100 * 32'(round), CHECK_STRICT);
+      wait_jobs(4'hf, 2000);
+    end
   endtask
 
   // Full sweeps of one and of four channels
@@ -809,6 +852,15 @@ module hte_tb;
     for (int c = 0; c < CHANNELS; c++)
       for (int g = 0; g < 2; g++)
         random_eyes(c, g, 16, 26, 36, 48);
+
+    // The first window after reset starts from counters that were never cleared before
+    configure_sweep(16, 16, 32, 30, 31);
+    start_sweep(4'hf, 1'b0);
+    expect_sweep_end(4'hf, 4'h0, 8000);
+    for (int c = 0; c < CHANNELS; c++)
+      for (int g = 0; g < 2; g++)
+        check_eye_tap(c, g, 30, 1'b0);
+    configure_sweep(64, 16, 256, 0, 63);
 
     // A TAP_A write during the sweep reaches phy_dly_tap_a when the sweep ends
     start_sweep(4'h1, 1'b0);
@@ -848,62 +900,72 @@ module hte_tb;
     ring_check(REG_SWEEP_STATUS, 32'h0, 32'h3fff, "SWEEP_STATUS after clearing");
   endtask
 
-  // Write leveling on every channel; the last group never finds its edge
+  // Write leveling on every channel, twice with the edges mirrored so that every group steps both
+  // ways, the second time with every word and every sample at the voting margin; the last group
+  // never finds its edge
   task automatic test_write_level();
-    int          thresholds [8];
+    int          thresholds [2][8];
     int          threshold;
     int          want_up;
     int          want_down;
     logic [31:0] value;
     phy_status_t seen;
     watchdog_ns = 40000.0;
-    thresholds = '{5, -3, 0, 12, -9, 1, 40, 90};
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int g = 0; g < 2; g++) begin
-        wl_threshold[c][g] = thresholds[2 * c + g];
-        phy_clear[c][g]++;
-      end
-      leveling[c] = 1'b1;
-    end
-    ring_write(REG_SWEEP_STATUS, 32'hff0);
-    wait_core(2);
-    ring_write(REG_WL_START, 32'hf);
-    wait_sweep(4'hf, 20000, value);
-    if (value[10:8] != 3'b000)
-      fail($sformatf("SWEEP_STATUS %08h: leveling of channels 0 to 2 ended with an error", value));
-    for (int c = 0; c < CHANNELS; c++)
-      leveling[c] = 1'b0;
+    thresholds = '{'{5, -3, 0, 12, -9, 1, 40, 90}, '{-6, 4, -1, -12, 9, 0, -40, -90}};
 
-    for (int c = 0; c < CHANNELS; c++) begin
-      for (int g = 0; g < 2; g++) begin
-        threshold = thresholds[2 * c + g];
-        seen = phy_status[c][g];
-        ring_read(partition_address(c, R_WL_STATUS_A + g), value);
-        if (threshold > 64) begin
-          want_up = 64;
-          want_down = 0;
-          if (value[1] != 1'b1)
-            fail($sformatf("channel %0d group %0d: WL_STATUS %08h without ERROR after 64 steps", c, g, value));
-        end else begin
-          want_up = threshold > 0 ? threshold : 1;
-          want_down = threshold > 0 ? 0 : 1 - threshold;
-          if (value[1:0] != 2'b01 || $signed(value[15:8]) != threshold)
-            fail($sformatf("channel %0d group %0d: WL_STATUS %08h, expected DONE and OFFSET %0d", c, g, value,
-                           threshold));
-          if (int'($signed(seen.position)) != threshold)
-            fail($sformatf("channel %0d group %0d: strobe left at step %0d, edge at %0d", c, g,
-                           $signed(seen.position), threshold));
+    for (int round = 0; round < 2; round++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int g = 0; g < 2; g++) begin
+          wl_threshold[c][g] = thresholds[round][2 * c + g];
+          wl_margin[c][g] = round == 1;
+          phy_clear[c][g]++;
         end
-        if (int'(seen.steps_up) != want_up || int'(seen.steps_down) != want_down)
-          fail($sformatf("channel %0d group %0d: %0d steps up and %0d down, expected %0d and %0d", c, g,
-                         seen.steps_up, seen.steps_down, want_up, want_down));
-        if (seen.order_errors != 0)
-          fail($sformatf("channel %0d group %0d: stepped down after stepping up", c, g));
-        if (seen.min_step_spacing < 32)
-          fail($sformatf("channel %0d group %0d: steps only %0d cycles apart", c, g, seen.min_step_spacing));
+        leveling[c] = 1'b1;
+      end
+      ring_write(REG_SWEEP_STATUS, 32'hff0);
+      wait_core(2);
+      ring_write(REG_WL_START, 32'hf);
+      wait_sweep(4'hf, 20000, value);
+      if (value[10:8] != 3'b000)
+        fail($sformatf("SWEEP_STATUS %08h: leveling of channels 0 to 2 ended with an error", value));
+      for (int c = 0; c < CHANNELS; c++)
+        leveling[c] = 1'b0;
+
+      for (int c = 0; c < CHANNELS; c++) begin
+        for (int g = 0; g < 2; g++) begin
+          threshold = thresholds[round][2 * c + g];
+          seen = phy_status[c][g];
+          ring_read(partition_address(c, R_WL_STATUS_A + g), value);
+          if (threshold > 64 || threshold < -64) begin
+            want_up = threshold > 0 ? 64 : 0;
+            want_down = threshold > 0 ? 0 : 64;
+            if (value[1] != 1'b1)
+              fail($sformatf("channel %0d group %0d: WL_STATUS %08h without ERROR after 64 steps", c, g, value));
+          end else begin
+            want_up = threshold > 0 ? threshold : 1;
+            want_down = threshold > 0 ? 0 : 1 - threshold;
+            if (value[1:0] != 2'b01 || $signed(value[15:8]) != threshold)
+              fail($sformatf("channel %0d group %0d: WL_STATUS %08h, expected DONE and OFFSET %0d", c, g, value,
+                             threshold));
+            if (int'($signed(seen.position)) != threshold)
+              fail($sformatf("channel %0d group %0d: strobe left at step %0d, edge at %0d", c, g,
+                             $signed(seen.position), threshold));
+          end
+          if (int'($signed(value[15:8])) != int'($signed(seen.position)))
+            fail($sformatf("channel %0d group %0d: OFFSET %0d, strobe moved %0d steps", c, g,
+                           $signed(value[15:8]), $signed(seen.position)));
+          if (int'(seen.steps_up) != want_up || int'(seen.steps_down) != want_down)
+            fail($sformatf("channel %0d group %0d: %0d steps up and %0d down, expected %0d and %0d", c, g,
+                           seen.steps_up, seen.steps_down, want_up, want_down));
+          if (seen.order_errors != 0)
+            fail($sformatf("channel %0d group %0d: stepped down after stepping up", c, g));
+          if (seen.min_step_spacing < 32)
+            fail($sformatf("channel %0d group %0d: steps only %0d cycles apart", c, g, seen.min_step_spacing));
+        end
       end
     end
   endtask
+
   // Registers, eye maps and pattern stores over the ring, and packets for other nodes
   task automatic test_ring();
     logic [31:0]  value;
@@ -913,6 +975,8 @@ module hte_tb;
     int           status_code;
     int           forwarded_before;
     int           phases_before;
+    int           waited;
+    logic [5:0]   tap;
     logic [31:0]  undecoded [9];
     watchdog_ns = 100000.0;
 
@@ -1064,6 +1128,38 @@ module hte_tb;
     check_eye_tap(2, 0, 5, 1'b0);
     check_eye_tap(2, 1, 6, 1'b0);
     ring_write(REG_SWEEP_STATUS, 32'hff0);
+
+    // Eye-map reads during a sweep of the same maps. A read takes about four taps here, so it names
+    // a tap one to three past the one under compare, whose counts are written back about when the
+    // read arrives. Lanes 8 to 15 never fail and lanes 24 to 31 always do, so lanes 8 to 15 read 0
+    // before and after each write-back, answered OK or WAITED. The pattern is one word long.
+    for (int g = 0; g < 2; g++) begin
+      open_eyes(0, g);
+      for (int lane = 24; lane < 32; lane++)
+        break_lane(0, g, lane);
+    end
+    configure_sweep(1, 16, 1, 0, 63);
+    start_sweep(4'h1, 1'b0);
+    expect_sweep_end(4'h1, 4'h0, 8000);
+    start_sweep(4'h1, 1'b0);
+    wait_read_phase(0, 2000);
+    waited = 0;
+    for (int i = 0; i < 40; i++) begin
+      tap = phy_dly_tap[0][i % 2] + 6'(1 + i % 3);
+      u_ring_master.access(1'b0, eye_address(i % 2, int'(tap), 0, 2 + (i / 2) % 2), '0, value, status_code);
+      if (status_code == RING_WAITED)
+        waited++;
+      else if (status_code != RING_OK)
+        fail($sformatf("ring: eye-map read during a sweep answered with status %0d", status_code));
+      if (value != 32'h0)
+        fail($sformatf("eye map %0d tap %0d lanes %0d to %0d read %08h during the sweep, expected 0", i % 2, tap,
+                       8 + 4 * ((i / 2) % 2), 11 + 4 * ((i / 2) % 2), value));
+    end
+    note($sformatf("%0d of 40 eye-map reads during the sweep waited for a write-back", waited));
+    expect_sweep_end(4'h1, 4'h0, 8000);
+    check_eye_tap(0, 0, 9, 1'b0);
+    check_eye_tap(0, 1, 50, 1'b0);
+    ring_write(REG_SWEEP_STATUS, 32'hff0);
   endtask
 
   // Each reset alone, asserted between edges in mid-traffic
@@ -1186,6 +1282,7 @@ module hte_tb;
   // DR-1: the elastic buffer start, and wander within and beyond one cycle
   task automatic test_start_phase();
     int p;
+    int drift;
     watchdog_ns = 60000.0;
     p = int'(period_ps);
 
@@ -1252,11 +1349,42 @@ module hte_tb;
     wait_jobs(4'h3, 4000);
     check_status_bits(0, 9'h000, 9'h03c);
     check_status_bits(1, 9'h000, 9'h03c);
+
+    // Bursts of five with one idle entry repeat every six cycles, so every idle entry lands in the
+    // same buffer entry. Each group drifts over two cycles late, then back, at all six alignments,
+    // and every slip has to happen at that one entry.
+    for (int c = 0; c < CHANNELS; c++)
+      for (int g = 0; g < 2; g++) begin
+        rclk_center[c][g] = c * p / 5 + g * p / 7;
+        rclk_slew[c][g] = 4000;
+      end
+    restart_groups(4'hf);
+    for (int c = 0; c < CHANNELS; c++)
+      clear_status(c);
+    for (int alignment = 0; alignment < 6; alignment++) begin
+      for (int direction = 0; direction < 2; direction++) begin
+        drift = direction == 0 ? int'(2.2 * real'(p)) : -int'(2.2 * real'(p));
+        while (core_cycle % 6 != alignment)
+          @(posedge core_clk);
+        #0.1;
+        for (int c = 0; c < CHANNELS; c++) begin
+          rclk_center[c][0] += drift;
+          rclk_center[c][1] += drift;
+          start_job(c, 1'b0, 420, 5, 1, 32'h000d_0000 + 32'h1000 * 32'(c) + 32'h100 * 32'(2 * alignment + direction),
+                    CHECK_STRICT);
+        end
+        wait_jobs(4'hf, 2000);
+      end
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      check_status_bits(c, 9'h000, 9'h03c);
   endtask
   // DR-2: the groups of a channel at opposite ends of the residency band; realignment after a group reset
   task automatic test_deskew();
     int p;
     int side [CHANNELS];
+    int arrangement;
+    int ahead;
     watchdog_ns = 60000.0;
     p = int'(period_ps);
     side = '{1, -1, 1, -1};
@@ -1315,10 +1443,29 @@ module hte_tb;
     wait_jobs(4'h5, 2000);
     check_status_bits(0, 9'(1 << STATUS_GRP_RESET_A | 1 << STATUS_REALIGN), 9'h000);
     check_status_bits(2, 9'(1 << (STATUS_GRP_RESET_A + 1) | 1 << STATUS_REALIGN), 9'h000);
+
+    // An rclk edge that falls before the core edge puts its group one word ahead, so each channel
+    // in turn has a, then b, one and two words ahead, and the leading group's queue fills and drains
+    for (int round = 0; round < 4; round++) begin
+      for (int c = 0; c < CHANNELS; c++) begin
+        arrangement = (round + c) % 4;
+        ahead = arrangement / 2;
+        rclk_center[c][ahead] = p / 4 - (arrangement % 2 + 1) * p;
+        rclk_center[c][1 - ahead] = p / 2;
+      end
+      restart_groups(4'hf);
+      for (int c = 0; c < CHANNELS; c++)
+        start_job(c, 1'b0, 180, 20 + 5 * c, 1 + round, 32'h000c_0000 + 32'h1000 * 32'(c) + 32'h100 * 32'(round),
+                  CHECK_STRICT);
+      wait_jobs(4'hf, 2000);
+    end
+    for (int c = 0; c < CHANNELS; c++)
+      check_status_bits(c, 9'h000, 9'h03c);
   endtask
 
   // DR-3: rclk_a_rst_n in mid-burst and in mid-sweep, with a read in the first cycle after release
   task automatic test_group_reset();
+    longint start;
     watchdog_ns = 60000.0;
     for (int c = 0; c < CHANNELS; c++)
       clear_status(c);
@@ -1376,6 +1523,48 @@ module hte_tb;
     wait_core(40);
     start_job(3, 1'b0, 32, 0, 0, 32'h0008_4000, CHECK_STRICT);
     wait_job(3, 1000);
+
+    // A group reset while the read phase waits for the controller's acknowledge
+    for (int c = 0; c < CHANNELS; c++)
+      clear_status(c);
+    control[3].ack_delay = 8'd60;
+    start_sweep(4'h8, 1'b0);
+    start = core_cycle;
+    while (!(mc_trn_busy[3] && !mc_trn_write[3]) && core_cycle - start < 2000)
+      @(posedge core_clk);
+    wait_core(10);
+    if (!mc_trn_busy[3] || mc_trn_write[3] || mc_status[3].acked)
+      fail("channel 3: no read phase waiting for its acknowledge at the group reset");
+    mid_core();
+    rclk_rst_n[3][0] = 1'b0;
+    expect_sweep_end(4'h8, 4'h8, 4000);
+    control[3].ack_delay = 8'd2;
+    mid_core();
+    rclk_rst_n[3][0] = 1'b1;
+    check_status_bits(3, 9'(1 << STATUS_TRN_ERROR | 1 << STATUS_GRP_RESET_A), 9'h000);
+
+    // Write leveling ends with an error when a group resets during it
+    for (int g = 0; g < 2; g++) begin
+      wl_threshold[1][g] = 30;
+      phy_clear[1][g]++;
+    end
+    leveling[1] = 1'b1;
+    ring_write(REG_SWEEP_STATUS, 32'hff0);
+    wait_core(2);
+    ring_write(REG_WL_START, 32'h2);
+    start = core_cycle;
+    while (phy_status[1][0].steps_up < 3 && core_cycle - start < 2000)
+      @(posedge core_clk);
+    mid_core();
+    rclk_rst_n[1][1] = 1'b0;
+    expect_sweep_end(4'h2, 4'h2, 4000);
+    leveling[1] = 1'b0;
+    mid_core();
+    rclk_rst_n[1][1] = 1'b1;
+    check_status_bits(1, 9'(1 << STATUS_TRN_ERROR | 1 << (STATUS_GRP_RESET_A + 1)), 9'h000);
+    wait_core(40);
+    start_job(1, 1'b0, 32, 0, 0, 32'h0008_5000, CHECK_STRICT);
+    wait_job(1, 1000);
   endtask
 
   // DR-4: ordinary reads outstanding as a sweep starts, training reads in flight as it ends
