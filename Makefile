@@ -17,7 +17,7 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) FLOW_VARIANT=base
 ci:
 	scripts/run_tests.sh
 
-.PHONY: stitch-channel check-scan-channel check-reset-x
+.PHONY: stitch-channel check-scan-channel stitch-top check-scan-top check-reset-x
 .PHONY: synth-channel synth-top floorplan-channel global-place-channel place-channel abstract-channel floorplan-top place-top ci-flow ci-flow-cases early check-floorplan pictures
 
 # Synthesis
@@ -83,6 +83,14 @@ stitch-channel: place-channel
 
 check-scan-channel: stitch-channel
 	BUILD=$(BUILD) scripts/check_scan_shift.sh hte_channel $(CHANNEL_RESULTS)/3_stitch.odb
+
+TOP_STITCH_RESULTS = $(BUILD)/hte_top/results
+
+stitch-top: place-top
+	$(call openroad_stage,hte_top,$(TOP_SDC),3_stitch,flow/scripts/stitch.tcl,$(TOP_STITCH_RESULTS)/3_place.odb $(TOP_STITCH_RESULTS)/2_scan_chains.json $(CHANNEL_RESULTS)/hte_channel.lef $(CHANNEL_RESULTS)/hte_channel_SS.lib)
+
+check-scan-top: stitch-top stitch-channel
+	BUILD=$(BUILD) scripts/check_scan_shift.sh hte_top $(TOP_STITCH_RESULTS)/3_stitch.odb $(CHANNEL_RESULTS)/3_stitch.odb
 
 # Partition views for the top, from the placed partition: one corner a session
 

@@ -90,8 +90,8 @@ The training and register bus runs between registers at both levels in one
 about 350 um of repeated wire in the strip, so we give it 60% of the 833 ps
 cycle. That leaves the partition 833 - 500 - 25 = 308 ps for a flop, a little
 logic and the pin buffer on its side. ``trn_pattern``, for example, goes
-straight from the pin into the pattern register that loads with the north
-output register.
+straight from the pin into the pattern register that loads with the compare
+register.
 
 In shift mode the tester's budget at the top ports is 1.0 ns each way, a fifth
 of the ``scan_clk`` period. The longest route from a shared top port to a

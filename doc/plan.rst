@@ -182,10 +182,13 @@ Channel partition
      - repair maps, tap codes and status on the register bus from the top
 
 Data flows north, from the PHY on the south edge to the controller on the
-north edge. The north output register is also the compare register. During a
-sweep the read steering is set to identity, and the two spare lanes of each
-group ride beside it in a 16-bit side register. The compare then sees all 38
-physical lanes without a second 608-bit pipeline. Write-leveling votes are
+north edge. The deskewed pair goes through the read steering straight into
+the north output register, with no stage register between deskew and
+steering. During a sweep the read steering is set to identity, and the two
+spare lanes of each group ride beside the north output register in a 16-bit
+side register. A 608-bit compare register on the training clock takes all 38
+physical lanes of both groups one cycle later, on the edge that loads the
+expected word. Write-leveling votes are
 taken from the buffer read side, in ``core_clk``, and write leveling adds no
 clock crossing.
 
@@ -503,9 +506,10 @@ Advance loop
 
 The engine steps once per valid deskewed pair, and the expected word follows
 the data through each tap, settle time included. The loop has two single-cycle
-paths across up to about 350 um: ``trn_advance`` from a partition flop at the
-deskew stage to the engine, and the engine's output register to the partition's
-pattern register, which loads on the same edge as the north output register.
+paths across up to about 350 um: ``trn_advance`` from the flop that registers
+the valid of each pair leaving deskew to the engine, and the engine's output
+register to the partition's pattern register, which loads one edge after the
+north output register, together with the compare register.
 The user pattern store has a registered read. The engine therefore keeps
 prefetched words in registers and the advance only selects among them, which
 keeps the store address off the advance path.

@@ -229,6 +229,7 @@ module hte_channel #(
   // Deskew
   logic         deskew_restart;
   logic         deskew_valid;
+  logic         deskew_paired;
   logic [303:0] deskew_data_a;
   logic [303:0] deskew_data_b;
   logic         realign;
@@ -247,6 +248,7 @@ module hte_channel #(
     .out_valid  (deskew_valid),
     .out_data_a (deskew_data_a),
     .out_data_b (deskew_data_b),
+    .paired     (deskew_paired),
     .realign    (realign)
   );
 
@@ -337,14 +339,17 @@ module hte_channel #(
     .out_data     (repaired_b)
   );
 
-  // North output register, also the compare register
+  // North output register
   logic north_valid;
+  logic compare_valid;
 
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin
       north_valid <= 1'b0;
+      compare_valid <= 1'b0;
     end else begin
       north_valid <= deskew_valid && !stop;
+      compare_valid <= north_valid;
     end
     mc_rd_data <= {repaired_b, repaired_a};
   end
@@ -376,14 +381,20 @@ module hte_channel #(
     .gclk    (training_clock)
   );
 
-  // Spare lanes and expected word, loaded on the same edge as the north output register
+  // Spare lanes, loaded with the north output register. The compare takes the
+  // word one cycle later, on the edge that loads the expected word, because the
+  // advance leaves from the registered pair valid.
   logic [15:0]  spare_a;
   logic [15:0]  spare_b;
+  logic [303:0] compare_data_a;
+  logic [303:0] compare_data_b;
   logic [303:0] pattern;
 
   always_ff @(posedge training_clock) begin
     spare_a <= deskew_data_a[303:288];
     spare_b <= deskew_data_b[303:288];
+    compare_data_a <= {spare_a, mc_rd_data[287:0]};
+    compare_data_b <= {spare_b, mc_rd_data[575:288]};
     pattern <= trn_pattern;
   end
 
@@ -479,8 +490,8 @@ module hte_channel #(
     .write_blocked   (write_blocked),
     .pattern_write   (pattern_write),
     .group_reset     (stop),
-    .deskew_valid    (deskew_valid),
-    .pair_valid      (north_valid),
+    .deskew_valid    (deskew_paired),
+    .pair_valid      (compare_valid),
     .identity        (identity),
     .trn_cmp_pairs   (trn_cmp_pairs),
     .trn_cmp_start   (trn_cmp_start),
@@ -507,7 +518,7 @@ module hte_channel #(
     .clear   (compare_clear),
     .enable  (compare_enable),
     .shift   (compare_shift),
-    .data    ({spare_a, mc_rd_data[287:0]}),
+    .data    (compare_data_a),
     .pattern (pattern),
     .beat    (trn_cnt_a)
   );
@@ -517,7 +528,7 @@ module hte_channel #(
     .clear   (compare_clear),
     .enable  (compare_enable),
     .shift   (compare_shift),
-    .data    ({spare_b, mc_rd_data[575:288]}),
+    .data    (compare_data_b),
     .pattern (pattern),
     .beat    (trn_cnt_b)
   );

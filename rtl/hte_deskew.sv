@@ -2,7 +2,8 @@
 // leaves with the n-th valid word of group b, and the group that arrives first
 // waits in a queue of two words. A restart or a queue overflow drops every word
 // until both inputs have been idle together for four cycles, so that both counts
-// start again on the same beat.
+// start again on the same beat. The pair leaves through a mux into the north
+// output register, and a registered copy of its valid starts the training advance.
 module hte_deskew #(
   parameter int WIDTH = 304
 ) (
@@ -16,6 +17,7 @@ module hte_deskew #(
   output logic             out_valid,
   output logic [WIDTH-1:0] out_data_a,
   output logic [WIDTH-1:0] out_data_b,
+  output logic             paired,
   output logic             realign
 );
 
@@ -139,19 +141,19 @@ module hte_deskew #(
       realign <= aligned && drop;
   end
 
-  // Deskew stage register
+  // Output select
 
-  always_ff @(posedge clk) begin
-    out_data_a <= held_a ? head_a : in_data_a;
-    out_data_b <= held_b ? head_b : in_data_b;
-  end
+  assign out_data_a = held_a ? head_a : in_data_a;
+  assign out_data_b = held_b ? head_b : in_data_b;
 
   // A pair and an overflow never meet, so restart alone can cancel a pair
+  assign out_valid = pair && !restart;
+
   always_ff @(posedge clk) begin
     if (!rst_n)
-      out_valid <= 1'b0;
+      paired <= 1'b0;
     else
-      out_valid <= pair && !restart;
+      paired <= out_valid;
   end
 
 endmodule

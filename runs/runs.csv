@@ -14,3 +14,8 @@ top_placement_a,hte_top,global placement,-0.063,-13.851,,,,,
 top_placement_a,hte_top,detailed placement,0.000,0,,,,,
 top_placement_b,hte_top,global placement,-0.040,-13.104,,,,4902.4,49117
 top_placement_b,hte_top,detailed placement,0.000,0,,,,4921.2,49181
+read_latency_stage,hte_channel,synthesis,,,,,,5934.0,41729
+read_latency_stage,hte_channel,global placement,0.005,0,,,,,
+read_latency_stage,hte_channel,detailed placement,0.005,0,,,,6835,
+read_latency_stage,hte_top,global placement,-0.027,-2.521,,,,,
+read_latency_stage,hte_top,detailed placement,0.000,0,,,,67591,

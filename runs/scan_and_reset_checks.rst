@@ -44,8 +44,17 @@ planned, which the checker must reject. A first version of the bench that
 simulated 3,200 cycles twice took 21 minutes; one run of 1,642 cycles takes
 about 5 minutes.
 
-Not done yet: the top's own chains (32 to 35) and a shift simulation through
-the whole hierarchy, and hold in shift mode on the stitched chains, which is
+The top's own chains are stitched the same way (``make stitch-top``): three
+on ``core_clk`` with 1,355, 1,354 and 1,354 flops and one on ``ring_clk``
+with 260. ``make check-scan-top`` simulates the stitched top netlist with the
+four stitched partition netlists and the SRAM models, 36 chains in all, and
+passed on the placement of the top's run b and the partition's run d::
+
+   with chain 0 one flop too long: SCAN FAIL 1 chains
+   SCAN PASS 36 chains over 1642 cycles
+
+That run takes about 40 minutes in Icarus, so it is not part of the test
+command. Hold in shift mode on the stitched chains is not checked yet and is
 repaired with the clock trees.
 
 Four-state reset check

@@ -23,7 +23,7 @@ if {$level == "hte_channel"} {
   worst "into the counters, group a" -to [get_pins u_compare_a.count*/D]
   worst "into the counters, group b" -to [get_pins u_compare_b.count*/D]
   worst "compare and count from the pattern register" -from [get_cells pattern*] -to [get_pins u_compare_*.count*/D]
-  worst "compare and count from the compare register" -from [get_cells mc_rd_data*] -to [get_pins u_compare_*.count*/D]
+  worst "compare and count from the compare register" -from [get_cells compare_data_*] -to [get_pins u_compare_*.count*/D]
   worst "trn_advance" -to [get_ports trn_advance]
   worst "trn_pattern inputs" -from [get_ports trn_pattern*]
   worst "trn_cmp_start" -from [get_ports trn_cmp_start]

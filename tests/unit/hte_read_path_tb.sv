@@ -169,6 +169,7 @@ module hte_read_path_tb;
     .out_valid(out_valid),
     .out_data_a(out_data_a),
     .out_data_b(out_data_b),
+    .paired(),
     .realign(realign)
   );
 
