@@ -150,3 +150,17 @@ pictures:
 # Four-state simulation of both synthesized netlists: no control output unknown after reset
 check-reset-x: synth-channel synth-top
 	BUILD=$(BUILD) scripts/check_reset_x.sh
+
+# Hand-off reports of the placed levels, and each report on its bad input
+.PHONY: reports check-reports
+reports:
+	status=0; \
+	scripts/report_channel.sh hte_channel $(CHANNEL_RESULTS)/3_place.odb || status=1; \
+	for level in hte_channel hte_top; do \
+	  $(OPENROAD) -python -no_splash -exit scripts/report_floorplan.py $$level $(BUILD)/$$level/results/3_place.odb || status=1; \
+	done; \
+	scripts/report_flat_timing.sh || status=1; \
+	exit $$status
+
+check-reports:
+	BUILD=$(BUILD) tests/reports/run_cases.sh

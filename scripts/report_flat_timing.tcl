@@ -1,0 +1,107 @@
+# Flat timing of hte_top with the partition netlists linked in, one mode and corner a session (scripts/report_flat_timing.sh)
+
+proc fail {message} {
+    puts "FAIL report_flat_timing: $message"
+    exit 1
+}
+
+proc setting {name default} {
+    return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+
+# Mode, corner and files
+set mode [setting REPORT_MODE func]
+set corner [setting FLOW_CORNER SS]
+if {$mode ni {func shift}} {
+    fail "unknown mode $mode"
+}
+if {$corner ni {SS FF}} {
+    fail "unknown corner $corner"
+}
+set top_netlist [setting TOP_NETLIST build/hte_top/results/1_2_yosys.v]
+set channel_netlist [setting CHANNEL_NETLIST build/hte_channel/results/1_2_yosys.v]
+set top_spef [setting TOP_SPEF ""]
+set channel_spef [setting CHANNEL_SPEF ""]
+set constraints constraints/hte_top.$mode.sdc
+foreach file [concat $top_netlist $channel_netlist $top_spef $channel_spef $constraints] {
+    if {![file isfile $file]} {
+        fail "no file $file"
+    }
+}
+
+# Kit and SRAM views at the corner
+# The SRAM views are typical only, so they stand in at both corners and the SDC derates them.
+set platform [setting FLOW_HOME /opt/orfs/flow]/platforms/asap7
+if {[info commands suppress_message] ne ""} {
+    source $platform/liberty_suppressions.tcl
+}
+foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_$release.lib*]
+    }
+}
+foreach macro {fakeram_256x128 fakeram7_64x256} {
+    read_liberty $platform/lib/NLDM/$macro.lib
+}
+
+# Both netlists, the partition as a module and not as its timing view
+read_verilog $top_netlist
+read_verilog $channel_netlist
+link_design hte_top
+set partitions [get_cells -quiet u_channel*]
+if {[llength $partitions] != 4} {
+    fail "hte_top links [llength $partitions] partitions, not 4"
+}
+foreach partition $partitions {
+    if {[get_property $partition is_hierarchical] != 1} {
+        fail "[get_full_name $partition] is linked as a leaf cell, not the partition netlist"
+    }
+}
+
+# Parasitics where given
+set parasitics {}
+if {$top_spef ne ""} {
+    read_spef $top_spef
+    lappend parasitics "top $top_spef"
+}
+if {$channel_spef ne ""} {
+    foreach partition $partitions {
+        read_spef -path [get_full_name $partition] $channel_spef
+    }
+    lappend parasitics "partitions $channel_spef"
+}
+if {![llength $parasitics]} {
+    set parasitics "none (no routed SPEF yet, wires not counted)"
+} else {
+    set parasitics [join $parasitics ", "]
+}
+
+read_sdc $constraints
+
+# Report
+puts "hte_top flat, mode $mode, corner $corner, ideal clocks"
+puts "netlists $top_netlist, $channel_netlist"
+puts "parasitics $parasitics\n"
+puts [format "%-6s %-6s %-6s %10s %12s %10s  %-7s %s" mode corner check "WNS ps" "TNS ps" violators verdict "worst endpoint"]
+set misses 0
+foreach {check side} {setup max hold min} {
+    set worst [sta::worst_slack_cmd $side]
+    if {$worst > 1e20} {
+        fail "$mode $corner: no timed $check path"
+    }
+    set worst [sta::time_sta_ui $worst]
+    set total [sta::time_sta_ui [sta::total_negative_slack_cmd $side]]
+    set violators [sta::endpoint_violation_count $side]
+    set path [lindex [find_timing_paths -path_delay $side -sort_by_slack -group_path_count 1] 0]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set passed [expr {$worst >= 0}]
+    incr misses [expr {!$passed}]
+    puts [format "%-6s %-6s %-6s %10.1f %12.1f %10d  %-7s %s" $mode $corner $check $worst $total $violators \
+              [expr {$passed ? "PASS" : "FAIL"}] $endpoint]
+}
+
+puts ""
+if {$misses} {
+    fail "$misses checks fail in $mode at $corner"
+}
+puts "PASS report_flat_timing $mode $corner"
