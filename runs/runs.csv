@@ -19,3 +19,6 @@ read_latency_stage,hte_channel,global placement,0.005,0,,,,,
 read_latency_stage,hte_channel,detailed placement,0.005,0,,,,6835,
 read_latency_stage,hte_top,global placement,-0.027,-2.521,,,,,
 read_latency_stage,hte_top,detailed placement,0.000,0,,,,67591,
+channel_backend,hte_channel,clock tree,-0.0604,-0.1799,0.0022,,,7258,47301
+channel_backend,hte_channel,global route,-0.0672,-0.0817,-0.0009,0,,7255,47276
+channel_backend,hte_channel,detailed route first pass (stopped),,,,,17701,,

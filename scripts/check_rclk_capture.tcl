@@ -47,8 +47,33 @@ if {[file extension $database] eq ".odb"} {
     read_verilog $database
     link_design hte_channel
 }
+# Parasitics: extracted once routed, else estimated from the global routes or, before them, from
+# placement with the flow's clock wires on M5
+set routed 0
 if {$placed} {
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+}
+set global_routes [expr {$placed && !$routed && [grt::have_routes]}]
+if {$routed} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    close [file tempfile spef rclk_capture.spef]
+    write_spef $spef
+    foreach corner {ss ff} {
+        read_spef -corner $corner $spef
+    }
+    file delete $spef
+} elseif {$global_routes} {
     source $platform/setRC.tcl
+    estimate_parasitics -global_routing
+} elseif {$placed} {
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
 
@@ -83,7 +108,8 @@ foreach group {a b} {
 }
 
 # Report
-puts "\nPHY read capture of [file tail $database], [expr {$tree_built ? "propagated tree" : "planned insertion of $planned_insertion ps"}]"
+set parasitics [expr {$routed ? "extracted" : ($global_routes ? "global-route" : ($placed ? "placement" : "no"))}]
+puts "\nPHY read capture of [file tail $database], [expr {$tree_built ? "propagated tree" : "planned insertion of $planned_insertion ps"}], $parasitics parasitics"
 puts "window $phy_read_min to $phy_read_max ps; slack in ps\n"
 puts [format "%-5s %-5s %-6s %9s %9s  %s" view group corner setup hold "worst hold endpoint"]
 set misses {}

@@ -1,0 +1,112 @@
+# Clock trees and repair after them, at SS and FF
+set level $::env(FLOW_LEVEL)
+set results $::env(RESULTS_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/$level/settings.tcl
+source $platform/liberty_suppressions.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# SS for setup and hold, FF for hold
+define_corners ss ff
+foreach {corner kit_corner} {ss SS ff FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$release.lib*]
+    }
+  }
+}
+
+read_db $results/3_place.odb
+set_thread_count $::env(NUM_CORES)
+source flow/scripts/checks.tcl
+read_sdc_checked $::env(SDC_FILE)
+source $platform/setRC.tcl
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer
+
+# Clock roots at their pins
+# Each clock enters through its test mux, whose output is the root of the tree. Placement pulls the muxes toward
+# scan_clk and test_mode, so rclk_b's sat 48 um west of its pin. Each is put on the row beside its pin here, but
+# clock_tree_synthesis still moves it into its tree, 31 um up from the south edge for both rclks.
+# Synthesis made the muxes AO21x1, which took 85 ps at SS to drive the root buffer, so they are upsized.
+set block [ord::get_db_block]
+set core [$block getCoreArea]
+foreach port {core_clk rclk_a rclk_b} {
+  set sinks [[[$block findBTerm $port] getNet] getITerms]
+  if {[llength $sinks] != 1} {
+    utl::error FLW 20 "$port drives [llength $sinks] pins, not its clock mux alone"
+  }
+  set mux [[lindex $sinks 0] getInst]
+  set pin [[$block findBTerm $port] getBBox]
+  set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$pin xMin] + [$pin xMax]) / 2))}]
+  set y [expr {max([$core yMin], min([$core yMax] - 1000, ([$pin yMin] + [$pin yMax]) / 2))}]
+  $mux swapMaster [[ord::get_db] findMaster AO21x2_ASAP7_75t_SL]
+  $mux setLocation $x $y
+  $mux setPlacementStatus PLACED
+  utl::info FLW 21 "$port root [$mux getName] moved to ([expr {$x / 1000.0}], [expr {$y / 1000.0}]) um"
+}
+detailed_placement
+
+# Clock trees
+# The platform estimates clock wires at 51 ohm/um. They are routed on M4 to M6, so M5 is used instead.
+set_routing_layers -clock M4-M6
+set_wire_rc -clock -layer M5
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
+  -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+write_db $results/4_1_cts.odb
+
+# Tree figures
+proc report_trees {} {
+  foreach corner {ss ff} {
+    report_clock_latency -clocks {core_clk rclk_a rclk_b} -scenes $corner -digits 1
+  }
+}
+report_trees
+
+# Constraints with the tree built
+# Port budgets now count from the mean arrival at the registers, and the read inputs are also
+# timed from the rclk pin edge for repair.
+set ::clock_tree_built 1
+read_sdc_checked $::env(SDC_FILE)
+read_sdc_checked $::env(CAPTURE_SDC)
+estimate_parasitics -placement
+
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Repair
+repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80
+# The read inputs need about a tree insertion of delay each in the pin view, over 600 inputs. With BUFx2 alone that
+# took 9,163 hold buffers, so the kit's hold buffers are allowed here although the level's list bars *xp* cells.
+# In RVT they are about 2.1 times slower at SS than at FF, against 1.6 for the SLVT tree, so a chain sized for FF
+# overshoots at SS and can break setup in the mean view. A setup pass after hold repair takes such buffers back.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_SL}]
+repair_timing -hold -hold_margin 10 -max_utilization 80 -max_buffer_percent 30
+repair_timing -setup -repair_tns 100 -max_utilization 80
+global_connect
+check_supplies
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# Results
+report_trees
+report_design_area
+foreach corner {ss ff} {
+  report_checks -path_delay max -scenes $corner -group_path_count 3 -format full_clock_expanded -digits 1
+  report_checks -path_delay min -scenes $corner -group_path_count 3 -format full_clock_expanded -digits 1
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -max -digits 1
+report_tns -min -digits 1
+write_db $results/4_cts.odb

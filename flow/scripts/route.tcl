@@ -1,0 +1,99 @@
+# Global route with repair, or detailed route, as ROUTE_STEP says
+set level $::env(FLOW_LEVEL)
+set results $::env(RESULTS_DIR)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set step $::env(ROUTE_STEP)
+source flow/$level/settings.tcl
+source $platform/liberty_suppressions.tcl
+
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {L R SL} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+
+# SS for setup and hold, FF for hold
+define_corners ss ff
+foreach {corner kit_corner} {ss SS ff FF} {
+  foreach vt {LVT RVT SLVT} {
+    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$release.lib*]
+    }
+  }
+}
+
+if {$step eq "global"} {
+  read_db $results/4_cts.odb
+} else {
+  read_db $results/5_1_grt.odb
+}
+set_thread_count $::env(NUM_CORES)
+set ::clock_tree_built 1
+source flow/scripts/checks.tcl
+read_sdc_checked $::env(SDC_FILE)
+read_sdc_checked $::env(CAPTURE_SDC)
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-M6
+
+if {$step eq "global"} {
+  # Global route
+  # Without -allow_congestion an overflow stops the stage here, and the database is kept for a look.
+  set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+  pin_access
+  if {[catch {global_route -congestion_iterations 50 -congestion_report_file $results/congestion.rpt -verbose} message]} {
+    write_db $results/5_1_grt-failed.odb
+    utl::error FLW 32 "global route: $message"
+  }
+  estimate_parasitics -global_routing
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+
+  # Repair on global-route parasitics
+  repair_design
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $results/congestion_repair_design.rpt
+  estimate_parasitics -global_routing
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 80
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_SL}]
+  repair_timing -hold -hold_margin 5 -max_utilization 80 -max_buffer_percent 30
+  repair_timing -setup -repair_tns 100 -max_utilization 80
+  global_route -start_incremental
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $results/congestion_repair_timing.rpt
+  global_connect
+  check_supplies
+  check_placement -verbose
+  estimate_parasitics -global_routing
+
+  foreach corner {ss ff} {
+    report_clock_latency -clocks {core_clk rclk_a rclk_b} -scenes $corner -digits 1
+    report_checks -path_delay max -scenes $corner -group_path_count 3 -format full_clock_expanded -digits 1
+    report_checks -path_delay min -scenes $corner -group_path_count 3 -format full_clock_expanded -digits 1
+  }
+  report_design_area
+  report_tns -max -digits 1
+  report_tns -min -digits 1
+  write_guides $results/route.guide
+  write_db $results/5_1_grt.odb
+
+  # Timing within 10% of the period at both corners
+  # A path that only the RTL can mend should not hold back the layout, so the gate is twice the 5% that placement
+  # aims at. It still stops a run whose repair has failed.
+  set limit [expr {-0.10 * 833}]
+  set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
+  set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
+  utl::info FLW 30 [format "worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
+  if {$setup < $limit || $hold < $limit} {
+    utl::error FLW 31 [format "timing is not within %.1f ps, so detailed routing is not started" $limit]
+  }
+} else {
+  # Detailed route
+  detailed_route -output_drc $results/5_route_drc.rpt -output_maze $results/maze.log -drc_report_iter_step 5 -verbose 1
+  if {![design_is_routed]} {
+    utl::error FLW 33 "some nets are not routed"
+  }
+  report_design_area
+  write_db $results/5_2_route.odb
+}
