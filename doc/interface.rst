@@ -411,8 +411,8 @@ Handshake with the controller
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 #. The partition raises ``mc_trn_busy`` (with ``mc_trn_write`` for the write
-   phase) the cycle after it sees ``trn_phase`` leave 0. Ordinary reads and
-   writes continue.
+   phase) two cycles after ``trn_phase`` leaves 0 at its pin, because the
+   request is registered at the pin. Ordinary reads and writes continue.
 #. The controller stops issuing ordinary commands, waits until none is
    outstanding, and raises ``mc_trn_ack``. From the edge at which the
    partition sees ``mc_trn_ack`` high, ``mc_rd_valid`` is held low and, in

@@ -110,10 +110,10 @@ with 33 ps and 0.3 ps to spare, because the Liberty view of the placed
 partition carries the partition's real delay behind each pin, which is shorter
 than its budget. The partition's own sign-off at 500 ps is therefore
 optimistic for these pins, and the budgets must be split again before the
-clock trees are balanced: either the partition takes ``trn_pattern`` and
-``trn_phase`` straight into a register at the pin and accepts an input budget
-of about 650 ps, or the top gives the advance and pattern wires a stronger
-repeater plan. The 100 ps of cross-level skew is not yet in these figures.
+clock trees are balanced: either the partition takes ``trn_pattern`` straight
+into a register at the pin and accepts an input budget of about 650 ps, as
+``trn_phase`` and ``trn_cmp_start`` already are, or the top gives the advance
+and pattern wires a stronger repeater plan. The 100 ps of cross-level skew is not yet in these figures.
 
 Read capture against the pin edge
 ---------------------------------

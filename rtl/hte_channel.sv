@@ -366,8 +366,19 @@ module hte_channel #(
   logic training_enable;
   logic training_clock;
 
+  // The phase request is registered at the pin on the free-running clock, so
+  // that the gate enable starts from a flop and not from the top's strip.
+  logic [1:0] phase_request;
+
+  always_ff @(posedge core_clock) begin
+    if (!core_reset_n)
+      phase_request <= 2'd0;
+    else
+      phase_request <= trn_phase;
+  end
+
   // Reset keeps the gate open so the synchronous resets behind it take effect.
-  assign training_enable = trn_phase != 2'd0
+  assign training_enable = phase_request != 2'd0
                         || mc_trn_ack
                         || training_active
                         || level_running_a
@@ -476,7 +487,7 @@ module hte_channel #(
   hte_channel_training u_training (
     .clk             (training_clock),
     .rst_n           (core_reset_n),
-    .trn_phase       (trn_phase),
+    .trn_phase       (phase_request),
     .trn_words       (trn_words),
     .trn_granted     (trn_granted),
     .trn_done        (trn_done),

@@ -22,3 +22,8 @@ read_latency_stage,hte_top,detailed placement,0.000,0,,,,67591,
 channel_backend,hte_channel,clock tree,-0.0604,-0.1799,0.0022,,,7258,47301
 channel_backend,hte_channel,global route,-0.0672,-0.0817,-0.0009,0,,7255,47276
 channel_backend,hte_channel,detailed route first pass (stopped),,,,,17701,,
+phase_request_register,hte_channel,synthesis,,,,,,5915.5,41640
+phase_request_register,hte_channel,global placement,0.021,0,,,,,
+phase_request_register,hte_channel,detailed placement,0.021,0,,,,6817,
+phase_request_register,hte_top,global placement,-0.041,-1.009,,,,,
+phase_request_register,hte_top,detailed placement,0.000,0,,,,67589,

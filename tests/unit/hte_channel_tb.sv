@@ -636,8 +636,8 @@ module hte_channel_tb;
     trn_words = 7'd5;
     step();
     trn_phase = 2'd1;
-    step();
-    if (!mc_trn_busy || !mc_trn_write) fail("mc_trn_busy and mc_trn_write not raised the cycle after the request");
+    step(2);
+    if (!mc_trn_busy || !mc_trn_write) fail("mc_trn_busy and mc_trn_write not raised two cycles after the request, one for the pin register");
     if (trn_granted) fail("trn_granted before the controller acknowledged");
 
     // Ordinary writes still pass before the hand-off
@@ -661,7 +661,7 @@ module hte_channel_tb;
     if (!trn_granted) fail("trn_granted low while the controller holds the channel");
     step(3);
     trn_phase = 2'd0;
-    step();
+    step(2);
     if (trn_done) fail("trn_done held after the request ended");
     release_channel();
     pattern_phase = 1'b0;
@@ -690,7 +690,7 @@ module hte_channel_tb;
     trn_words = 7'd4;
     step();
     trn_phase = 2'd2;
-    step();
+    step(2);
     if (!mc_trn_busy || mc_trn_write) fail("read phase request not raised");
 
     // Ordinary reads still reach the controller and do not step the engine
@@ -745,7 +745,7 @@ module hte_channel_tb;
 
     // End of the phase: busy falls, late words are discarded until the hand-off ends
     trn_phase = 2'd0;
-    step();
+    step(2);
     if (mc_trn_busy) fail("mc_trn_busy held after the request ended");
     source = FROM_QUEUE;
     step(20);
@@ -762,7 +762,7 @@ module hte_channel_tb;
     level_edge = '{edge_a, edge_b};
     step();
     trn_phase = 2'd3;
-    step();
+    step(2);
     if (!mc_trn_busy || mc_trn_write) fail("write leveling request not raised");
     mc_trn_ack = 1'b1;
     step();
@@ -819,7 +819,7 @@ module hte_channel_tb;
     if (!trn_error || mc_trn_busy) fail("group reset did not end the read phase");
     source = FROM_QUEUE;
     trn_phase = 2'd0;
-    step();
+    step(2);
     if (trn_error) fail("trn_error held after the request ended");
     release_channel();
     rclk_b_rst_n = 1'b1;
@@ -829,7 +829,7 @@ module hte_channel_tb;
     rclk_a_rst_n = 1'b0;
     step(2);
     trn_phase = 2'd2;
-    step();
+    step(2);
     if (!trn_error || mc_trn_busy) fail("request during a group reset not refused");
     trn_phase = 2'd0;
     step();
