@@ -164,3 +164,50 @@ reports:
 
 check-reports:
 	BUILD=$(BUILD) tests/reports/run_cases.sh
+
+# Back end: the partition to GDS and views, then the top on the routed partition's views
+.PHONY: backend-channel backend-top views signoff signoff-channel signoff-top own-checks
+BACKEND = $(MAKE) --no-print-directory -f flow/backend.mk NUM_CORES=$(NUM_CORES)
+BACKEND_OUT = $(BUILD)/backend
+
+backend-channel: stitch-channel
+	$(BACKEND) LEVEL=hte_channel PLACED=$(CHANNEL_RESULTS)/3_stitch.odb finish views
+
+backend-top: stitch-top backend-channel
+	$(BACKEND) LEVEL=hte_top PLACED=$(TOP_RESULTS)/3_stitch.odb CHANNEL_VIEWS=$(BACKEND_OUT)/hte_channel finish views
+
+# Hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, in build/views
+views: backend-top
+	scripts/collect_views.sh $(BACKEND_OUT) $(BUILD)/signoff $(BUILD)/views
+
+# Full sign-off of both levels in both modes, then the project's own checks. Both levels
+# are run whatever the first one's verdict; the target fails if either fails.
+signoff-channel: backend-channel
+	$(BACKEND) LEVEL=hte_channel signoff
+
+signoff-top: backend-top
+	$(BACKEND) LEVEL=hte_top CHANNEL_VIEWS=$(BACKEND_OUT)/hte_channel signoff
+
+signoff: backend-top
+	status=0; \
+	$(MAKE) --no-print-directory signoff-channel || status=1; \
+	$(MAKE) --no-print-directory signoff-top || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# The project's own checks on the routed levels: scan shift through every chain, four-state reset,
+# per-channel spread and latency, clock trees, floorplan figures and flat timing across the hierarchy
+own-checks: backend-top
+	status=0; \
+	BUILD=$(BUILD) scripts/check_scan_shift.sh hte_top $(BACKEND_OUT)/hte_top/6_final.odb $(BACKEND_OUT)/hte_channel/6_final.odb || status=1; \
+	BUILD=$(BUILD) scripts/check_reset_x.sh || status=1; \
+	scripts/report_channel.sh hte_channel $(BACKEND_OUT)/hte_channel/6_final.odb || status=1; \
+	REPORT_LEVEL=hte_channel REPORT_DB=$(BACKEND_OUT)/hte_channel/6_final.odb $(OPENROAD) -no_splash -exit scripts/report_clocks.tcl || status=1; \
+	REPORT_LEVEL=hte_top REPORT_DB=$(BACKEND_OUT)/hte_top/6_final.odb $(OPENROAD) -no_splash -exit scripts/report_clocks.tcl || status=1; \
+	for level in hte_channel hte_top; do \
+	  $(OPENROAD) -python -no_splash -exit scripts/report_floorplan.py $$level $(BACKEND_OUT)/$$level/6_final.odb || status=1; \
+	done; \
+	TOP_NETLIST=$(BUILD)/signoff/hte_top/layout/final.v CHANNEL_NETLIST=$(BUILD)/signoff/hte_channel/layout/final.v \
+	  TOP_SPEF=$(BUILD)/signoff/hte_top/parasitics CHANNEL_SPEF=$(BUILD)/signoff/hte_channel/parasitics \
+	  scripts/report_flat_timing.sh || status=1; \
+	exit $$status

@@ -18,6 +18,10 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x128 */fak
 set_case_analysis 1 [get_ports test_mode]
 # Shift mode holds scan_en high, so every scan flop takes SI and every clock gate is open.
 set_case_analysis 1 [get_ports scan_en]
+# With scan_en high, SDFH loads SI and its D input is not sampled. The kit's Liberty conditions most of the
+# cell's D checks on !SE, which the case analysis above turns off, but leaves one setup and one hold check on D
+# without a condition, so the checks from CLK to D of the scan flops are disabled in this mode.
+set_disable_timing -from CLK -to D [get_lib_cells */SDFH*]
 # The tester keeps every reset released while the chains shift, so the bypassed reset paths hold still.
 set_case_analysis 1 [get_ports {core_rst_n ring_rst_n ch*_rclk_a_rst_n ch*_rclk_b_rst_n}]
 # The tester holds the function clocks low while the chains shift. The partitions

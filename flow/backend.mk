@@ -1,5 +1,7 @@
-# hte_channel from the placed and stitched database to GDS and sign-off
-# make -f flow/backend.mk PLACED=build/hte_channel/results/3_stitch.odb finish
+# A level from its placed and stitched database to GDS, views and sign-off
+#   make -f flow/backend.mk LEVEL=hte_channel finish views
+#   make -f flow/backend.mk LEVEL=hte_top finish
+# Each stage reruns only when the content of its inputs changes (flow/scripts/stage.py).
 
 NUM_CORES ?= 4
 FLOW_HOME ?= /opt/orfs/flow
@@ -7,31 +9,40 @@ OPENROAD ?= openroad
 KLAYOUT ?= klayout
 PYTHON ?= python3
 
-PLACED ?= build/hte_channel/results/3_stitch.odb
+LEVEL ?= hte_channel
+PLACED ?= build/$(LEVEL)/results/3_stitch.odb
 SYNTH ?= $(dir $(PLACED))1_2_yosys.v
-OUT ?= build/backend/hte_channel
-SDC = constraints/hte_channel.func.sdc
-CAPTURE_SDC = constraints/hte_channel.capture.sdc
-SIGNOFF_OUT ?= build/backend/signoff_full
+OUT ?= build/backend/$(LEVEL)
+SDC = constraints/$(LEVEL).func.sdc
+# The partition's read inputs are also repaired against the rclk pin edge (flow only)
+CAPTURE_SDC = $(if $(filter hte_channel,$(LEVEL)),constraints/hte_channel.capture.sdc)
+# The routed partition's views, which the top's back end reads
+CHANNEL_VIEWS ?= build/backend/hte_channel
+SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 
 STAGE := $(PYTHON) flow/scripts/stage.py
 PLATFORM = $(FLOW_HOME)/platforms/asap7
 export NUM_CORES
 
-.PHONY: start cts global-route route finish gds capture-check signoff
+LEVEL_VIEWS = $(if $(filter hte_top,$(LEVEL)),$(foreach view,hte_channel.lef hte_channel_SS.lib hte_channel_FF.lib,$(CHANNEL_VIEWS)/$(view)))
+LEVEL_INPUTS = flow/scripts/load_corners.tcl flow/scripts/checks.tcl flow/scripts/scan_controls.tcl flow/scripts/sram_clocks.tcl \
+	flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/backend.tcl $(SDC) $(CAPTURE_SDC) $(LEVEL_VIEWS)
+
+.PHONY: start cts global-route route finish gds views capture-check signoff
 
 # $(call openroad_stage,OUTPUT,SCRIPT,INPUTS[,SETTINGS])
 openroad_stage = $(STAGE) --out $(OUT)/$(1) \
-	$(addprefix --in ,$(2) $(3) flow/scripts/checks.tcl \
-	  flow/hte_channel/settings.tcl $(SDC) $(CAPTURE_SDC)) $(addprefix --set ,$(4)) \
-	--set FLOW_LEVEL=hte_channel --set RESULTS_DIR=$(OUT) --set SDC_FILE=$(SDC) --set CAPTURE_SDC=$(CAPTURE_SDC) \
+	$(addprefix --in ,$(2) $(3) $(LEVEL_INPUTS)) $(addprefix --set ,$(4)) \
+	--set FLOW_LEVEL=$(LEVEL) --set RESULTS_DIR=$(OUT) --set SDC_FILE=$(SDC) --set CAPTURE_SDC=$(CAPTURE_SDC) \
+	$(if $(LEVEL_VIEWS),--set CHANNEL_VIEWS=$(CHANNEL_VIEWS)) \
 	--env FLOW_HOME=$(FLOW_HOME) --env NUM_CORES=$(NUM_CORES) \
 	--log $(OUT)/logs/$(basename $(1)).log -- $(OPENROAD) -no_splash -exit $(2)
 
-# Start from the placed partition
+# Start from the placed level
 start:
 	$(STAGE) --out $(OUT)/3_place.odb --in $(PLACED) -- cp $(PLACED) $(OUT)/3_place.odb
 	$(STAGE) --out $(OUT)/1_2_yosys.v --in $(SYNTH) -- cp $(SYNTH) $(OUT)/1_2_yosys.v
+	$(STAGE) --out $(OUT)/2_scan_chains.json --in $(dir $(PLACED))2_scan_chains.json -- cp $(dir $(PLACED))2_scan_chains.json $(OUT)/2_scan_chains.json
 
 cts: start
 	$(call openroad_stage,4_cts.odb,flow/scripts/cts.tcl,$(OUT)/3_place.odb)
@@ -50,22 +61,45 @@ finish: route
 	$(MAKE) -f flow/backend.mk --no-print-directory gds
 
 # The .lyt names its LEFs relative to the DEF's folder, so it is written beside the DEF.
-GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
-GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+# The top merges the routed partition's GDS. The SRAMs are black boxes with no layout of
+# their own in the kit, so their cells stay empty (GDS_ALLOW_EMPTY).
+TOP_MACRO_LEFS = $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_64x256.lef $(CHANNEL_VIEWS)/hte_channel.lef
+GDS_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(if $(filter hte_top,$(LEVEL)),$(TOP_MACRO_LEFS))
+GDS_CELLS = $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	$(if $(filter hte_top,$(LEVEL)),$(CHANNEL_VIEWS)/6_final.gds)
 
 gds:
-	$(STAGE) --out $(OUT)/6_final.gds --in $(OUT)/6_final.def --in $(PLATFORM)/KLayout/asap7.lyt \
+	$(STAGE) --out $(OUT)/6_final.gds --in $(OUT)/6_final.def --in $(PLATFORM)/KLayout/asap7.lyt $(addprefix --in ,$(GDS_CELLS)) \
 	  --log $(OUT)/logs/6_gds.log -- sh -c '\
 	  $(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM)/KLayout/asap7.lyt \
 	    --output $(OUT)/klayout.lyt --lef-files $(GDS_LEFS) --reference-dir $(OUT) && \
-	  $(KLAYOUT) -zz -rd design_name=hte_channel -rd in_def=$(OUT)/6_final.def -rd in_files="$(GDS_CELLS)" \
+	  GDS_ALLOW_EMPTY="$(if $(filter hte_top,$(LEVEL)),fakeram.*)" \
+	  $(KLAYOUT) -zz -rd design_name=$(LEVEL) -rd in_def=$(OUT)/6_final.def -rd in_files="$(GDS_CELLS)" \
 	    -rd seal_file= -rd out_file=$(OUT)/6_final.gds -rd tech_file=$(OUT)/klayout.lyt -rd layer_map= \
 	    -r $(FLOW_HOME)/util/def2stream.py'
+
+# Views for the level above: abstract LEF, netlist, and Liberty one corner a session.
+# VIEW_FROM=4_cts writes them from the tree alone into $(OUT)/cts_views, for a top that starts early.
+VIEW_FROM ?= 6_final
+VIEW_DIR = $(if $(filter 6_final,$(VIEW_FROM)),$(OUT),$(OUT)/$(VIEW_FROM)_views)
+VIEW_CORNERS = SS TT FF
+view_stage = $(STAGE) --out $(VIEW_DIR)/$(1) --in flow/scripts/views.tcl --in $(OUT)/$(VIEW_FROM).odb \
+	--in flow/scripts/load.tcl --in flow/$(LEVEL)/settings.tcl --in $(SDC) \
+	--set FLOW_LEVEL=$(LEVEL) --set RESULTS_DIR=$(OUT) --set SDC_FILE=$(SDC) --set VIEW_SOURCE=$(OUT)/$(VIEW_FROM).odb \
+	--set VIEW_KIND=$(2) --set VIEW_OUT=$(VIEW_DIR)/$(1) $(if $(3),--set FLOW_CORNER=$(3)) \
+	--env FLOW_HOME=$(FLOW_HOME) --env NUM_CORES=$(NUM_CORES) \
+	--log $(VIEW_DIR)/logs/$(basename $(1)).log -- $(OPENROAD) -no_splash -exit flow/scripts/views.tcl
+
+views:
+	$(call view_stage,$(LEVEL).lef,lef)
+	$(call view_stage,$(LEVEL).v,verilog)
+	$(foreach corner,$(VIEW_CORNERS),$(call view_stage,$(LEVEL)_$(corner).lib,lib,$(corner)) && ) true
 
 # PHY read capture in both views, on the latest database here
 capture-check:
 	RCLK_CAPTURE_DB=$(firstword $(wildcard $(OUT)/6_final.odb $(OUT)/5_2_route.odb $(OUT)/4_cts.odb) $(OUT)/3_place.odb) \
 	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit scripts/check_rclk_capture.tcl
 
-signoff: finish
-	signoff run signoff/hte_channel.toml -j $(NUM_CORES) -D results=$(OUT) --out $(SIGNOFF_OUT)
+signoff:
+	signoff run signoff/$(LEVEL).toml -j $(NUM_CORES) -D results=$(OUT) $(if $(LEVEL_VIEWS),-D channel_views=$(CHANNEL_VIEWS)) --out $(SIGNOFF_OUT)

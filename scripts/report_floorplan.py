@@ -56,7 +56,8 @@ instances = list(block.getInsts())
 unplaced = [inst.getName() for inst in instances if not inst.isPlaced()]
 if unplaced:
     fail(f"{len(unplaced)} instances unplaced in {path}, first {unplaced[0]}")
-cells = [inst for inst in instances if not inst.getMaster().isBlock()]
+# Fillers carry only the rails and take whatever space is left, so a filled layout is counted without them
+cells = [inst for inst in instances if not inst.getMaster().isBlock() and not inst.getMaster().getName().startswith("FILLER")]
 macros = [inst for inst in instances if inst.getMaster().isBlock()]
 partitions = {inst.getName(): inst for inst in macros if inst.getMaster().getName() == "hte_channel"}
 memories = [inst for inst in macros if inst.getName() not in partitions]

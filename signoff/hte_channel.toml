@@ -76,6 +76,20 @@ from = ["core_rst_n", "rclk_a_rst_n", "rclk_b_rst_n"]
 modes = ["shift"]
 reason = "the tester keeps every reset released while the chains shift, and test_mode bypasses the synchronizers"
 
+# Register bus
+# The bus is 32 bits wide so that the ring's data field passes to every partition unchanged (Interface
+# specification, Register map). The partition's widest register is the 16-bit drop count and its widest
+# write field 15 bits, so the upper read bits are tied to zero and the upper write bits are not read.
+[[allow]]
+what = "constant_output"
+names = ["reg_rdata[16]", "reg_rdata[17]", "reg_rdata[18]", "reg_rdata[19]", "reg_rdata[20]", "reg_rdata[21]", "reg_rdata[22]", "reg_rdata[23]", "reg_rdata[24]", "reg_rdata[25]", "reg_rdata[26]", "reg_rdata[27]", "reg_rdata[28]", "reg_rdata[29]", "reg_rdata[30]", "reg_rdata[31]"]
+reason = "partition registers are at most 16 bits wide; the upper bits of the 32-bit read bus read as zero"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[15]", "reg_wdata[16]", "reg_wdata[17]", "reg_wdata[18]", "reg_wdata[19]", "reg_wdata[20]", "reg_wdata[21]", "reg_wdata[22]", "reg_wdata[23]", "reg_wdata[24]", "reg_wdata[25]", "reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest writable field of the partition registers is 15 bits; the upper bits of the 32-bit write bus are ignored"
+
 # Scan
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -1,24 +1,5 @@
 # Clock trees and repair after them, at SS and FF
-set level $::env(FLOW_LEVEL)
-set results $::env(RESULTS_DIR)
-set platform $::env(FLOW_HOME)/platforms/asap7
-source flow/$level/settings.tcl
-source $platform/liberty_suppressions.tcl
-
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-
-# SS for setup and hold, FF for hold
-define_corners ss ff
-foreach {corner kit_corner} {ss SS ff FF} {
-  foreach vt {LVT RVT SLVT} {
-    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$release.lib*]
-    }
-  }
-}
+source flow/scripts/load_corners.tcl
 
 read_db $results/3_place.odb
 set_thread_count $::env(NUM_CORES)
@@ -35,10 +16,12 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer
 # Synthesis made the muxes AO21x1, which took 85 ps at SS to drive the root buffer, so they are upsized.
 set block [ord::get_db_block]
 set core [$block getCoreArea]
-foreach port {core_clk rclk_a rclk_b} {
-  set sinks [[[$block findBTerm $port] getNet] getITerms]
+foreach port $clock_roots {
+  # A partition's clock pin on the same net is a sink of the tree, not its root
+  set sinks [lmap iterm [[[$block findBTerm $port] getNet] getITerms] \
+    {expr {[[[$iterm getInst] getMaster] isBlock] ? [continue] : $iterm}}]
   if {[llength $sinks] != 1} {
-    utl::error FLW 20 "$port drives [llength $sinks] pins, not its clock mux alone"
+    utl::error FLW 20 "$port drives [llength $sinks] cell pins, not its clock mux alone"
   }
   set mux [[lindex $sinks 0] getInst]
   set pin [[$block findBTerm $port] getBBox]
@@ -51,6 +34,21 @@ foreach port {core_clk rclk_a rclk_b} {
 }
 detailed_placement
 
+# Scan controls
+# buffer_ports skips inputs under case analysis, and the resizer leaves a constant net alone, so scan_en reached
+# the clock tree step as one net of over 10,000 pins. The flow frees scan_en and the scan inputs here (the committed
+# SDC holds them for sign-off), so that they get a port buffer and a fanout tree now, and so that hold repair
+# also sees each chain's QN-to-SI hop. test_mode stays held, since it selects the clocks, but gets a port buffer.
+source flow/scripts/scan_controls.tcl
+buffer_scan_controls
+
+# SRAM clock pins
+# The tree builder puts SRAMs on the macro tree with the partitions, whose clock pins carry the partitions' own
+# insertion, so an SRAM would be clocked far from its registers. Each SRAM's clock pin is taken off before the
+# tree and hung on the nearest leaf of the register tree after it.
+source flow/scripts/sram_clocks.tcl
+set sram_clock_pins [detach_sram_clocks $sram_masters]
+
 # Clock trees
 # The platform estimates clock wires at 51 ohm/um. They are routed on M4 to M6, so M5 is used instead.
 set_routing_layers -clock M4-M6
@@ -58,16 +56,22 @@ set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
   -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL
+attach_sram_clocks $sram_clock_pins
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+if {[llength $block_views]} {
+  balance_block_clocks core_clk
+  global_connect
+}
 detailed_placement
 write_db $results/4_1_cts.odb
 
 # Tree figures
 proc report_trees {} {
+  global clock_roots
   foreach corner {ss ff} {
-    report_clock_latency -clocks {core_clk rclk_a rclk_b} -scenes $corner -digits 1
+    report_clock_latency -clocks $clock_roots -scenes $corner -digits 1
   }
 }
 report_trees
@@ -77,7 +81,10 @@ report_trees
 # timed from the rclk pin edge for repair.
 set ::clock_tree_built 1
 read_sdc_checked $::env(SDC_FILE)
-read_sdc_checked $::env(CAPTURE_SDC)
+if {$::env(CAPTURE_SDC) ne ""} {
+  read_sdc_checked $::env(CAPTURE_SDC)
+}
+free_scan_controls
 estimate_parasitics -placement
 
 report_worst_slack -max -digits 1

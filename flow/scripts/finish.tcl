@@ -1,5 +1,6 @@
 # Fill, final database and DEF
-source flow/scripts/load.tcl
+source flow/scripts/load_corners.tcl
+set_thread_count $::env(NUM_CORES)
 source flow/scripts/checks.tcl
 read_db $results/5_2_route.odb
 

@@ -1,25 +1,6 @@
 # Global route with repair, or detailed route, as ROUTE_STEP says
-set level $::env(FLOW_LEVEL)
-set results $::env(RESULTS_DIR)
-set platform $::env(FLOW_HOME)/platforms/asap7
+source flow/scripts/load_corners.tcl
 set step $::env(ROUTE_STEP)
-source flow/$level/settings.tcl
-source $platform/liberty_suppressions.tcl
-
-read_lef $platform/lef/asap7_tech_1x_201209.lef
-foreach vt {L R SL} {
-  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
-}
-
-# SS for setup and hold, FF for hold
-define_corners ss ff
-foreach {corner kit_corner} {ss SS ff FF} {
-  foreach vt {LVT RVT SLVT} {
-    foreach {group release} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_$release.lib*]
-    }
-  }
-}
 
 if {$step eq "global"} {
   read_db $results/4_cts.odb
@@ -30,7 +11,11 @@ set_thread_count $::env(NUM_CORES)
 set ::clock_tree_built 1
 source flow/scripts/checks.tcl
 read_sdc_checked $::env(SDC_FILE)
-read_sdc_checked $::env(CAPTURE_SDC)
+if {$::env(CAPTURE_SDC) ne ""} {
+  read_sdc_checked $::env(CAPTURE_SDC)
+}
+source flow/scripts/scan_controls.tcl
+free_scan_controls
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
@@ -68,7 +53,7 @@ if {$step eq "global"} {
   estimate_parasitics -global_routing
 
   foreach corner {ss ff} {
-    report_clock_latency -clocks {core_clk rclk_a rclk_b} -scenes $corner -digits 1
+    report_clock_latency -clocks $clock_roots -scenes $corner -digits 1
     report_checks -path_delay max -scenes $corner -group_path_count 3 -format full_clock_expanded -digits 1
     report_checks -path_delay min -scenes $corner -group_path_count 3 -format full_clock_expanded -digits 1
   }

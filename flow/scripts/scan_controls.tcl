@@ -1,0 +1,67 @@
+# Scan controls in the back end
+# The committed SDC holds scan_en and the scan inputs at 0 for the functional mode. The flow frees them after each
+# read of the SDC, so that repair buffers them and times each chain's QN-to-SI hop for hold in the functional
+# clocks, which reach the flops through the same trees as scan_clk. Sign-off reads the SDC as committed.
+
+proc scan_control_ports {} {
+  set ports {}
+  foreach name {scan_en test_mode} {
+    if {[llength [get_ports -quiet $name]]} {
+      lappend ports $name
+    }
+  }
+  foreach port [get_ports -quiet scan_in*] {
+    lappend ports [get_full_name $port]
+  }
+  if {[lsearch $ports scan_en] < 0} {
+    utl::error FLW 60 "no scan_en port"
+  }
+  return $ports
+}
+
+proc free_scan_controls {} {
+  unset_case_analysis [get_ports scan_en]
+  if {[llength [get_ports -quiet scan_in*]]} {
+    unset_case_analysis [get_ports scan_in*]
+  }
+}
+
+# A buffer at each scan control port, beside the pin, then a fanout tree from repair_design
+proc buffer_scan_controls {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set buffered 0
+  foreach name [scan_control_ports] {
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    set loads 0
+    set buffer_driven 0
+    foreach iterm [$net getITerms] {
+      incr loads
+      if {[[[$iterm getInst] getMaster] getName] eq "BUFx4_ASAP7_75t_R" && [string match *_port_buffer* [[$iterm getInst] getName]]} {
+        set buffer_driven 1
+      }
+    }
+    if {$buffer_driven || $loads == 0} {
+      continue
+    }
+    set box [$bterm getBBox]
+    set x [expr {max([$core xMin], min([$core xMax] - 1000, ([$box xMin] + [$box xMax]) / 2)) / 1000.0}]
+    set y [expr {max([$core yMin], min([$core yMax] - 1000, ([$box yMin] + [$box yMax]) / 2)) / 1000.0}]
+    set safe [string map {[ _ ] _} $name]
+    insert_buffer -buffer_cell BUFx4_ASAP7_75t_R -net [get_nets [$net getName]] \
+      -location [list $x $y] -buffer_name ${safe}_port_buffer -net_name ${safe}_buffered
+    incr buffered
+  }
+  utl::info FLW 61 "$buffered scan control ports buffered"
+  free_scan_controls
+  estimate_parasitics -placement
+  repair_design -max_utilization 80
+  detailed_placement
+  foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
+    set driven [[$iterm getInst] findITerm Y]
+    if {$driven != "NULL" && [$driven getNet] != "NULL"} {
+      utl::info FLW 62 "scan_en port buffer [[$iterm getInst] getName] drives [llength [[$driven getNet] getITerms]] pins after repair"
+    }
+  }
+}

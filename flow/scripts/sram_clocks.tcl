@@ -1,0 +1,157 @@
+# SRAM clock pins off the tree builder's macro tree and onto the register tree
+
+# Takes each SRAM's clock pin off its net and returns {pin net} pairs
+proc detach_sram_clocks {masters} {
+  set detached {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ni $masters} {
+      continue
+    }
+    set pin [$inst findITerm clk]
+    if {$pin == "NULL" || [$pin getNet] == "NULL"} {
+      utl::error FLW 70 "SRAM [$inst getName] has no connected clk pin"
+    }
+    lappend detached [list $pin [$pin getNet]]
+    $pin disconnect
+  }
+  utl::info FLW 71 "[llength $detached] SRAM clock pins taken off the clock nets"
+  return $detached
+}
+
+# Nets below a clock net through the tree's buffers and inverters; a leaf is a net that reaches a register
+proc clock_leaves {root} {
+  set leaves {}
+  set queue [list $root]
+  set seen [dict create]
+  while {[llength $queue]} {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    set registers 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal] && ![$iterm isClocked]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] isBlock]} {
+        continue
+      }
+      set master [[$inst getMaster] getName]
+      if {[$iterm isClocked] || [string match *DFF* $master] || [string match SDF* $master]} {
+        incr registers
+      } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] && [$iterm isInputSignal]} {
+        foreach out [$inst getITerms] {
+          if {[$out isOutputSignal] && [$out getNet] != "NULL"} {
+            lappend queue [$out getNet]
+          }
+        }
+      }
+    }
+    if {$registers} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+proc net_driver_location {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [[$iterm getInst] getLocation]
+    }
+  }
+  return {}
+}
+
+# Hangs each detached pin on the register tree. A clock buffer beside the SRAM's pin is driven from the net above
+# the nearest register leaf, so that the SRAM sees about the leaf's arrival with its own short wire.
+proc attach_sram_clocks {detached} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+  set index 0
+  foreach pair $detached {
+    lassign $pair pin net
+    set leaves [lmap leaf [clock_leaves $net] {expr {[string match delaynet* [$leaf getName]] ? [continue] : $leaf}}]
+    if {![llength $leaves]} {
+      utl::error FLW 72 "no register leaf below [$net getName] for [[$pin getInst] getName]"
+    }
+    set box [$pin getBBox]
+    set px [expr {([$box xMin] + [$box xMax]) / 2}]
+    set py [expr {([$box yMin] + [$box yMax]) / 2}]
+    set best {}
+    set best_distance 0
+    foreach leaf $leaves {
+      set location [net_driver_location $leaf]
+      if {![llength $location]} {
+        continue
+      }
+      set distance [expr {abs([lindex $location 0] - $px) + abs([lindex $location 1] - $py)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    # The net above the leaf: the input of the leaf's driver
+    set parent $best
+    foreach iterm [$best getITerms] {
+      if {[$iterm isOutputSignal]} {
+        foreach input [[$iterm getInst] getITerms] {
+          if {[$input isInputSignal] && [$input getNet] != "NULL"} {
+            set parent [$input getNet]
+          }
+        }
+      }
+    }
+    set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+    set buffered [odb::dbNet_create $block sram_clock_$index]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm Y] connect $buffered
+    $pin connect $buffered
+    set core [$block getCoreArea]
+    $buffer setLocation [expr {max([$core xMin], min([$core xMax] - 2000, $px))}] \
+      [expr {max([$core yMin], min([$core yMax] - 2000, $py))}]
+    $buffer setPlacementStatus PLACED
+    incr index
+    utl::info FLW 73 [format "%s clock from %s, above leaf %s %.1f um away" \
+      [[$pin getInst] getName] [$parent getName] [$best getName] [expr {$best_distance / 1000.0}]]
+  }
+}
+
+# Delays the partitions' clock pins to the latest of them, one buffer at a time. The tree builder balances the
+# partitions' pins against each other only coarsely, and each pin's arrival plus the partition's own insertion
+# is what the partition's registers see.
+proc balance_block_clocks {pin_name} {
+  set pins [get_pins -quiet */$pin_name -filter "direction == input"]
+  set pins [lmap pin $pins {expr {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] ? $pin : [continue]}}]
+  if {[llength $pins] < 2} {
+    return
+  }
+  set target 0
+  foreach pin $pins {
+    set target [expr {max($target, [get_property $pin arrival_max_rise])}]
+  }
+  set inserted 0
+  foreach pin $pins {
+    set name [get_full_name $pin]
+    set instance [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$instance findITerm $pin_name]
+    set box [$iterm getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+    set arrival [get_property $pin arrival_max_rise]
+    set before $arrival
+    for {set step 0} {$step < 12 && $target - $arrival > 8} {incr step} {
+      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [list $pin] -location $location \
+        -buffer_name [$instance getName]_${pin_name}_delay_$step -net_name [$instance getName]_${pin_name}_delay_$step
+      estimate_parasitics -placement
+      set pin [get_pins $name]
+      set arrival [get_property $pin arrival_max_rise]
+      incr inserted
+    }
+    utl::info FLW 74 [format "%s: %.1f ps, now %.1f ps against %.1f ps" $name $before $arrival $target]
+  }
+  utl::info FLW 75 "$inserted delay buffers on the partitions' $pin_name pins"
+}
