@@ -208,6 +208,6 @@ own-checks: backend-top
 	  $(OPENROAD) -python -no_splash -exit scripts/report_floorplan.py $$level $(BACKEND_OUT)/$$level/6_final.odb || status=1; \
 	done; \
 	TOP_NETLIST=$(BUILD)/signoff/hte_top/layout/final.v CHANNEL_NETLIST=$(BUILD)/signoff/hte_channel/layout/final.v \
-	  TOP_SPEF=$(BUILD)/signoff/hte_top/parasitics CHANNEL_SPEF=$(BUILD)/signoff/hte_channel/parasitics \
+	  TOP_SPEF=$(BUILD)/signoff/hte_top/parasitics/SS.spef CHANNEL_SPEF=$(BUILD)/signoff/hte_channel/parasitics/SS.spef \
 	  scripts/report_flat_timing.sh || status=1; \
 	exit $$status

@@ -87,9 +87,7 @@ set_false_path -hold -from $resets
 
 # Scan outputs
 # Once the chains are stitched, scan_out shows the last flop of each chain, which nobody samples in
-# this mode, so it is bounded rather than given a budget: at 1000 ps, the partition's own 700 ps bound
-# plus 300 ps, because a chain that ends in a partition starts at the partition's clock pin, and its
-# timing view counts the partition's clock tree into the path.
+# this mode, so it is bounded at 700 ps like the other unclocked ports rather than given a budget.
 set chain_ends {}
 foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only] {
     if {[get_property $pin is_register_clock]} {
@@ -97,5 +95,5 @@ foreach pin [get_fanin -to [get_ports scan_out*] -startpoints_only] {
     }
 }
 if {[llength $chain_ends]} {
-    set_max_delay 1000 -ignore_clock_latency -to [get_ports scan_out*]
+    set_max_delay 700 -ignore_clock_latency -to [get_ports scan_out*]
 }

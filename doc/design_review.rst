@@ -157,7 +157,7 @@ Second set
 ----------
 
 These cases were worked through the plan after the fixes above, and each of
-them held. All are fixed except R-2, which is open.
+them held. All are fixed.
 
 .. list-table::
    :header-rows: 1
@@ -186,7 +186,10 @@ them held. All are fixed except R-2, which is open.
      - serious
      - Also time the inputs from the rclk port with the propagated tree at SS
        and FF (a project script), and make capture pass in both views, with a
-       data delay that tracks the tree or a shorter tree. Open.
+       data delay that tracks the tree: the flow repairs the read inputs
+       against a pin-referenced clock as well (flow-only constraints). On the
+       routed partition both views pass at SS and FF, with 18.0 ps of setup
+       and 1.1 ps of hold left at worst (``runs/channel_routed.rst``).
      - ``scripts/check_rclk_capture.tcl`` (PHY inputs from the rclk pin with
        the propagated tree, SS and FF)
    * - R-3

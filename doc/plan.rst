@@ -763,6 +763,16 @@ strip and band grow by about 6 um, and at 5:1 the outline becomes about
 utilization. The outline is fixed at RTL freeze, and this must be settled
 before then.
 
+The first global route of the top overflowed (``runs/top_routed.rst``). Once
+the top's buffers on the partitions' PHY ports were taken out, 102,015 units
+of overflow remained on M2, M4 and M6, horizontal over ``ch1`` and ``ch2``:
+the wires to the inner edges of ``ch0`` and ``ch3`` do not fit the strip and
+the band, and the partitions leave the top no horizontal track. The partition
+uses 6% of its M6 tracks, so the next step is to keep its signals to M5 and
+let the top route over it on M6 between the partition's M6 straps. The
+outline stays 675.648 x 136.080 um with partitions of 105.408 x 114.480 um
+until that route is clean, and RTL freeze waits for it.
+
 Sizing
 ~~~~~~
 

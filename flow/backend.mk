@@ -14,6 +14,7 @@ PLACED ?= build/$(LEVEL)/results/3_stitch.odb
 SYNTH ?= $(dir $(PLACED))1_2_yosys.v
 OUT ?= build/backend/$(LEVEL)
 SDC = constraints/$(LEVEL).func.sdc
+SHIFT_SDC = constraints/$(LEVEL).shift.sdc
 # The partition's read inputs are also repaired against the rclk pin edge (flow only)
 CAPTURE_SDC = $(if $(filter hte_channel,$(LEVEL)),constraints/hte_channel.capture.sdc)
 # The routed partition's views, which the top's back end reads
@@ -28,7 +29,7 @@ LEVEL_VIEWS = $(if $(filter hte_top,$(LEVEL)),$(foreach view,hte_channel.lef hte
 LEVEL_INPUTS = flow/scripts/load_corners.tcl flow/scripts/checks.tcl flow/scripts/scan_controls.tcl flow/scripts/sram_clocks.tcl \
 	flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/backend.tcl $(SDC) $(CAPTURE_SDC) $(LEVEL_VIEWS)
 
-.PHONY: start cts global-route route finish gds views capture-check signoff
+.PHONY: start cts global-route route eco finish gds views capture-check signoff
 
 # $(call openroad_stage,OUTPUT,SCRIPT,INPUTS[,SETTINGS])
 openroad_stage = $(STAGE) --out $(OUT)/$(1) \
@@ -54,6 +55,14 @@ global-route: cts
 
 route: global-route
 	$(call openroad_stage,5_2_route.odb,flow/scripts/route.tcl,$(OUT)/5_1_grt.odb,ROUTE_STEP=detailed)
+
+# Timing ECO on the routed layout, one mode a session: functional setup and hold, then shift
+# hold, each routing again only the nets that it touched. Not yet part of the chain to GDS: its
+# first run repaired the functional misses, but its detailed route did not converge
+# (runs/channel_routed.rst).
+eco: route
+	$(call openroad_stage,5_3_eco_func.odb,flow/scripts/eco.tcl,$(OUT)/5_2_route.odb,ECO_MODE=func ECO_INPUT=$(OUT)/5_2_route.odb ECO_OUTPUT=$(OUT)/5_3_eco_func.odb)
+	$(call openroad_stage,5_4_eco_shift.odb,flow/scripts/eco.tcl,$(OUT)/5_3_eco_func.odb $(SHIFT_SDC),ECO_MODE=shift ECO_INPUT=$(OUT)/5_3_eco_func.odb ECO_OUTPUT=$(OUT)/5_4_eco_shift.odb SHIFT_SDC=$(SHIFT_SDC))
 
 # Fill, final database and DEF, then the GDS streamed by KLayout with the kit's cells
 finish: route

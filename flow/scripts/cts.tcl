@@ -34,6 +34,11 @@ foreach port $clock_roots {
 }
 detailed_placement
 
+# Steps of the level's own before the tree (flow/LEVEL/backend.tcl)
+if {[info procs level_before_tree] ne ""} {
+  level_before_tree
+}
+
 # Scan controls
 # buffer_ports skips inputs under case analysis, and the resizer leaves a constant net alone, so scan_en reached
 # the clock tree step as one net of over 10,000 pins. The flow frees scan_en and the scan inputs here (the committed

@@ -1,0 +1,83 @@
+# Timing ECO on the detail-routed level, one mode a session (ECO_MODE): in the functional mode setup and hold,
+# in shift mode hold alone. Only the nets whose cells changed or moved are routed again.
+# OpenSTA cannot replace an input delay that has a reference pin, so the two modes' constraints cannot be
+# read one after the other in one session.
+source flow/scripts/load_corners.tcl
+set mode $::env(ECO_MODE)
+read_db $::env(ECO_INPUT)
+set_thread_count $::env(NUM_CORES)
+source flow/scripts/checks.tcl
+set ::clock_tree_built 1
+read_sdc_checked [expr {$mode eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC)}]
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_dont_use $dont_use_cells
+set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock M4-M6
+set block [ord::get_db_block]
+
+# Parasitics of the routed layout; nets that the repair touches are estimated again
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+puts "ECO start, $mode mode"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Placement and masters before the repair, to find what changed
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+global_route -start_incremental
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
+
+if {$mode eq "func"} {
+  # Setup, then hold with the kit's hold buffers, then setup again
+  repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 85
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_SL}]
+  repair_timing -hold -hold_margin 5 -max_utilization 85
+  repair_timing -setup -repair_tns 100 -max_utilization 85
+} else {
+  # Shift mode holds test_mode high, so every register is on scan_clk: hold alone
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_SL}]
+  repair_timing -hold -hold_margin 5 -max_utilization 85
+}
+puts "after repair"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+detailed_placement
+check_placement -verbose
+
+# Nets of every new, resized or moved cell lose their wires and are routed again
+set nets [dict create]
+set changed 0
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set nets [$net getId] $net
+    }
+  }
+}
+foreach net [dict values $nets] {
+  if {[$net getWire] != "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 90 "$changed cells new, resized or moved; [dict size $nets] nets to route again"
+# The global router sees only the guides of the rerouted nets against a full layout, and reports congestion
+# that the detailed router then resolves, so the stage does not stop on it.
+global_route -end_incremental -allow_congestion -congestion_report_file $results/congestion_eco_$mode.rpt
+global_connect
+check_supplies
+
+detailed_route -output_drc $results/5_eco_${mode}_drc.rpt -verbose 1
+if {![design_is_routed]} {
+  utl::error FLW 91 "some nets are not routed after the ECO"
+}
+report_design_area
+write_db $::env(ECO_OUTPUT)
