@@ -27,3 +27,10 @@ phase_request_register,hte_channel,global placement,0.021,0,,,,,
 phase_request_register,hte_channel,detailed placement,0.021,0,,,,6817,
 phase_request_register,hte_top,global placement,-0.041,-1.009,,,,,
 phase_request_register,hte_top,detailed placement,0.000,0,,,,67589,
+channel_routed,hte_channel,clock tree,-0.0007,-0.0010,-0.0010,,,7489,
+channel_routed,hte_channel,global route,-0.0035,-0.0044,-0.0028,0,,7494,47668
+channel_routed,hte_channel,detailed route,,,,,0,7494,47668
+top_routed,hte_top,clock tree,0.0044,0,-0.0131,,,67634,
+top_routed,hte_top,global route 2 iterations (port buffers kept),,,,394036,,,
+top_routed,hte_top,global route 2 iterations (port buffers out),,,,102015,,,
+channel_routed,hte_channel,sign-off (OPEN),-0.0072,,-0.0387,,0,7445.6,

@@ -1,0 +1,132 @@
+hte_top clock trees and first global routes
+============================================
+
+These runs took the placed and stitched top (detailed placement at +0.16 ps,
+SS) through the clock trees with ``make -f flow/backend.mk LEVEL=hte_top``,
+reading the routed partition's views, and then tried its global route. The
+top did not route: the global router overflowed, and the cause is found and
+measured below. No top GDS exists yet, and ``signoff`` ran on the top only in
+its early form. Figures are from the logs under ``build/backend/hte_top`` and
+from global routes run by hand on its ``4_cts.odb`` with 2 congestion
+iterations and ``-allow_congestion``, at 6 threads.
+
+The placement these runs used bounded ``scan_out`` at 1,000 ps in the
+functional mode. The early sign-off run rejected that (the specification's
+longest ``set_max_delay`` is 0.7 ns), so the bound is back at 700 ps in
+``constraints/hte_top.func.sdc`` and the top is placed again on the next
+build. The chain ends in a partition miss that bound by up to 167 ps at the
+top, because the partition's view counts its own tree into the path from its
+clock pin (see the list of open items).
+
+Clock trees
+-----------
+
+The stage now does, in order:
+
+- takes out the 9,592 port buffers that stood between a top port and a
+  partition pin (see below);
+- buffers the 38 scan control ports and builds ``scan_en``'s fanout tree (the
+  port buffer drives 62 pins);
+- takes the ten SRAM clock pins off the clock nets, so that the tree builder
+  does not put them on the partitions' macro tree, builds the trees, and hangs
+  each SRAM on a buffer of its own beside its pin, driven from the net above
+  the nearest register leaf;
+- delays the partitions' ``core_clk`` pins to the latest of them, one BUFx4
+  at a time.
+
+Against the routed partition's views (``core_clk`` insertion 161 to 195 ps
+at SS inside the partition):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - Target
+   * - partition ``core_clk`` pins before balancing
+     - 361.9 to 384.5 ps
+     -
+   * - partition ``core_clk`` pins after 3 delay buffers
+     - 379.9 to 397.7 ps (17.8 ps apart)
+     - 250 ps, 20 ps between pins
+   * - top register and SRAM clock pins
+     - 287.9 to 460.5 ps
+     - within 20 ps of the partition mean
+   * - worst setup, hold after repair (placement parasitics)
+     - +4.4 ps, -13.1 ps
+     -
+
+The partition pins are within 20 ps of each other but 130 ps later than
+planned, and the top's registers are up to about 290 ps earlier than the
+partitions' registers (pin arrival plus the partition's insertion). The
+100 ps skew across both levels is therefore not met; the tree builder's
+balancing of the register tree against the partitions' insertion and the
+SRAM taps are the next things to mend. The first version of the SRAM step
+hung each SRAM straight on the nearest leaf, up to 66 um away, and clocked
+the eye maps 170 ps after their registers (hold -71.7 ps); the buffer beside
+the pin replaced it.
+
+Global route
+------------
+
+The first global route of the top ran for 80 minutes in its congestion
+iterations, taking non-default rules off clock nets one at a time, and was
+stopped. Routes with 2 iterations show the overflow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - M2
+     - M3
+     - M4
+     - M5
+     - M6
+     - M7
+     - Total
+   * - port buffers kept
+     - 132,042
+     - 30,070
+     - 142,419
+     - 54,664
+     - 34,486
+     - 355
+     - 394,036
+   * - port buffers between a port and a partition pin taken out
+     - 39,582
+     - 16
+     - 41,200
+     - 144
+     - 21,062
+     - 11
+     - 102,015
+
+With the port buffers kept, most overflow lay inside the partitions'
+outlines, where the top has no track on M2 to M6, on the nets of the
+partitions' PHY ports. Placement had put the 4,799 input and 4,889 output
+buffers up to 37 um from their ports, into the south band (4.3 um high) and
+the channels, so a PHY net ran from its port up to the buffer and back down
+to the partition pin. Each partition buffers its own ports, so the top's
+buffers there added nothing, and the tree stage now takes them out.
+
+What remains is horizontal and lies over ``ch1`` and ``ch2``: of the overflow
+in the 10,038 gcells that the congestion report lists, 14,253 of 15,111 units
+are horizontal inside those two partitions. The wires from the centre to the
+inner edges of ``ch0`` and ``ch3`` cross the neighbouring partition, because
+the north strip and the south band do not hold them. This is the case that
+the plan's floorplan section foresaw for the north strip (97% of its
+horizontal tracks at 15 um). The partition uses only 6% of its M6 tracks
+(``runs/channel_routed.rst``), so the next step is to route the partition up
+to M5 with its M6 power straps only, write its abstract with the M6 straps
+as drawn rather than a full blockage, and give the top M6 over the
+partitions. An attempt to change the obstructions of the partition's master
+inside the top's database before global route left the router's M6
+resources unchanged, so the abstract must be written that way. The other way
+is a taller north strip, which changes the outline.
+
+Early sign-off
+--------------
+
+``signoff run signoff/hte_top.toml --early build/backend/hte_top/4_cts.odb``
+passed lock, placement (taps), exceptions and constrained, and failed sdc
+only on the 1,000 ps ``scan_out`` bound named above.
