@@ -69,6 +69,7 @@ module hte_mc_model
   longint      drop_cycle = 0;
   longint      ack_drop_cycle = -100;
   longint      last_reset_cycle = -100;
+  int          stale_ack_left = 0;
   int          training_writes = 0;
   int          training_reads = 0;
   int          train_burst_left = 0;
@@ -233,10 +234,23 @@ module hte_mc_model
       if (state != NORMAL) begin
         if (state == ACKED && phase_write)
           mc_wr_valid <= 1'b0;
-        mc_trn_ack <= 1'b0;
-        ack_drop_cycle = core_cycle;
+        if (state != STOPPING && control.reset_ack_hold != 0) begin
+          stale_ack_left = int'(control.reset_ack_hold);
+        end else begin
+          mc_trn_ack <= 1'b0;
+          ack_drop_cycle = core_cycle;
+        end
         errors_ended++;
         state = NORMAL;
+      end
+    end
+
+    // Acknowledge of a phase cut by core_rst_n, dropped late
+    if (stale_ack_left > 0 && core_rst_n) begin
+      stale_ack_left--;
+      if (stale_ack_left == 0) begin
+        mc_trn_ack <= 1'b0;
+        ack_drop_cycle = core_cycle;
       end
     end
 
@@ -303,8 +317,8 @@ module hte_mc_model
     // Training handshake
     case (state)
       NORMAL: begin
-        if (mc_trn_busy) begin
-          if (core_cycle <= ack_drop_cycle + 1)
+        if (mc_trn_busy && core_rst_n) begin
+          if (stale_ack_left > 0 || core_cycle <= ack_drop_cycle + 1)
             fail($sformatf("channel %0d: mc_trn_busy rose before mc_trn_ack was seen low", CHANNEL));
           state = STOPPING;
           ack_wait = 0;

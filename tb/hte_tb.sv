@@ -100,7 +100,7 @@ module hte_tb;
       job[c] = '0;
       job_serial[c] = 0;
       control[c] = '{pattern_words: 7'd64, ack_delay: 8'd2, ack_extra: 8'd0, training_gaps: 8'd0,
-                     ready_low_after: 16'd0, ready_low_cycles: 8'd0};
+                     ready_low_after: 16'd0, ready_low_cycles: 8'd0, reset_ack_hold: 8'd0};
     end
     for (int e = 0; e < PATTERN_ENTRIES; e++)
       user_pattern[e] = '0;
@@ -1168,6 +1168,8 @@ module hte_tb;
     logic [3:0]  tag;
     int          status_code;
     int          waited;
+    int          held;
+    int          blocked;
     watchdog_ns = 80000.0;
 
     // DR-7: core_rst_n falls during a write transfer, a read transfer and a PHY write
@@ -1277,6 +1279,39 @@ module hte_tb;
     wait_jobs(4'hf, 4000);
     check_status_bits(1, 9'h002, 9'h001);
     clear_status(1);
+
+    // core_rst_n in the read phase of a sweep, and the controller keeps its acknowledge high for a
+    // while after the release. The reset abandoned the phase, so writes are accepted again from the
+    // first cycles after the release, acknowledge or not.
+    configure_sweep(16, 16, 64, 0, 3);
+    control[2].reset_ack_hold = 8'd48;
+    start_sweep(4'h4, 1'b0);
+    wait_read_phase(2, 2000);
+    wait_core(40);
+    mid_core();
+    core_rst_n = 1'b0;
+    wait_core(4);
+    mid_core();
+    core_rst_n = 1'b1;
+    start_job(2, 1'b1, 24, 0, 0, 32'h0003_7000, CHECK_STRICT);
+    wait_core(6);
+    held = 0;
+    blocked = 0;
+    while (mc_trn_ack[2] && held < 200) begin
+      if (!mc_wr_ready[2])
+        blocked++;
+      held++;
+      wait_core(1);
+    end
+    if (held < 30)
+      fail($sformatf("channel 2: the abandoned phase's acknowledge fell %0d cycles after core reset", held + 6));
+    if (blocked != 0)
+      fail($sformatf("channel 2: mc_wr_ready low in %0d of %0d cycles with the abandoned phase's mc_trn_ack high",
+                     blocked, held));
+    control[2].reset_ack_hold = 8'd0;
+    wait_job(2, 1000);
+    start_job(2, 1'b0, 24, 0, 0, 32'h0003_7000, CHECK_STRICT);
+    wait_job(2, 1000);
   endtask
 
   // DR-1: the elastic buffer start, and wander within and beyond one cycle
@@ -1642,11 +1677,11 @@ module hte_tb;
       clear_status(c);
 
     control[0] = '{pattern_words: 7'd64, ack_delay: 8'd2, ack_extra: 8'd0, training_gaps: 8'd0,
-                   ready_low_after: 16'd40, ready_low_cycles: 8'd5};
+                   ready_low_after: 16'd40, ready_low_cycles: 8'd5, reset_ack_hold: 8'd0};
     control[1] = '{pattern_words: 7'd64, ack_delay: 8'd2, ack_extra: 8'd0, training_gaps: 8'd0,
-                   ready_low_after: 16'd64, ready_low_cycles: 8'd8};
+                   ready_low_after: 16'd64, ready_low_cycles: 8'd8, reset_ack_hold: 8'd0};
     control[2] = '{pattern_words: 7'd64, ack_delay: 8'd2, ack_extra: 8'd0, training_gaps: 8'd0,
-                   ready_low_after: 16'd10, ready_low_cycles: 8'd1};
+                   ready_low_after: 16'd10, ready_low_cycles: 8'd1, reset_ack_hold: 8'd0};
     start_job(0, 1'b0, 100, 0, 0, 32'h000b_0000, CHECK_STRICT);
     start_job(1, 1'b0, 64, 0, 0, 32'h000b_1000, CHECK_STRICT);
     start_job(2, 1'b0, 50, 0, 0, 32'h000b_2000, CHECK_STRICT);

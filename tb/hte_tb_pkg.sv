@@ -44,6 +44,7 @@ package hte_tb_pkg;
     logic [7:0]  training_gaps;
     logic [15:0] ready_low_after;
     logic [7:0]  ready_low_cycles;
+    logic [7:0]  reset_ack_hold;
   } controller_control_t;
 
   typedef struct packed {
