@@ -501,7 +501,9 @@ Requests that meet
        the engine is freed; the eye map keeps the taps already written
    * - ``core_rst_n`` during training
      - everything stops; the controller sees ``mc_trn_busy`` low and may drop
-       ``mc_trn_ack`` at once
+       ``mc_trn_ack`` at once. The reset ends training's ownership of the
+       channel: ``trn_granted`` stays low and ``mc_wr_ready`` rises as after
+       any core reset, even while a late ``mc_trn_ack`` is still high
    * - two channels waiting for an engine
      - a free engine goes to the lowest-numbered waiting channel
    * - engine read against a ring write on a pattern store

@@ -42,7 +42,12 @@ Levels
      - about 29,000 plus 10 SRAM macros (13,000 before the first synthesis)
 
 Each level is hardened and signed off as a separate design. A partition is
-tested where it stands, by the top-level testbench.
+tested where it stands, by the top-level testbench. A short bench of the
+partition alone (``tb/hte_channel_tb.sv``) adds what no top port shows: the
+count beats of lanes above 37, which the top's write-back drops, and
+``trn_granted`` after a core reset in a training phase. Its runs count in the
+partition's sign-off, but not at a release, where only the top-level bench
+counts.
 
 Clocks and modes
 ~~~~~~~~~~~~~~~~

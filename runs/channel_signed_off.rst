@@ -32,7 +32,9 @@ stages were renewed instead of running them again: ``scan_in`` lost its
 were never repaired), the cap on delay cells at one endpoint went from 4 to 8
 (no endpoint took more than one), and the global-route layer adjustment and
 the post-tree hook became per-level settings whose partition values are the
-old ones.
+old ones. Later, the fill stage learned to read another routed database when
+``FINISH_SOURCE`` names one (the top's ECO output); the partition sets none
+and still reads its detailed route, so that stage's stamp was renewed too.
 
 Back end
 --------
@@ -105,10 +107,10 @@ run repeated in full with ``--record`` at 6 jobs (55 minutes)::
 
 The deck ran on 36 of the die's 132 windows, as ``signoff`` draws them, so
 DRC is clean in those windows; the other windows were not run. The mutant
-bars are met, and the two survivors are the same as before: 23 (bit 0 of a
+bars are met, and the two survivors were the same as before: 23 (bit 0 of a
 constant address inverted on a memory write in ``u_compare_b.count``) and 96
-(``u_training.engaged`` with the ``busy_end`` branch stuck at 1). Neither has
-a test that catches it yet.
+(``u_training.engaged`` with the ``busy_end`` branch stuck at 1). Both are
+caught since the bench change below.
 
 The project's own checks
 ------------------------
@@ -138,3 +140,25 @@ The capture check passes, but its least setup slack (3.2 ps in the mean view
 of group b at SS) is thin, as is the 8.0 ps of hold in the pin view at FF.
 Utilization stays open: the hold cells and the routed trees added 6 points
 to the 59.4% of placement.
+
+Second full run after the bench change
+--------------------------------------
+
+The partition gained a bench of its own (``+test=counts`` and
+``+test=abandoned``, ``tb/hte_channel_tb.sv``) and the top's reset run now
+holds ``mc_trn_ack`` after a core reset. The layout is unchanged. The full
+run (``make -f flow/backend.mk LEVEL=hte_channel NUM_CORES=6 signoff``, 42
+minutes) passed again::
+
+   PASS  mutants      2 of 2 items passed, 2323 s
+   PASS  bench        18 of 18 items passed, 1364 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS hte_channel: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+
+Mutants are now caught 30 of 30 over all modules and 20 of 20 in control
+logic. Mutant 23 is caught only by the partition's own bench, which
+``signoff`` does not count at a release (the top-level bench alone gives
+96.7%, still above the bar), because no top port shows the count beats above
+lane 37. The reset run assumes that a core reset ends training's ownership of
+the write path even while the controller still holds its acknowledge;
+``doc/interface.rst`` does not say so in as many words.
