@@ -83,6 +83,7 @@ module hte_mc_model
   int          dropped = 0;
   int          phases = 0;
   int          errors_ended = 0;
+  int          withdrawn = 0;
   longint      sweep_start_cycle = 0;
   longint      sweep_end_cycle = 0;
   int          ready_low_left = 0;
@@ -330,6 +331,7 @@ module hte_mc_model
         if (!mc_trn_busy) begin
           state = NORMAL;
           errors_ended++;
+          withdrawn++;
         end else if (outstanding == 0 && !(mc_wr_valid && !accepted)) begin
           if (ack_wait >= int'(control.ack_delay)) begin
             mc_trn_ack <= 1'b1;
@@ -460,6 +462,7 @@ module hte_mc_model
       dropped: 32'(dropped),
       phases: 32'(phases),
       errors_ended: 32'(errors_ended),
+      withdrawn: 32'(withdrawn),
       sweep_start_cycle: 64'(sweep_start_cycle),
       sweep_end_cycle: 64'(sweep_end_cycle),
       training_writes: 32'(training_writes),

@@ -366,6 +366,17 @@ module hte_tb;
       group_reset_edge[c] = 0;
     end
 
+  // Training asks for a channel only between a sweep or write-leveling start and its end
+  logic [3:0] training_asked = '0;
+  int         withdrawn_before [CHANNELS];
+
+  initial
+    for (int c = 0; c < CHANNELS; c++)
+      withdrawn_before[c] = 0;
+
+  always @(negedge core_rst_n)
+    training_asked = '0;
+
   function automatic void check_quiet(string when, logic writes_too);
     for (int c = 0; c < CHANNELS; c++) begin
       if (mc_wr_ready[c])
@@ -392,6 +403,9 @@ module hte_tb;
       check_quiet(pick(core_rst_n, "within three edges of core_rst_n rising", "in core reset"), !core_rst_n);
 
     for (int c = 0; c < CHANNELS; c++) begin
+      if (monitors_armed && core_rst_n && mc_trn_busy[c] && !training_asked[c])
+        fail($sformatf("channel %0d: mc_trn_busy high with no sweep or write leveling asked for", c));
+
       if (!rclk_rst_n[c][0] || !rclk_rst_n[c][1]) begin
         if (!in_group_reset[c]) begin
           in_group_reset[c] = 1'b1;
@@ -438,6 +452,12 @@ module hte_tb;
   task automatic ring_access(input logic write, input logic [31:0] address, input logic [31:0] data,
                              output logic [31:0] read_data, input int want);
     int status_code;
+    if (write && (address == REG_SWEEP_START || address == REG_WL_START))
+      for (int c = 0; c < CHANNELS; c++)
+        if (data[c]) begin
+          training_asked[c] = 1'b1;
+          withdrawn_before[c] = int'(mc_status[c].withdrawn);
+        end
     u_ring_master.access(write, address, data, read_data, status_code);
     if (status_code != want)
       fail($sformatf("ring %s %08h: status %0d, expected %0d", pick(write, "write", "read"), address, status_code, want));
@@ -568,8 +588,18 @@ module hte_tb;
     forever begin
       wait_core(400);
       ring_read(REG_SWEEP_STATUS, sweep_status);
-      if ((sweep_status[3:0] & channels) == 4'h0 && (sweep_status[7:4] & channels) == channels)
+      if ((sweep_status[3:0] & channels) == 4'h0 && (sweep_status[7:4] & channels) == channels) begin
+        // A phase that ends without an error has been handed over before mc_trn_busy falls
+        for (int c = 0; c < CHANNELS; c++) begin
+          if (channels[c]) begin
+            if (!sweep_status[8 + c] && int'(mc_status[c].withdrawn) != withdrawn_before[c])
+              fail($sformatf("channel %0d: mc_trn_busy fell %0d times before mc_trn_ack rose, with no error", c,
+                             int'(mc_status[c].withdrawn) - withdrawn_before[c]));
+            training_asked[c] = 1'b0;
+          end
+        end
         return;
+      end
       if (core_cycle - start > longint'(limit)) begin
         fail($sformatf("sweep of channels %04b not done after %0d cycles (SWEEP_STATUS %08h)", channels, limit,
                        sweep_status));
@@ -978,6 +1008,8 @@ module hte_tb;
     int           waited;
     logic [5:0]   tap;
     logic [31:0]  undecoded [9];
+    int           trial;
+    longint       start;
     watchdog_ns = 100000.0;
 
     // Top registers
@@ -1159,6 +1191,35 @@ module hte_tb;
     expect_sweep_end(4'h1, 4'h0, 8000);
     check_eye_tap(0, 0, 9, 1'b0);
     check_eye_tap(0, 1, 50, 1'b0);
+    ring_write(REG_SWEEP_STATUS, 32'hff0);
+
+    // The same reads, each sent a set delay after phy_dly_tap moves and naming the tap after the
+    // next one. The delay runs three times through every cycle of a tap, so that some reads arrive
+    // while the first word of the tap they name is written back.
+    trial = 0;
+    while (trial < 63) begin
+      start_sweep(4'h1, 1'b0);
+      wait_read_phase(0, 2000);
+      tap = phy_dly_tap[0][0];
+      while (trial < 63 && tap < 6'd58) begin
+        start = core_cycle;
+        while (phy_dly_tap[0][0] == tap && core_cycle - start < 200)
+          @(posedge core_clk);
+        tap = phy_dly_tap[0][0];
+        wait_core(trial % 21);
+        u_ring_master.access(1'b0, eye_address(trial % 2, int'(tap) + 1, 0, 2 + (trial / 2) % 2), '0, value,
+                             status_code);
+        if (status_code != RING_OK && status_code != RING_WAITED)
+          fail($sformatf("ring: eye-map read during a sweep answered with status %0d", status_code));
+        if (value != 32'h0)
+          fail($sformatf("eye map %0d tap %0d lanes %0d to %0d read %08h %0d cycles after the tap moved, expected 0",
+                         trial % 2, int'(tap) + 1, 8 + 4 * ((trial / 2) % 2), 11 + 4 * ((trial / 2) % 2), value,
+                         trial % 21));
+        trial++;
+        tap = phy_dly_tap[0][0];
+      end
+      expect_sweep_end(4'h1, 4'h0, 8000);
+    end
     ring_write(REG_SWEEP_STATUS, 32'hff0);
   endtask
 
@@ -1352,8 +1413,12 @@ module hte_tb;
     wait_jobs(4'hf, 4000);
     check_status_bits(0, 9'h000, 9'h03c);
     check_status_bits(1, 9'h000, 9'h03c);
-    check_status_bits(2, 9'(1 << underrun_bit(0)), 9'h000);
-    check_status_bits(3, 9'(1 << overrun_bit(1)), 9'h000);
+
+    // A group that drifts past the tolerance reports only the event of its direction
+    check_status_bits(2, 9'(1 << underrun_bit(0)),
+                      9'(1 << overrun_bit(0) | 1 << overrun_bit(1) | 1 << underrun_bit(1)));
+    check_status_bits(3, 9'(1 << overrun_bit(1)),
+                      9'(1 << underrun_bit(1) | 1 << overrun_bit(0) | 1 << underrun_bit(0)));
 
     // Groups that far apart overflow the deskew queues, so the PHY restarts them
     rclk_center[2][0] -= int'(2.6 * real'(p));

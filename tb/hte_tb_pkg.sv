@@ -54,6 +54,7 @@ package hte_tb_pkg;
     logic [31:0] dropped;
     logic [31:0] phases;
     logic [31:0] errors_ended;
+    logic [31:0] withdrawn;
     logic [63:0] sweep_start_cycle;
     logic [63:0] sweep_end_cycle;
     logic [31:0] training_writes;
