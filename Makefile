@@ -146,6 +146,8 @@ pictures:
 	  $(CHANNEL_RESULTS)/3_place.odb runs/hte_channel_placed.png 500
 	PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -python -no_splash -exit scripts/layout_picture.py \
 	  $(TOP_RESULTS)/3_place.odb runs/hte_top_placed.png 1200
+	PYTHON_EXE=$(PYTHON_EXE) $(OPENROAD) -python -no_splash -exit scripts/layout_picture.py \
+	  $(BACKEND_OUT)/hte_top/5_2_route.odb runs/hte_top_routed.png 1200
 
 # Four-state simulation of both synthesized netlists: no control output unknown after reset
 check-reset-x: synth-channel synth-top

@@ -29,7 +29,7 @@ LEVEL_VIEWS = $(if $(filter hte_top,$(LEVEL)),$(foreach view,hte_channel.lef hte
 LEVEL_INPUTS = flow/scripts/load_corners.tcl flow/scripts/checks.tcl flow/scripts/scan_controls.tcl flow/scripts/sram_clocks.tcl \
 	flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/backend.tcl $(SDC) $(CAPTURE_SDC) $(LEVEL_VIEWS)
 
-.PHONY: start cts global-route route eco finish gds views capture-check signoff
+.PHONY: start cts global-route route eco-func eco finish gds views capture-check signoff
 
 # $(call openroad_stage,OUTPUT,SCRIPT,INPUTS[,SETTINGS])
 openroad_stage = $(STAGE) --out $(OUT)/$(1) \
@@ -57,16 +57,22 @@ route: global-route
 	$(call openroad_stage,5_2_route.odb,flow/scripts/route.tcl,$(OUT)/5_1_grt.odb,ROUTE_STEP=detailed)
 
 # Timing ECO on the routed layout, one mode a session: functional setup and hold, then shift
-# hold, each routing again only the nets that it touched. Not yet part of the chain to GDS: its
-# first run repaired the functional misses, but its detailed route did not converge
-# (runs/channel_routed.rst).
-eco: route
-	$(call openroad_stage,5_3_eco_func.odb,flow/scripts/eco.tcl,$(OUT)/5_2_route.odb,ECO_MODE=func ECO_INPUT=$(OUT)/5_2_route.odb ECO_OUTPUT=$(OUT)/5_3_eco_func.odb)
-	$(call openroad_stage,5_4_eco_shift.odb,flow/scripts/eco.tcl,$(OUT)/5_3_eco_func.odb $(SHIFT_SDC),ECO_MODE=shift ECO_INPUT=$(OUT)/5_3_eco_func.odb ECO_OUTPUT=$(OUT)/5_4_eco_shift.odb SHIFT_SDC=$(SHIFT_SDC))
+# hold, each routing again only the nets that it touched and those of the input's routing
+# violations. The functional ECO is part of the top's chain to GDS, since the functional repair
+# also covers each chain's hops (scan_en is free in the flow); the shift ECO is run on demand. The
+# partition's first ECO repaired its functional misses, but its detailed route did not converge
+# (runs/channel_routed.rst), so the partition goes to GDS from its detailed route.
+eco-func: route
+	$(call openroad_stage,5_3_eco_func.odb,flow/scripts/eco.tcl,$(OUT)/5_2_route.odb $(OUT)/5_route_drc.rpt,ECO_MODE=func ECO_INPUT=$(OUT)/5_2_route.odb ECO_OUTPUT=$(OUT)/5_3_eco_func.odb ECO_DRC_REPORT=$(OUT)/5_route_drc.rpt)
+
+eco: eco-func
+	$(call openroad_stage,5_4_eco_shift.odb,flow/scripts/eco.tcl,$(OUT)/5_3_eco_func.odb $(OUT)/5_eco_func_drc.rpt $(SHIFT_SDC),ECO_MODE=shift ECO_INPUT=$(OUT)/5_3_eco_func.odb ECO_OUTPUT=$(OUT)/5_4_eco_shift.odb ECO_DRC_REPORT=$(OUT)/5_eco_func_drc.rpt SHIFT_SDC=$(SHIFT_SDC))
 
 # Fill, final database and DEF, then the GDS streamed by KLayout with the kit's cells
-finish: route
-	$(call openroad_stage,6_final.odb,flow/scripts/finish.tcl,$(OUT)/5_2_route.odb)
+ROUTED_STEP = $(if $(filter hte_top,$(LEVEL)),eco-func,route)
+ROUTED = $(if $(filter hte_top,$(LEVEL)),$(OUT)/5_3_eco_func.odb,$(OUT)/5_2_route.odb)
+finish: $(ROUTED_STEP)
+	$(call openroad_stage,6_final.odb,flow/scripts/finish.tcl,$(ROUTED),$(if $(filter hte_top,$(LEVEL)),FINISH_SOURCE=$(ROUTED)))
 	$(MAKE) -f flow/backend.mk --no-print-directory gds
 
 # The .lyt names its LEFs relative to the DEF's folder, so it is written beside the DEF.

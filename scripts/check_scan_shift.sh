@@ -28,6 +28,9 @@ for file in "$models"/asap7sc7p5t_*_RVT_*.v; do
   sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' "$file" >"$out/cells/L_$name"
   sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' "$file" >"$out/cells/SL_$name"
 done
+# The kit's models have no delays, so behind a routed clock tree a flop whose branch is a few buffers deeper
+# would take its neighbour's new value in the same edge. Each register output gets 50 ps.
+sed -i -E 's/^(\s*)buf \((QN?), /\1buf #0.05 (\2, /' "$out"/cells/*SEQ*.v
 
 # Planned chain lengths; at the top, bits 0 to 31 are the partitions' chains
 plans=("$(dirname "$database")/2_scan_chains.json")

@@ -134,6 +134,11 @@ if {$level eq "hte_top"} {
     set parasitics "extracted parasitics"
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # The extracted wires reach timing only once they are read back as SPEF.
+    close [file tempfile spef report_channel.spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 } else {
     set parasitics "parasitics estimated from placement"
     source $platform/setRC.tcl

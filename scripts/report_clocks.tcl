@@ -36,6 +36,11 @@ if {[$root_net getWire] ne "NULL"} {
     set parasitics extracted
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # The extracted wires reach timing only once they are read back as SPEF.
+    close [file tempfile spef report_clocks.spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
 } else {
     set parasitics "estimated from placement"
     source $platform/setRC.tcl

@@ -20,8 +20,9 @@ if {$corner ni {SS FF}} {
 }
 set top_netlist [setting TOP_NETLIST build/hte_top/results/1_2_yosys.v]
 set channel_netlist [setting CHANNEL_NETLIST build/hte_channel/results/1_2_yosys.v]
-set top_spef [setting TOP_SPEF ""]
-set channel_spef [setting CHANNEL_SPEF ""]
+# A SPEF named for SS stands for its folder: the corner's own file beside it is read
+set top_spef [string map [list /SS.spef /$corner.spef] [setting TOP_SPEF ""]]
+set channel_spef [string map [list /SS.spef /$corner.spef] [setting CHANNEL_SPEF ""]]
 set constraints constraints/hte_top.$mode.sdc
 foreach file [concat $top_netlist $channel_netlist $top_spef $channel_spef $constraints] {
     if {![file isfile $file]} {
@@ -48,7 +49,8 @@ foreach macro {fakeram_256x128 fakeram7_64x256} {
 read_verilog $top_netlist
 read_verilog $channel_netlist
 link_design hte_top
-set partitions [get_cells -quiet u_channel*]
+# Partition instances by name, since the top's clock delay buffers beside them start with the same prefix
+set partitions [lmap cell [get_cells -quiet u_channel*] {expr {[regexp {^u_channel[0-9]+$} [get_full_name $cell]] ? $cell : [continue]}}]
 if {[llength $partitions] != 4} {
     fail "hte_top links [llength $partitions] partitions, not 4"
 }
@@ -76,10 +78,30 @@ if {![llength $parasitics]} {
     set parasitics [join $parasitics ", "]
 }
 
+# A routed top has its trees, so its clocks are propagated and the port budgets follow them
+if {$top_spef ne ""} {
+    set ::clock_tree_built 1
+}
 read_sdc $constraints
+# The partitions' own crossings, bounded as the partition's SDC bounds them, on the top's clock names
+if {$mode eq "func"} {
+    foreach partition $partitions {
+        regexp {[0-9]+$} [get_full_name $partition] channel
+        foreach group {a b} {
+            set_max_delay 700 -ignore_clock_latency -from [get_clocks ch${channel}_rclk_$group] -to [get_clocks core_clk]
+            set_false_path -hold -from [get_clocks ch${channel}_rclk_$group] -to [get_clocks core_clk]
+        }
+    }
+}
+if {$top_spef ne ""} {
+    set_propagated_clock [all_clocks]
+    set clocks "propagated clocks"
+} else {
+    set clocks "ideal clocks"
+}
 
 # Report
-puts "hte_top flat, mode $mode, corner $corner, ideal clocks"
+puts "hte_top flat, mode $mode, corner $corner, $clocks"
 puts "netlists $top_netlist, $channel_netlist"
 puts "parasitics $parasitics\n"
 puts [format "%-6s %-6s %-6s %10s %12s %10s  %-7s %s" mode corner check "WNS ps" "TNS ps" violators verdict "worst endpoint"]

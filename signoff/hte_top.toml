@@ -75,6 +75,12 @@ modes = ["func"]
 reason = "each partition releases its resets through its own synchronizers, signed off at its level"
 
 [[crossing]]
+scheme = "static"
+from = ["u_channel*.reg_rdata"]
+to = ["u_registers.acknowledge_data"]
+reason = "bits 16 to 31 of a partition's reg_rdata are constant 0, since its registers are 16 bits wide, so the partition's timing view gives them no clock; bits 0 to 15 are timed on core_clk"
+
+[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "ring_rst_n"]
 modes = ["func"]

@@ -7,16 +7,29 @@ set mode $::env(ECO_MODE)
 read_db $::env(ECO_INPUT)
 set_thread_count $::env(NUM_CORES)
 source flow/scripts/checks.tcl
+set block [ord::get_db_block]
+
+# Parasitics of the routed layout, read back as SPEF at both corners, since extract_parasitics alone leaves
+# the wires out of timing. The SDC comes after them, because its port budgets take the clocks' mean arrival as
+# it is when the SDC is read. Nets that the repair touches are estimated again.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $results/5_eco_$mode.spef
+write_spef $spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef
+}
 set ::clock_tree_built 1
 read_sdc_checked [expr {$mode eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC)}]
+if {$mode eq "func"} {
+  source flow/scripts/scan_controls.tcl
+  free_scan_controls
+}
 source $platform/setRC.tcl
 set_wire_rc -clock -layer M5
 set_dont_use $dont_use_cells
 set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $clock_routing_layers
-set block [ord::get_db_block]
 
-# Parasitics of the routed layout; nets that the repair touches are estimated again
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 puts "ECO start, $mode mode"
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
@@ -35,6 +48,27 @@ if {$mode eq "func"} {
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 85
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_SL}]
   repair_timing -hold -hold_margin 5 -max_utilization 85
+
+  # Hold endpoints that repair left
+  # Where the net into a path's first cell also feeds a setup-critical path, repair refuses it, so each
+  # register or macro pin still short of hold gets delay cells at its own pin while its setup slack allows.
+  set mended 0
+  set endpoints [lmap path [find_timing_paths -path_delay min -group_path_count 1000 -endpoint_path_count 1 -slack_max 5] {
+    get_full_name [get_property $path endpoint]
+  }]
+  foreach name $endpoints {
+    if {[string first / $name] < 0} {
+      continue
+    }
+    set pin [get_pins $name]
+    for {set step 0} {$step < 8 && [get_property $pin slack_min] < 5 && [get_property $pin slack_max] > 30} {incr step} {
+      insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] \
+        -buffer_name eco_hold_${mended} -net_name eco_hold_net_${mended}
+      set pin [get_pins $name]
+      incr mended
+    }
+  }
+  utl::info FLW 92 "$mended delay cells at hold endpoints that repair left"
   repair_timing -setup -repair_tns 100 -max_utilization 85
 } else {
   # Shift mode holds test_mode high, so every register is on scan_clk: hold alone
@@ -63,6 +97,25 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# Nets of the input's own routing violations are routed again as well
+if {[info exists ::env(ECO_DRC_REPORT)]} {
+  if {![file exists $::env(ECO_DRC_REPORT)]} {
+    utl::error FLW 94 "no routing violation report $::env(ECO_DRC_REPORT)"
+  }
+  set report [open $::env(ECO_DRC_REPORT)]
+  set violating 0
+  foreach line [split [read $report] \n] {
+    foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+      set net [$block findNet [string map {\\ {}} $name]]
+      if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $nets [$net getId]]} {
+        dict set nets [$net getId] $net
+        incr violating
+      }
+    }
+  }
+  close $report
+  utl::info FLW 93 "$violating nets of routing violations in $::env(ECO_DRC_REPORT) to route again"
+}
 foreach net [dict values $nets] {
   if {[$net getWire] != "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -81,3 +134,12 @@ if {![design_is_routed]} {
 }
 report_design_area
 write_db $::env(ECO_OUTPUT)
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $spef
+foreach corner {ss ff} {
+  read_spef -corner $corner $spef
+}
+puts "after the ECO's route"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1

@@ -2,7 +2,7 @@
 source flow/scripts/load_corners.tcl
 set_thread_count $::env(NUM_CORES)
 source flow/scripts/checks.tcl
-read_db $results/5_2_route.odb
+read_db [expr {[info exists ::env(FINISH_SOURCE)] ? $::env(FINISH_SOURCE) : "$results/5_2_route.odb"}]
 
 # Fill every free site
 # The fillers carry only the rails, so they go in after detailed routing without new wires. Each Vt has its own

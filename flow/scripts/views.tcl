@@ -28,7 +28,13 @@ switch $::env(VIEW_KIND) {
     set_wire_rc -clock -layer M5
     # A routed level is extracted; one with a tree alone is estimated as the clock tree stage did
     if {[design_is_routed]} {
+      define_process_corner -ext_model_index 0 X
       extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+      # The extracted wires reach timing only once they are read back as SPEF.
+      close [file tempfile spef view.spef]
+      write_spef $spef
+      read_spef $spef
+      file delete $spef
       utl::info FLW 80 "view from extracted parasitics"
     } else {
       estimate_parasitics -placement
