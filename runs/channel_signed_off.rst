@@ -115,6 +115,12 @@ caught since the bench change below.
 The project's own checks
 ------------------------
 
+The clock and channel reports below extracted the partition without reading
+the extraction back, so they were timed without wires. Their figures with
+wires are in ``runs/top_first_signoff.rst`` (``core_clk`` skew 72.7 ps, a
+miss; Gray pointer spread 42.3 ps at SS). The capture check read its
+extraction back and stands.
+
 .. list-table::
    :header-rows: 1
 
