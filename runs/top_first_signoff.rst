@@ -141,7 +141,8 @@ Sign-off run
 
 ``signoff run signoff/hte_top.toml -j 4 -D results=build/backend/hte_top-noeco
 -D channel_views=build/backend/hte_channel --out build/signoff/hte_top-noeco``
-ran every check on this GDS and database, both modes at SS, TT and FF. The
+ran every check on this GDS and database, both modes at SS, TT and FF, and
+ended ``SIGNOFF FAIL``. The
 partitions were timed by their views as given, which were still the views
 without wires. The lines below are from its log::
 
@@ -161,8 +162,26 @@ without wires. The lines below are from its log::
            fail drop/VDD: 4.6137 % (at most 2), 32.3 mV at u_channel2 (505.44, 60.297)
            fail drop/VSS: 7.0407 % (at most 2), 49.3 mV at u_channel0 (54.456, 59.913)
 
-These passed: lock, size, structure, design, placement, equiv, grid,
-coverage, power, lvs, parasitics, corners, bench, rtl, macros and gatesim.
+   ERROR sdc          0 of 1 items passed, 5043 s
+           error run: openroad had not finished after 60 minutes (patience = 3 triples every time-out); see .../timing/shift/SS/audit.log
+   PASS  mutants      2 of 2 items passed, 7695 s
+   PASS  drc          3 of 3 items passed, 7757 s
+           note: the deck ran on 191 of the die's 952 windows; --seed draws others
+           note: 109854 markers lie in 18 rules that stock blocks break too, and are not judged
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for hte_top: run once with --record, and commit it
+   SIGNOFF FAIL hte_top (not signed off): 20 passed; failed: crossings, routing, ir, slack, clocks, electrical, sdc, constrained, exceptions, record; not applicable: frozen, antenna, rebuilt, faults
+
+The run took 2 hours 15 minutes at 4 threads, on a machine that was running
+other jobs too. These passed: lock, size, structure, design, placement,
+equiv, grid, coverage, power, lvs, parasitics, corners, bench, rtl, macros,
+gatesim, mutants (27 of 30 and 19 of 20, survivors 13, 19, 28 and 98), drc
+(on 191 of 952 windows), levels and goals. The checks sdc, exceptions, clocks
+and constrained share one timing audit per mode and corner; the one of the
+shift mode at SS had written nothing after 60 minutes and was stopped, so
+those four gave no result. ``signoff/hte_top.toml`` now sets
+``patience = 3``. The drc windows were not run beyond the 191 that
+``signoff`` drew.
 
 What each miss needs:
 
@@ -183,3 +202,62 @@ What each miss needs:
   at every port, so they must come back, placed at their ports.
 - IR drop: the top's grid feeds the partitions from M7 down to their M6
   straps; the worst points lie inside ``ch0`` and ``ch2``.
+- sdc, exceptions, clocks and constrained: a run with the longer time-out.
+- record: a recorded run, once the top is rebuilt on the corrected views.
+
+The project's own checks on the routed top
+------------------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Target
+   * - ``scripts/check_scan_shift.sh`` on the filled top and partition
+     - 36 chains shift over 1,643 cycles (and the bad input, chain 0 one flop
+       too long, fails)
+     - every chain
+   * - ``scripts/report_flat_timing.sh``, both netlists and sign-off's SPEF
+       of each corner, propagated clocks
+     - func SS setup -242.7 ps (2,894 endpoints), hold +19.6 ps; func FF
+       setup +57.6 ps, hold -42.3 ps (37 endpoints, SRAM inputs); shift SS
+       hold -192.1 ps and shift FF hold -151.4 ps, both at ``scan_out[35]``
+     - 0
+   * - ``scripts/report_clocks.tcl`` on ``5_2_route.odb``, SS
+     - top registers 282.1 to 706.9 ps, partition pins 331.7 to 455.4 ps,
+       484.7 ps of skew and 766.8 ps of insertion across both levels
+     - 100 ps, 600 ps
+   * - ``scripts/report_floorplan.py``
+     - utilization 46.9% (miss), SLVT 7.3%, channels 10.368 um, 4.965:1
+     - 52%, at most 32%, at most 12 um, 5:1
+
+The first scan shift on the routed top failed chains 32 to 34 (133 to 141
+bits wrong) while the partitions' chains passed. The kit's cell models have
+no delays, so behind the top's gated and ungated branches a flop a few
+buffers deeper took its neighbour's new value in the same edge. The check
+now gives every register output of the models 50 ps, and all 36 chains
+pass.
+
+Flat timing needed two changes to serve a routed top: it now reads the SPEF
+of each corner and propagates the clocks, and it bounds the partitions' own
+``rclk`` to ``core_clk`` crossings as the partition's SDC does (without them
+the elastic buffers' reads missed hold by 483 ps). Its setup at SS is 151 ps
+worse than sign-off's, and its worst endpoint is another one
+(``g_engine[0].u_engine.word[87]``). Sign-off timed the partitions by the
+views written without wires, which is the likely cause; the two sets of paths
+were not compared. Its func FF hold matches sign-off's (-42.3 ps).
+
+Hand-off views
+--------------
+
+The top's views (abstract LEF, netlist, Liberty at SS, TT and FF) were
+written from the filled top with the flow's ``views`` target into
+``build/backend/hte_top-noeco``, one session each (about 3 minutes a
+corner). ``scripts/collect_views.sh`` then gathered both levels' GDS, LEF,
+Liberty, netlist, sign-off SPEF and SDC into ``build/views`` (350 MB for the
+partition, 486 MB for the top), reading this build through a folder of links
+in place of ``build/backend`` and ``build/signoff``. ``make views`` itself
+was not run, because its chain builds the top through the ECO stage, which
+has not run to its end. The top's Liberty views carry the timing of this
+unsigned top.

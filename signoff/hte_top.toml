@@ -1,5 +1,7 @@
 include = "signoff/hte_top.limits.toml"
 design = "designs/hte_top.json"
+# The timing audit of the whole top in shift mode did not end within the default time-out
+patience = 3
 
 [vars]
 results = "build/hte_top/results"
