@@ -8,6 +8,9 @@ without the timing ECO, and ``signoff`` ran in full on them. Figures are from
 the logs under ``build/backend/hte_top``, from the project's own checks on the
 routed database, and from the sign-off run named below.
 
+The layout picture ``runs/hte_top_routed.png`` is drawn by
+``scripts/layout_picture.py`` (``make pictures``) from ``5_2_route.odb``.
+
 Detailed route
 --------------
 
