@@ -923,7 +923,7 @@ Power
    * - ``hte_top``
      - M1 and M2 rails and M5 straps outside the partitions, M6 and M7 straps
        over the whole block (the M6 straps pass between the partition's own),
-       M8 and M9
+       M8 and M9 filled with 2 um straps (the layers' largest width)
      - bump array on M9
      - 2% (14 mV at 0.7 V)
 
@@ -935,8 +935,14 @@ sign-off at 2.0 mW per ``fakeram_256x128`` and 1.5 mW per ``fakeram7_64x256``,
 19 mW in all, and the cells at the activity of the workload run.
 
 The package bumps are modelled as sign-off power sources on the M9 straps, a
-grid with the bumps of each rail about 50 um apart and the VDD and VSS grids
-offset by 25 um. On a 560 x 112 um outline that is 11 x 2 points per rail.
+grid with the bumps of each rail 50 um apart and the VDD and VSS grids offset
+by 25 um. On the 675.6 x 136.1 um outline that is 13 columns of 3 bumps per
+rail. Each bump column has three M9 straps of its rail, and each bump's pad
+is taken as 16 um long on the middle one, so sign-off feeds it at nine points.
+M8 runs across at 2 um with a strap of each rail every 10.8 um, so that no
+bump is more than 5.4 um from an M8 strap of its rail. With one 1.6 um strap
+per rail on M8 and M9, the first routed top dropped 4.6% (VDD) and 7.0% (VSS),
+most of it along those straps.
 
 Test
 ----

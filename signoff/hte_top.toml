@@ -101,22 +101,89 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are put in after synthesis, and test_mode bypasses the clocks and resets only in test"
 
-# Power: a bump array on M9 over the 675.6 x 136.1 um die, each rail's bumps 50 um apart along the M9 straps
+# Power: a bump array on M9 over the 675.6 x 136.1 um die, each rail's bumps 50 um apart along the M9 straps.
+# A bump's pad lies 16 um along its strap, so each bump feeds the strap at nine points 1.8 um apart.
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 25.0, 18.0], ["M9", 75.0, 18.0], ["M9", 125.0, 18.0], ["M9", 175.0, 18.0], ["M9", 225.0, 18.0], ["M9", 275.0, 18.0], ["M9", 325.0, 18.0],
-    ["M9", 375.0, 18.0], ["M9", 425.0, 18.0], ["M9", 475.0, 18.0], ["M9", 525.0, 18.0], ["M9", 575.0, 18.0], ["M9", 625.0, 18.0], ["M9", 25.0, 68.0],
-    ["M9", 75.0, 68.0], ["M9", 125.0, 68.0], ["M9", 175.0, 68.0], ["M9", 225.0, 68.0], ["M9", 275.0, 68.0], ["M9", 325.0, 68.0], ["M9", 375.0, 68.0],
-    ["M9", 425.0, 68.0], ["M9", 475.0, 68.0], ["M9", 525.0, 68.0], ["M9", 575.0, 68.0], ["M9", 625.0, 68.0], ["M9", 25.0, 118.0], ["M9", 75.0, 118.0],
-    ["M9", 125.0, 118.0], ["M9", 175.0, 118.0], ["M9", 225.0, 118.0], ["M9", 275.0, 118.0], ["M9", 325.0, 118.0], ["M9", 375.0, 118.0], ["M9", 425.0, 118.0],
-    ["M9", 475.0, 118.0], ["M9", 525.0, 118.0], ["M9", 575.0, 118.0], ["M9", 625.0, 118.0],
+    ["M9", 25.0, 10.8], ["M9", 25.0, 12.6], ["M9", 25.0, 14.4], ["M9", 25.0, 16.2], ["M9", 25.0, 18.0], ["M9", 25.0, 19.8], ["M9", 25.0, 21.6], ["M9", 25.0, 23.4], ["M9", 25.0, 25.2],
+    ["M9", 75.0, 10.8], ["M9", 75.0, 12.6], ["M9", 75.0, 14.4], ["M9", 75.0, 16.2], ["M9", 75.0, 18.0], ["M9", 75.0, 19.8], ["M9", 75.0, 21.6], ["M9", 75.0, 23.4], ["M9", 75.0, 25.2],
+    ["M9", 125.0, 10.8], ["M9", 125.0, 12.6], ["M9", 125.0, 14.4], ["M9", 125.0, 16.2], ["M9", 125.0, 18.0], ["M9", 125.0, 19.8], ["M9", 125.0, 21.6], ["M9", 125.0, 23.4], ["M9", 125.0, 25.2],
+    ["M9", 175.0, 10.8], ["M9", 175.0, 12.6], ["M9", 175.0, 14.4], ["M9", 175.0, 16.2], ["M9", 175.0, 18.0], ["M9", 175.0, 19.8], ["M9", 175.0, 21.6], ["M9", 175.0, 23.4], ["M9", 175.0, 25.2],
+    ["M9", 225.0, 10.8], ["M9", 225.0, 12.6], ["M9", 225.0, 14.4], ["M9", 225.0, 16.2], ["M9", 225.0, 18.0], ["M9", 225.0, 19.8], ["M9", 225.0, 21.6], ["M9", 225.0, 23.4], ["M9", 225.0, 25.2],
+    ["M9", 275.0, 10.8], ["M9", 275.0, 12.6], ["M9", 275.0, 14.4], ["M9", 275.0, 16.2], ["M9", 275.0, 18.0], ["M9", 275.0, 19.8], ["M9", 275.0, 21.6], ["M9", 275.0, 23.4], ["M9", 275.0, 25.2],
+    ["M9", 325.0, 10.8], ["M9", 325.0, 12.6], ["M9", 325.0, 14.4], ["M9", 325.0, 16.2], ["M9", 325.0, 18.0], ["M9", 325.0, 19.8], ["M9", 325.0, 21.6], ["M9", 325.0, 23.4], ["M9", 325.0, 25.2],
+    ["M9", 375.0, 10.8], ["M9", 375.0, 12.6], ["M9", 375.0, 14.4], ["M9", 375.0, 16.2], ["M9", 375.0, 18.0], ["M9", 375.0, 19.8], ["M9", 375.0, 21.6], ["M9", 375.0, 23.4], ["M9", 375.0, 25.2],
+    ["M9", 425.0, 10.8], ["M9", 425.0, 12.6], ["M9", 425.0, 14.4], ["M9", 425.0, 16.2], ["M9", 425.0, 18.0], ["M9", 425.0, 19.8], ["M9", 425.0, 21.6], ["M9", 425.0, 23.4], ["M9", 425.0, 25.2],
+    ["M9", 475.0, 10.8], ["M9", 475.0, 12.6], ["M9", 475.0, 14.4], ["M9", 475.0, 16.2], ["M9", 475.0, 18.0], ["M9", 475.0, 19.8], ["M9", 475.0, 21.6], ["M9", 475.0, 23.4], ["M9", 475.0, 25.2],
+    ["M9", 525.0, 10.8], ["M9", 525.0, 12.6], ["M9", 525.0, 14.4], ["M9", 525.0, 16.2], ["M9", 525.0, 18.0], ["M9", 525.0, 19.8], ["M9", 525.0, 21.6], ["M9", 525.0, 23.4], ["M9", 525.0, 25.2],
+    ["M9", 575.0, 10.8], ["M9", 575.0, 12.6], ["M9", 575.0, 14.4], ["M9", 575.0, 16.2], ["M9", 575.0, 18.0], ["M9", 575.0, 19.8], ["M9", 575.0, 21.6], ["M9", 575.0, 23.4], ["M9", 575.0, 25.2],
+    ["M9", 625.0, 10.8], ["M9", 625.0, 12.6], ["M9", 625.0, 14.4], ["M9", 625.0, 16.2], ["M9", 625.0, 18.0], ["M9", 625.0, 19.8], ["M9", 625.0, 21.6], ["M9", 625.0, 23.4], ["M9", 625.0, 25.2],
+    ["M9", 25.0, 60.8], ["M9", 25.0, 62.6], ["M9", 25.0, 64.4], ["M9", 25.0, 66.2], ["M9", 25.0, 68.0], ["M9", 25.0, 69.8], ["M9", 25.0, 71.6], ["M9", 25.0, 73.4], ["M9", 25.0, 75.2],
+    ["M9", 75.0, 60.8], ["M9", 75.0, 62.6], ["M9", 75.0, 64.4], ["M9", 75.0, 66.2], ["M9", 75.0, 68.0], ["M9", 75.0, 69.8], ["M9", 75.0, 71.6], ["M9", 75.0, 73.4], ["M9", 75.0, 75.2],
+    ["M9", 125.0, 60.8], ["M9", 125.0, 62.6], ["M9", 125.0, 64.4], ["M9", 125.0, 66.2], ["M9", 125.0, 68.0], ["M9", 125.0, 69.8], ["M9", 125.0, 71.6], ["M9", 125.0, 73.4], ["M9", 125.0, 75.2],
+    ["M9", 175.0, 60.8], ["M9", 175.0, 62.6], ["M9", 175.0, 64.4], ["M9", 175.0, 66.2], ["M9", 175.0, 68.0], ["M9", 175.0, 69.8], ["M9", 175.0, 71.6], ["M9", 175.0, 73.4], ["M9", 175.0, 75.2],
+    ["M9", 225.0, 60.8], ["M9", 225.0, 62.6], ["M9", 225.0, 64.4], ["M9", 225.0, 66.2], ["M9", 225.0, 68.0], ["M9", 225.0, 69.8], ["M9", 225.0, 71.6], ["M9", 225.0, 73.4], ["M9", 225.0, 75.2],
+    ["M9", 275.0, 60.8], ["M9", 275.0, 62.6], ["M9", 275.0, 64.4], ["M9", 275.0, 66.2], ["M9", 275.0, 68.0], ["M9", 275.0, 69.8], ["M9", 275.0, 71.6], ["M9", 275.0, 73.4], ["M9", 275.0, 75.2],
+    ["M9", 325.0, 60.8], ["M9", 325.0, 62.6], ["M9", 325.0, 64.4], ["M9", 325.0, 66.2], ["M9", 325.0, 68.0], ["M9", 325.0, 69.8], ["M9", 325.0, 71.6], ["M9", 325.0, 73.4], ["M9", 325.0, 75.2],
+    ["M9", 375.0, 60.8], ["M9", 375.0, 62.6], ["M9", 375.0, 64.4], ["M9", 375.0, 66.2], ["M9", 375.0, 68.0], ["M9", 375.0, 69.8], ["M9", 375.0, 71.6], ["M9", 375.0, 73.4], ["M9", 375.0, 75.2],
+    ["M9", 425.0, 60.8], ["M9", 425.0, 62.6], ["M9", 425.0, 64.4], ["M9", 425.0, 66.2], ["M9", 425.0, 68.0], ["M9", 425.0, 69.8], ["M9", 425.0, 71.6], ["M9", 425.0, 73.4], ["M9", 425.0, 75.2],
+    ["M9", 475.0, 60.8], ["M9", 475.0, 62.6], ["M9", 475.0, 64.4], ["M9", 475.0, 66.2], ["M9", 475.0, 68.0], ["M9", 475.0, 69.8], ["M9", 475.0, 71.6], ["M9", 475.0, 73.4], ["M9", 475.0, 75.2],
+    ["M9", 525.0, 60.8], ["M9", 525.0, 62.6], ["M9", 525.0, 64.4], ["M9", 525.0, 66.2], ["M9", 525.0, 68.0], ["M9", 525.0, 69.8], ["M9", 525.0, 71.6], ["M9", 525.0, 73.4], ["M9", 525.0, 75.2],
+    ["M9", 575.0, 60.8], ["M9", 575.0, 62.6], ["M9", 575.0, 64.4], ["M9", 575.0, 66.2], ["M9", 575.0, 68.0], ["M9", 575.0, 69.8], ["M9", 575.0, 71.6], ["M9", 575.0, 73.4], ["M9", 575.0, 75.2],
+    ["M9", 625.0, 60.8], ["M9", 625.0, 62.6], ["M9", 625.0, 64.4], ["M9", 625.0, 66.2], ["M9", 625.0, 68.0], ["M9", 625.0, 69.8], ["M9", 625.0, 71.6], ["M9", 625.0, 73.4], ["M9", 625.0, 75.2],
+    ["M9", 25.0, 110.8], ["M9", 25.0, 112.6], ["M9", 25.0, 114.4], ["M9", 25.0, 116.2], ["M9", 25.0, 118.0], ["M9", 25.0, 119.8], ["M9", 25.0, 121.6], ["M9", 25.0, 123.4], ["M9", 25.0, 125.2],
+    ["M9", 75.0, 110.8], ["M9", 75.0, 112.6], ["M9", 75.0, 114.4], ["M9", 75.0, 116.2], ["M9", 75.0, 118.0], ["M9", 75.0, 119.8], ["M9", 75.0, 121.6], ["M9", 75.0, 123.4], ["M9", 75.0, 125.2],
+    ["M9", 125.0, 110.8], ["M9", 125.0, 112.6], ["M9", 125.0, 114.4], ["M9", 125.0, 116.2], ["M9", 125.0, 118.0], ["M9", 125.0, 119.8], ["M9", 125.0, 121.6], ["M9", 125.0, 123.4], ["M9", 125.0, 125.2],
+    ["M9", 175.0, 110.8], ["M9", 175.0, 112.6], ["M9", 175.0, 114.4], ["M9", 175.0, 116.2], ["M9", 175.0, 118.0], ["M9", 175.0, 119.8], ["M9", 175.0, 121.6], ["M9", 175.0, 123.4], ["M9", 175.0, 125.2],
+    ["M9", 225.0, 110.8], ["M9", 225.0, 112.6], ["M9", 225.0, 114.4], ["M9", 225.0, 116.2], ["M9", 225.0, 118.0], ["M9", 225.0, 119.8], ["M9", 225.0, 121.6], ["M9", 225.0, 123.4], ["M9", 225.0, 125.2],
+    ["M9", 275.0, 110.8], ["M9", 275.0, 112.6], ["M9", 275.0, 114.4], ["M9", 275.0, 116.2], ["M9", 275.0, 118.0], ["M9", 275.0, 119.8], ["M9", 275.0, 121.6], ["M9", 275.0, 123.4], ["M9", 275.0, 125.2],
+    ["M9", 325.0, 110.8], ["M9", 325.0, 112.6], ["M9", 325.0, 114.4], ["M9", 325.0, 116.2], ["M9", 325.0, 118.0], ["M9", 325.0, 119.8], ["M9", 325.0, 121.6], ["M9", 325.0, 123.4], ["M9", 325.0, 125.2],
+    ["M9", 375.0, 110.8], ["M9", 375.0, 112.6], ["M9", 375.0, 114.4], ["M9", 375.0, 116.2], ["M9", 375.0, 118.0], ["M9", 375.0, 119.8], ["M9", 375.0, 121.6], ["M9", 375.0, 123.4], ["M9", 375.0, 125.2],
+    ["M9", 425.0, 110.8], ["M9", 425.0, 112.6], ["M9", 425.0, 114.4], ["M9", 425.0, 116.2], ["M9", 425.0, 118.0], ["M9", 425.0, 119.8], ["M9", 425.0, 121.6], ["M9", 425.0, 123.4], ["M9", 425.0, 125.2],
+    ["M9", 475.0, 110.8], ["M9", 475.0, 112.6], ["M9", 475.0, 114.4], ["M9", 475.0, 116.2], ["M9", 475.0, 118.0], ["M9", 475.0, 119.8], ["M9", 475.0, 121.6], ["M9", 475.0, 123.4], ["M9", 475.0, 125.2],
+    ["M9", 525.0, 110.8], ["M9", 525.0, 112.6], ["M9", 525.0, 114.4], ["M9", 525.0, 116.2], ["M9", 525.0, 118.0], ["M9", 525.0, 119.8], ["M9", 525.0, 121.6], ["M9", 525.0, 123.4], ["M9", 525.0, 125.2],
+    ["M9", 575.0, 110.8], ["M9", 575.0, 112.6], ["M9", 575.0, 114.4], ["M9", 575.0, 116.2], ["M9", 575.0, 118.0], ["M9", 575.0, 119.8], ["M9", 575.0, 121.6], ["M9", 575.0, 123.4], ["M9", 575.0, 125.2],
+    ["M9", 625.0, 110.8], ["M9", 625.0, 112.6], ["M9", 625.0, 114.4], ["M9", 625.0, 116.2], ["M9", 625.0, 118.0], ["M9", 625.0, 119.8], ["M9", 625.0, 121.6], ["M9", 625.0, 123.4], ["M9", 625.0, 125.2],
 ]
 sources.VSS = [
-    ["M9", 50.0, 18.0], ["M9", 100.0, 18.0], ["M9", 150.0, 18.0], ["M9", 200.0, 18.0], ["M9", 250.0, 18.0], ["M9", 300.0, 18.0], ["M9", 350.0, 18.0],
-    ["M9", 400.0, 18.0], ["M9", 450.0, 18.0], ["M9", 500.0, 18.0], ["M9", 550.0, 18.0], ["M9", 600.0, 18.0], ["M9", 650.0, 18.0], ["M9", 50.0, 68.0],
-    ["M9", 100.0, 68.0], ["M9", 150.0, 68.0], ["M9", 200.0, 68.0], ["M9", 250.0, 68.0], ["M9", 300.0, 68.0], ["M9", 350.0, 68.0], ["M9", 400.0, 68.0],
-    ["M9", 450.0, 68.0], ["M9", 500.0, 68.0], ["M9", 550.0, 68.0], ["M9", 600.0, 68.0], ["M9", 650.0, 68.0], ["M9", 50.0, 118.0], ["M9", 100.0, 118.0],
-    ["M9", 150.0, 118.0], ["M9", 200.0, 118.0], ["M9", 250.0, 118.0], ["M9", 300.0, 118.0], ["M9", 350.0, 118.0], ["M9", 400.0, 118.0], ["M9", 450.0, 118.0],
-    ["M9", 500.0, 118.0], ["M9", 550.0, 118.0], ["M9", 600.0, 118.0], ["M9", 650.0, 118.0],
+    ["M9", 50.0, 10.8], ["M9", 50.0, 12.6], ["M9", 50.0, 14.4], ["M9", 50.0, 16.2], ["M9", 50.0, 18.0], ["M9", 50.0, 19.8], ["M9", 50.0, 21.6], ["M9", 50.0, 23.4], ["M9", 50.0, 25.2],
+    ["M9", 100.0, 10.8], ["M9", 100.0, 12.6], ["M9", 100.0, 14.4], ["M9", 100.0, 16.2], ["M9", 100.0, 18.0], ["M9", 100.0, 19.8], ["M9", 100.0, 21.6], ["M9", 100.0, 23.4], ["M9", 100.0, 25.2],
+    ["M9", 150.0, 10.8], ["M9", 150.0, 12.6], ["M9", 150.0, 14.4], ["M9", 150.0, 16.2], ["M9", 150.0, 18.0], ["M9", 150.0, 19.8], ["M9", 150.0, 21.6], ["M9", 150.0, 23.4], ["M9", 150.0, 25.2],
+    ["M9", 200.0, 10.8], ["M9", 200.0, 12.6], ["M9", 200.0, 14.4], ["M9", 200.0, 16.2], ["M9", 200.0, 18.0], ["M9", 200.0, 19.8], ["M9", 200.0, 21.6], ["M9", 200.0, 23.4], ["M9", 200.0, 25.2],
+    ["M9", 250.0, 10.8], ["M9", 250.0, 12.6], ["M9", 250.0, 14.4], ["M9", 250.0, 16.2], ["M9", 250.0, 18.0], ["M9", 250.0, 19.8], ["M9", 250.0, 21.6], ["M9", 250.0, 23.4], ["M9", 250.0, 25.2],
+    ["M9", 300.0, 10.8], ["M9", 300.0, 12.6], ["M9", 300.0, 14.4], ["M9", 300.0, 16.2], ["M9", 300.0, 18.0], ["M9", 300.0, 19.8], ["M9", 300.0, 21.6], ["M9", 300.0, 23.4], ["M9", 300.0, 25.2],
+    ["M9", 350.0, 10.8], ["M9", 350.0, 12.6], ["M9", 350.0, 14.4], ["M9", 350.0, 16.2], ["M9", 350.0, 18.0], ["M9", 350.0, 19.8], ["M9", 350.0, 21.6], ["M9", 350.0, 23.4], ["M9", 350.0, 25.2],
+    ["M9", 400.0, 10.8], ["M9", 400.0, 12.6], ["M9", 400.0, 14.4], ["M9", 400.0, 16.2], ["M9", 400.0, 18.0], ["M9", 400.0, 19.8], ["M9", 400.0, 21.6], ["M9", 400.0, 23.4], ["M9", 400.0, 25.2],
+    ["M9", 450.0, 10.8], ["M9", 450.0, 12.6], ["M9", 450.0, 14.4], ["M9", 450.0, 16.2], ["M9", 450.0, 18.0], ["M9", 450.0, 19.8], ["M9", 450.0, 21.6], ["M9", 450.0, 23.4], ["M9", 450.0, 25.2],
+    ["M9", 500.0, 10.8], ["M9", 500.0, 12.6], ["M9", 500.0, 14.4], ["M9", 500.0, 16.2], ["M9", 500.0, 18.0], ["M9", 500.0, 19.8], ["M9", 500.0, 21.6], ["M9", 500.0, 23.4], ["M9", 500.0, 25.2],
+    ["M9", 550.0, 10.8], ["M9", 550.0, 12.6], ["M9", 550.0, 14.4], ["M9", 550.0, 16.2], ["M9", 550.0, 18.0], ["M9", 550.0, 19.8], ["M9", 550.0, 21.6], ["M9", 550.0, 23.4], ["M9", 550.0, 25.2],
+    ["M9", 600.0, 10.8], ["M9", 600.0, 12.6], ["M9", 600.0, 14.4], ["M9", 600.0, 16.2], ["M9", 600.0, 18.0], ["M9", 600.0, 19.8], ["M9", 600.0, 21.6], ["M9", 600.0, 23.4], ["M9", 600.0, 25.2],
+    ["M9", 650.0, 10.8], ["M9", 650.0, 12.6], ["M9", 650.0, 14.4], ["M9", 650.0, 16.2], ["M9", 650.0, 18.0], ["M9", 650.0, 19.8], ["M9", 650.0, 21.6], ["M9", 650.0, 23.4], ["M9", 650.0, 25.2],
+    ["M9", 50.0, 60.8], ["M9", 50.0, 62.6], ["M9", 50.0, 64.4], ["M9", 50.0, 66.2], ["M9", 50.0, 68.0], ["M9", 50.0, 69.8], ["M9", 50.0, 71.6], ["M9", 50.0, 73.4], ["M9", 50.0, 75.2],
+    ["M9", 100.0, 60.8], ["M9", 100.0, 62.6], ["M9", 100.0, 64.4], ["M9", 100.0, 66.2], ["M9", 100.0, 68.0], ["M9", 100.0, 69.8], ["M9", 100.0, 71.6], ["M9", 100.0, 73.4], ["M9", 100.0, 75.2],
+    ["M9", 150.0, 60.8], ["M9", 150.0, 62.6], ["M9", 150.0, 64.4], ["M9", 150.0, 66.2], ["M9", 150.0, 68.0], ["M9", 150.0, 69.8], ["M9", 150.0, 71.6], ["M9", 150.0, 73.4], ["M9", 150.0, 75.2],
+    ["M9", 200.0, 60.8], ["M9", 200.0, 62.6], ["M9", 200.0, 64.4], ["M9", 200.0, 66.2], ["M9", 200.0, 68.0], ["M9", 200.0, 69.8], ["M9", 200.0, 71.6], ["M9", 200.0, 73.4], ["M9", 200.0, 75.2],
+    ["M9", 250.0, 60.8], ["M9", 250.0, 62.6], ["M9", 250.0, 64.4], ["M9", 250.0, 66.2], ["M9", 250.0, 68.0], ["M9", 250.0, 69.8], ["M9", 250.0, 71.6], ["M9", 250.0, 73.4], ["M9", 250.0, 75.2],
+    ["M9", 300.0, 60.8], ["M9", 300.0, 62.6], ["M9", 300.0, 64.4], ["M9", 300.0, 66.2], ["M9", 300.0, 68.0], ["M9", 300.0, 69.8], ["M9", 300.0, 71.6], ["M9", 300.0, 73.4], ["M9", 300.0, 75.2],
+    ["M9", 350.0, 60.8], ["M9", 350.0, 62.6], ["M9", 350.0, 64.4], ["M9", 350.0, 66.2], ["M9", 350.0, 68.0], ["M9", 350.0, 69.8], ["M9", 350.0, 71.6], ["M9", 350.0, 73.4], ["M9", 350.0, 75.2],
+    ["M9", 400.0, 60.8], ["M9", 400.0, 62.6], ["M9", 400.0, 64.4], ["M9", 400.0, 66.2], ["M9", 400.0, 68.0], ["M9", 400.0, 69.8], ["M9", 400.0, 71.6], ["M9", 400.0, 73.4], ["M9", 400.0, 75.2],
+    ["M9", 450.0, 60.8], ["M9", 450.0, 62.6], ["M9", 450.0, 64.4], ["M9", 450.0, 66.2], ["M9", 450.0, 68.0], ["M9", 450.0, 69.8], ["M9", 450.0, 71.6], ["M9", 450.0, 73.4], ["M9", 450.0, 75.2],
+    ["M9", 500.0, 60.8], ["M9", 500.0, 62.6], ["M9", 500.0, 64.4], ["M9", 500.0, 66.2], ["M9", 500.0, 68.0], ["M9", 500.0, 69.8], ["M9", 500.0, 71.6], ["M9", 500.0, 73.4], ["M9", 500.0, 75.2],
+    ["M9", 550.0, 60.8], ["M9", 550.0, 62.6], ["M9", 550.0, 64.4], ["M9", 550.0, 66.2], ["M9", 550.0, 68.0], ["M9", 550.0, 69.8], ["M9", 550.0, 71.6], ["M9", 550.0, 73.4], ["M9", 550.0, 75.2],
+    ["M9", 600.0, 60.8], ["M9", 600.0, 62.6], ["M9", 600.0, 64.4], ["M9", 600.0, 66.2], ["M9", 600.0, 68.0], ["M9", 600.0, 69.8], ["M9", 600.0, 71.6], ["M9", 600.0, 73.4], ["M9", 600.0, 75.2],
+    ["M9", 650.0, 60.8], ["M9", 650.0, 62.6], ["M9", 650.0, 64.4], ["M9", 650.0, 66.2], ["M9", 650.0, 68.0], ["M9", 650.0, 69.8], ["M9", 650.0, 71.6], ["M9", 650.0, 73.4], ["M9", 650.0, 75.2],
+    ["M9", 50.0, 110.8], ["M9", 50.0, 112.6], ["M9", 50.0, 114.4], ["M9", 50.0, 116.2], ["M9", 50.0, 118.0], ["M9", 50.0, 119.8], ["M9", 50.0, 121.6], ["M9", 50.0, 123.4], ["M9", 50.0, 125.2],
+    ["M9", 100.0, 110.8], ["M9", 100.0, 112.6], ["M9", 100.0, 114.4], ["M9", 100.0, 116.2], ["M9", 100.0, 118.0], ["M9", 100.0, 119.8], ["M9", 100.0, 121.6], ["M9", 100.0, 123.4], ["M9", 100.0, 125.2],
+    ["M9", 150.0, 110.8], ["M9", 150.0, 112.6], ["M9", 150.0, 114.4], ["M9", 150.0, 116.2], ["M9", 150.0, 118.0], ["M9", 150.0, 119.8], ["M9", 150.0, 121.6], ["M9", 150.0, 123.4], ["M9", 150.0, 125.2],
+    ["M9", 200.0, 110.8], ["M9", 200.0, 112.6], ["M9", 200.0, 114.4], ["M9", 200.0, 116.2], ["M9", 200.0, 118.0], ["M9", 200.0, 119.8], ["M9", 200.0, 121.6], ["M9", 200.0, 123.4], ["M9", 200.0, 125.2],
+    ["M9", 250.0, 110.8], ["M9", 250.0, 112.6], ["M9", 250.0, 114.4], ["M9", 250.0, 116.2], ["M9", 250.0, 118.0], ["M9", 250.0, 119.8], ["M9", 250.0, 121.6], ["M9", 250.0, 123.4], ["M9", 250.0, 125.2],
+    ["M9", 300.0, 110.8], ["M9", 300.0, 112.6], ["M9", 300.0, 114.4], ["M9", 300.0, 116.2], ["M9", 300.0, 118.0], ["M9", 300.0, 119.8], ["M9", 300.0, 121.6], ["M9", 300.0, 123.4], ["M9", 300.0, 125.2],
+    ["M9", 350.0, 110.8], ["M9", 350.0, 112.6], ["M9", 350.0, 114.4], ["M9", 350.0, 116.2], ["M9", 350.0, 118.0], ["M9", 350.0, 119.8], ["M9", 350.0, 121.6], ["M9", 350.0, 123.4], ["M9", 350.0, 125.2],
+    ["M9", 400.0, 110.8], ["M9", 400.0, 112.6], ["M9", 400.0, 114.4], ["M9", 400.0, 116.2], ["M9", 400.0, 118.0], ["M9", 400.0, 119.8], ["M9", 400.0, 121.6], ["M9", 400.0, 123.4], ["M9", 400.0, 125.2],
+    ["M9", 450.0, 110.8], ["M9", 450.0, 112.6], ["M9", 450.0, 114.4], ["M9", 450.0, 116.2], ["M9", 450.0, 118.0], ["M9", 450.0, 119.8], ["M9", 450.0, 121.6], ["M9", 450.0, 123.4], ["M9", 450.0, 125.2],
+    ["M9", 500.0, 110.8], ["M9", 500.0, 112.6], ["M9", 500.0, 114.4], ["M9", 500.0, 116.2], ["M9", 500.0, 118.0], ["M9", 500.0, 119.8], ["M9", 500.0, 121.6], ["M9", 500.0, 123.4], ["M9", 500.0, 125.2],
+    ["M9", 550.0, 110.8], ["M9", 550.0, 112.6], ["M9", 550.0, 114.4], ["M9", 550.0, 116.2], ["M9", 550.0, 118.0], ["M9", 550.0, 119.8], ["M9", 550.0, 121.6], ["M9", 550.0, 123.4], ["M9", 550.0, 125.2],
+    ["M9", 600.0, 110.8], ["M9", 600.0, 112.6], ["M9", 600.0, 114.4], ["M9", 600.0, 116.2], ["M9", 600.0, 118.0], ["M9", 600.0, 119.8], ["M9", 600.0, 121.6], ["M9", 600.0, 123.4], ["M9", 600.0, 125.2],
+    ["M9", 650.0, 110.8], ["M9", 650.0, 112.6], ["M9", 650.0, 114.4], ["M9", 650.0, 116.2], ["M9", 650.0, 118.0], ["M9", 650.0, 119.8], ["M9", 650.0, 121.6], ["M9", 650.0, 123.4], ["M9", 650.0, 125.2],
 ]

@@ -15,16 +15,22 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.16 -pitch 10.8 -offset 1.0
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 2.0
+# M8 and M9 carry only power, so they are filled with straps of the layers' largest width (2 um). With one 1.6 um
+# strap per rail on each, the first routed top dropped 4.6% on VDD and 7.0% on VSS at sign-off, most of it along
+# the M8 and M9 straps between the bumps.
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 3.4 -pitch 10.8 -offset 2.0
 
 # The bumps of each rail stand 50 um apart, VDD from x = 25 um and VSS from
-# x = 50 um, so the M9 straps are centred there (pdngen counts the offset from
-# the core's edge to the first strap's centre)
+# x = 50 um, so each rail has three M9 straps centred there (pdngen counts the
+# offset from the core's edge to the first strap's centre)
 set bump_pitch 50.0
-set m9_width 1.6
+set m9_width 2.0
+set m9_step 3.2
 set core_x [expr {[[[ord::get_db_block] getCoreArea] xMin] / double([[ord::get_db_tech] getDbUnitsPerMicron])}]
-set m9_offset [expr {$bump_pitch / 2 - $core_x}]
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] -pitch $bump_pitch -offset $m9_offset
+foreach shift [list -$m9_step 0 $m9_step] {
+  set m9_offset [expr {$bump_pitch / 2 - $core_x + $shift}]
+  add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing [expr {$bump_pitch / 2 - $m9_width}] -pitch $bump_pitch -offset $m9_offset
+}
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}

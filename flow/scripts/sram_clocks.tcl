@@ -40,7 +40,8 @@ proc clock_leaves {root} {
         continue
       }
       set master [[$inst getMaster] getName]
-      if {[$iterm isClocked] || [string match *DFF* $master] || [string match SDF* $master]} {
+      # A clock gate's CLK pin is clocked too, but a leaf above gates is on the macro tree
+      if {[regexp {^(DFF|SDF)} $master]} {
         incr registers
       } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master] && [$iterm isInputSignal]} {
         foreach out [$inst getITerms] {
@@ -66,11 +67,13 @@ proc net_driver_location {net} {
   return {}
 }
 
-# Hangs each detached pin on the register tree. A clock buffer beside the SRAM's pin is driven from the net above
-# the nearest register leaf, so that the SRAM sees about the leaf's arrival with its own short wire.
+# Hangs each detached pin on the register tree beside its nearest leaf. A copy of the leaf's buffer is put next to
+# it on the same input net, so that the SRAM sees about the leaf's arrival, and drives the SRAM's pin. The first
+# top drove a buffer at the SRAM's pin from that input net, which then ran up to 130 um further, and with
+# extracted wires its SRAMs were clocked from 324 to 707 ps at SS against 513 to 680 ps at its registers. Hung
+# straight on a leaf, each SRAM's 25 fF pin slowed the leaf as much.
 proc attach_sram_clocks {detached} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
   set index 0
   foreach pair $detached {
     lassign $pair pin net
@@ -94,30 +97,30 @@ proc attach_sram_clocks {detached} {
         set best_distance $distance
       }
     }
-    # The net above the leaf: the input of the leaf's driver
-    set parent $best
+
+    # The leaf's driver and its input net
+    set driver {}
     foreach iterm [$best getITerms] {
       if {[$iterm isOutputSignal]} {
-        foreach input [[$iterm getInst] getITerms] {
-          if {[$input isInputSignal] && [$input getNet] != "NULL"} {
-            set parent [$input getNet]
-          }
-        }
+        set driver [$iterm getInst]
       }
     }
-    set buffer [odb::dbInst_create $block $master sram_clock_buffer_$index]
+    set input [[$driver findITerm A] getNet]
+    if {$input == "NULL"} {
+      utl::error FLW 77 "leaf driver [$driver getName] has no input net"
+    }
+
+    set buffer [odb::dbInst_create $block [$driver getMaster] sram_clock_buffer_$index]
     set buffered [odb::dbNet_create $block sram_clock_$index]
     $buffered setSigType CLOCK
-    [$buffer findITerm A] connect $parent
+    [$buffer findITerm A] connect $input
     [$buffer findITerm Y] connect $buffered
     $pin connect $buffered
-    set core [$block getCoreArea]
-    $buffer setLocation [expr {max([$core xMin], min([$core xMax] - 2000, $px))}] \
-      [expr {max([$core yMin], min([$core yMax] - 2000, $py))}]
+    $buffer setLocation {*}[$driver getLocation]
     $buffer setPlacementStatus PLACED
     incr index
-    utl::info FLW 73 [format "%s clock from %s, above leaf %s %.1f um away" \
-      [[$pin getInst] getName] [$parent getName] [$best getName] [expr {$best_distance / 1000.0}]]
+    utl::info FLW 73 [format "%s clock from %s beside %s, %.1f um away" \
+      [[$pin getInst] getName] [[$driver getMaster] getName] [$driver getName] [expr {$best_distance / 1000.0}]]
   }
 }
 
