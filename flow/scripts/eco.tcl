@@ -44,6 +44,10 @@ global_route -start_incremental
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 if {$mode eq "func"} {
+  # Slew and load first: the detailed route lengthened some nets past what global routing showed, and the
+  # first routed top had 235 pins over the 320 ps slew limit at SS.
+  repair_design -max_utilization 85
+
   # Setup, then hold with the kit's hold buffers, then setup again
   repair_timing -setup -setup_margin 5 -repair_tns 100 -max_utilization 85
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_SL}]
