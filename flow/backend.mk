@@ -62,11 +62,20 @@ route: global-route
 # also covers each chain's hops (scan_en is free in the flow); the shift ECO is run on demand. The
 # partition's first ECO repaired its functional misses, but its detailed route did not converge
 # (runs/channel_routed.rst), so the partition goes to GDS from its detailed route.
+# $(call extract_stage,DATABASE): its SPEF, written in a session of its own
+extract_stage = $(STAGE) --out $(OUT)/$(1).spef --in flow/scripts/extract.tcl --in $(OUT)/$(1).odb \
+	--in flow/scripts/load.tcl --in flow/$(LEVEL)/settings.tcl \
+	--set FLOW_LEVEL=$(LEVEL) --set RESULTS_DIR=$(OUT) --set EXTRACT_INPUT=$(OUT)/$(1).odb --set EXTRACT_OUTPUT=$(OUT)/$(1).spef \
+	$(if $(LEVEL_VIEWS),--set CHANNEL_VIEWS=$(CHANNEL_VIEWS)) --env FLOW_HOME=$(FLOW_HOME) --env NUM_CORES=$(NUM_CORES) \
+	--log $(OUT)/logs/$(1)_extract.log -- $(OPENROAD) -no_splash -exit flow/scripts/extract.tcl
+
 eco-func: route
-	$(call openroad_stage,5_3_eco_func.odb,flow/scripts/eco.tcl,$(OUT)/5_2_route.odb $(OUT)/5_route_drc.rpt,ECO_MODE=func ECO_INPUT=$(OUT)/5_2_route.odb ECO_OUTPUT=$(OUT)/5_3_eco_func.odb ECO_DRC_REPORT=$(OUT)/5_route_drc.rpt)
+	$(call extract_stage,5_2_route)
+	$(call openroad_stage,5_3_eco_func.odb,flow/scripts/eco.tcl,$(OUT)/5_2_route.odb $(OUT)/5_2_route.spef $(OUT)/5_route_drc.rpt,ECO_MODE=func ECO_INPUT=$(OUT)/5_2_route.odb ECO_SPEF=$(OUT)/5_2_route.spef ECO_OUTPUT=$(OUT)/5_3_eco_func.odb ECO_DRC_REPORT=$(OUT)/5_route_drc.rpt)
 
 eco: eco-func
-	$(call openroad_stage,5_4_eco_shift.odb,flow/scripts/eco.tcl,$(OUT)/5_3_eco_func.odb $(OUT)/5_eco_func_drc.rpt $(SHIFT_SDC),ECO_MODE=shift ECO_INPUT=$(OUT)/5_3_eco_func.odb ECO_OUTPUT=$(OUT)/5_4_eco_shift.odb ECO_DRC_REPORT=$(OUT)/5_eco_func_drc.rpt SHIFT_SDC=$(SHIFT_SDC))
+	$(call extract_stage,5_3_eco_func)
+	$(call openroad_stage,5_4_eco_shift.odb,flow/scripts/eco.tcl,$(OUT)/5_3_eco_func.odb $(OUT)/5_3_eco_func.spef $(OUT)/5_eco_func_drc.rpt $(SHIFT_SDC),ECO_MODE=shift ECO_INPUT=$(OUT)/5_3_eco_func.odb ECO_SPEF=$(OUT)/5_3_eco_func.spef ECO_OUTPUT=$(OUT)/5_4_eco_shift.odb ECO_DRC_REPORT=$(OUT)/5_eco_func_drc.rpt SHIFT_SDC=$(SHIFT_SDC))
 
 # Fill, final database and DEF, then the GDS streamed by KLayout with the kit's cells
 ROUTED_STEP = $(if $(filter hte_top,$(LEVEL)),eco-func,route)

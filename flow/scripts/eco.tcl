@@ -9,15 +9,11 @@ set_thread_count $::env(NUM_CORES)
 source flow/scripts/checks.tcl
 set block [ord::get_db_block]
 
-# Parasitics of the routed layout, read back as SPEF at both corners, since extract_parasitics alone leaves
-# the wires out of timing. The SDC comes after them, because its port budgets take the clocks' mean arrival as
-# it is when the SDC is read. Nets that the repair touches are estimated again.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef $results/5_eco_$mode.spef
-write_spef $spef
+# Parasitics of the routed layout at both corners, from the extraction stage's SPEF (flow/scripts/extract.tcl).
+# The SDC comes after them, because its port budgets take the clocks' mean arrival as it is when the SDC is
+# read. Nets that the repair touches are estimated again.
 foreach corner {ss ff} {
-  read_spef -corner $corner $spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 set ::clock_tree_built 1
 read_sdc_checked [expr {$mode eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC)}]
@@ -110,7 +106,11 @@ if {[info exists ::env(ECO_DRC_REPORT)]} {
   set violating 0
   foreach line [split [read $report] \n] {
     foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-      set net [$block findNet [string map {\\ {}} $name]]
+      # The database keeps escaped names (g_engine\[1\]...) as the report writes them
+      set net [$block findNet $name]
+      if {$net == "NULL"} {
+        set net [$block findNet [string map {\\ {}} $name]]
+      }
       if {$net != "NULL" && [$net getSigType] ni {POWER GROUND} && ![dict exists $nets [$net getId]]} {
         dict set nets [$net getId] $net
         incr violating
@@ -139,7 +139,10 @@ if {![design_is_routed]} {
 report_design_area
 write_db $::env(ECO_OUTPUT)
 
+# The database is written, so the extraction's loss of the router's patches does no harm here
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+set spef $results/5_eco_$mode.spef
 write_spef $spef
 foreach corner {ss ff} {
   read_spef -corner $corner $spef

@@ -1,0 +1,9 @@
+# Extraction of a routed database into SPEF, in a session of its own
+# extract_parasitics drops the detailed router's patches from the database it runs on. The first top ECO routed
+# again in the session of its extraction and found 5,236 nets broken, then crashed, so a stage that routes
+# again reads this SPEF instead.
+source flow/scripts/load.tcl
+read_db $::env(EXTRACT_INPUT)
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $::env(EXTRACT_OUTPUT)
