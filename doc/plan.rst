@@ -937,8 +937,9 @@ sign-off at 2.0 mW per ``fakeram_256x128`` and 1.5 mW per ``fakeram7_64x256``,
 The package bumps are modelled as sign-off power sources on the M9 straps, a
 grid with the bumps of each rail 50 um apart and the VDD and VSS grids offset
 by 25 um. On the 675.6 x 136.1 um outline that is 13 columns of 3 bumps per
-rail. Each bump column has three M9 straps of its rail, and each bump's pad
-is taken as 16 um long on the middle one, so sign-off feeds it at nine points.
+rail. Each bump column has two 2 um M9 straps of its rail, 3.2 um either side
+of the bump, and each bump's pad is taken as 16 um long across both, so
+sign-off feeds each strap at nine points under it.
 M8 runs across at 2 um with a strap of each rail every 10.8 um, so that no
 bump is more than 5.4 um from an M8 strap of its rail. With one 1.6 um strap
 per rail on M8 and M9, the first routed top dropped 4.6% (VDD) and 7.0% (VSS),
