@@ -42,5 +42,8 @@ top_routed,hte_top,detailed route after 9 passes (not ended),,,,,1,,
 channel_signed_off,hte_channel,global route,-0.0049,,0.0073,0,,7585,
 channel_signed_off,hte_channel,detailed route,,,,,0,7585,
 channel_signed_off,hte_channel,sign-off (PASS),0.0030,,0.0030,,0,7535.9,
-top_first_signoff,hte_top,detailed route (64 passes),,,,,1,,
+top_first_signoff,hte_top,detailed route (49 passes),,,,,1,,
 top_first_signoff,hte_top,sign-off on the fill of the detailed route (FAIL),-0.0914,-14.51,-0.0423,,1,,
+top_rebuild,hte_top,global route (repaired),-0.0501,-0.5906,-0.0233,0,,67971,
+top_rebuild,hte_top,detailed route (49 passes),,,,,1,67971,
+top_rebuild,hte_top,sign-off --only on the fill of the detailed route (OPEN items),-0.0595,-3.231,-0.0406,,1,,

@@ -14,7 +14,7 @@ The layout picture ``runs/hte_top_routed.png`` is drawn by
 Detailed route
 --------------
 
-The router took 2 hours 23 minutes at 8 threads and stopped after its 64
+The router took 2 hours 23 minutes at 8 threads and stopped after its 49
 passes with one violation left, on the same spot as in the first attempt::
 
    [INFO DRT-0199]   Number of violations = 14812.   (pass 0, 36 min)
@@ -22,7 +22,7 @@ passes with one violation left, on the same spot as in the first attempt::
    [INFO DRT-0199]   Number of violations = 1559.    (pass 2, 17 min)
    [INFO DRT-0199]   Number of violations = 52.      (pass 3, 9 min)
    [INFO DRT-0199]   Number of violations = 7.
-   [INFO DRT-0199]   Number of violations = 1.       (pass 6, then 58 more passes)
+   [INFO DRT-0199]   Number of violations = 1.       (pass 6, then 42 more passes)
 
    violation type: Metal Spacing
      srcs: inst:g_engine\[0\].u_store.u_macro net:g_engine\[1\].u_engine.store_data\[0\]

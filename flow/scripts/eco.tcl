@@ -82,14 +82,8 @@ detailed_placement
 check_placement -verbose
 
 # Nets of every new, resized or moved cell lose their wires and are routed again
-set nets [dict create]
-set changed 0
-foreach inst [$block getInsts] {
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
-  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
-    continue
-  }
-  incr changed
+proc add_signal_nets {nets_name inst} {
+  upvar $nets_name nets
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -97,6 +91,54 @@ foreach inst [$block getInsts] {
     }
   }
 }
+set nets [dict create]
+set changed {}
+foreach inst [$block getInsts] {
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  if {[dict exists $before [$inst getName]] && [dict get $before [$inst getName]] eq $now} {
+    continue
+  }
+  lappend changed $inst
+  add_signal_nets nets $inst
+}
+
+# So do the nets of the cells within 1.5 um of a changed cell. A cell that moved or grew can land under the
+# wires of its neighbours' nets, which leave one of its pins without an access point: the top's second ECO
+# stopped its detailed route on that (DRT-1231 on a scan flop's SE pin).
+set bin 5000
+set bins [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend bins [expr {[$box xMin] / $bin}],[expr {[$box yMin] / $bin}] $inst
+}
+set margin 1500
+set neighbours 0
+foreach inst $changed {
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $margin}]
+  set y0 [expr {[$box yMin] - $margin}]
+  set x1 [expr {[$box xMax] + $margin}]
+  set y1 [expr {[$box yMax] + $margin}]
+  for {set bx [expr {$x0 / $bin - 1}]} {$bx <= $x1 / $bin} {incr bx} {
+    for {set by [expr {$y0 / $bin - 1}]} {$by <= $y1 / $bin} {incr by} {
+      if {![dict exists $bins $bx,$by]} {
+        continue
+      }
+      foreach other [dict get $bins $bx,$by] {
+        set near [$other getBBox]
+        if {[$near xMax] < $x0 || [$near xMin] > $x1 || [$near yMax] < $y0 || [$near yMin] > $y1} {
+          continue
+        }
+        add_signal_nets nets $other
+        incr neighbours
+      }
+    }
+  }
+}
+utl::info FLW 95 "$neighbours cells beside the changed ones"
 # Nets of the input's own routing violations are routed again as well
 if {[info exists ::env(ECO_DRC_REPORT)]} {
   if {![file exists $::env(ECO_DRC_REPORT)]} {
@@ -125,7 +167,7 @@ foreach net [dict values $nets] {
     odb::dbWire_destroy [$net getWire]
   }
 }
-utl::info FLW 90 "$changed cells new, resized or moved; [dict size $nets] nets to route again"
+utl::info FLW 90 "[llength $changed] cells new, resized or moved; [dict size $nets] nets to route again"
 # The global router sees only the guides of the rerouted nets against a full layout, and reports congestion
 # that the detailed router then resolves, so the stage does not stop on it.
 global_route -end_incremental -allow_congestion -congestion_report_file $results/congestion_eco_$mode.rpt
