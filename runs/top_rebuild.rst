@@ -130,7 +130,16 @@ The stage had extracted the routed database in the same session, and
 ``extract_parasitics`` drops the detailed router's patches from the database
 that it runs on. The extraction is now a stage of its own
 (``flow/scripts/extract.tcl``), whose SPEF the ECO reads, and the ECO was run
-again from the same detailed route.
+again from the same detailed route. Its repair gave the same figures, and
+its detailed route got past the point of the first crash with no broken net,
+then stopped at 40% of its first pass::
+
+   [ERROR DRT-1231] Pin g_channel\[2\].u_writeback.beats_b\[83\]$_DFFE_PP_/SE does not have access point
+
+A cell that the repair moved or resized can land under wires of its
+neighbours' nets, which the ECO kept. The ECO now also takes the wires off the
+nets of every cell within 1.5 um of a changed cell, and a third run was
+started from the same detailed route.
 
 Clocks across both levels
 -------------------------
@@ -168,8 +177,7 @@ Clocks across both levels
 Sign-off on the detailed route
 ------------------------------
 
-The ECO had not ended when this record was written, so the detailed route
-was filled by hand as on the first top (``flow/scripts/finish.tcl`` with
+The ECO had not run to its end, so the detailed route was filled by hand as on the first top (``flow/scripts/finish.tcl`` with
 ``FINISH_SOURCE`` naming ``5_2_route.odb``, into
 ``build/backend/hte_top-route2``, and the flow's ``gds`` target), and
 ``signoff`` ran four of its checks on it (``--only slack,electrical,routing,ir``,
