@@ -138,8 +138,19 @@ then stopped at 40% of its first pass::
 
 A cell that the repair moved or resized can land under wires of its
 neighbours' nets, which the ECO kept. The ECO now also takes the wires off the
-nets of every cell within 1.5 um of a changed cell, and a third run was
-started from the same detailed route.
+nets of every cell within 1.5 um of a changed cell. Its third run took them
+off 15,751 nets (1,230 before) and finished the first pass without a pin
+access error, with 21,835 violations against 15,461 in the first pass of the
+full detailed route::
+
+   [INFO FLW-0095] 34901 cells beside the changed ones
+   [INFO FLW-0090] 548 cells new, resized or moved; 15751 nets to route again
+   [INFO DRT-0199]   Number of violations = 21835.
+
+It was stopped in its second pass at the end of the session, so the top has
+no ECO database yet. Taking off the wires of every neighbour's net costs
+nearly a full route; keeping unchanged cells in place during the ECO's
+legalization, so that fewer cells move, is the next thing to try.
 
 Clocks across both levels
 -------------------------
