@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
 # scripts/report_flat_timing.sh: both modes at SS and FF, one sta session each (TOP_SPEF, CHANNEL_SPEF once routed)
+# REPORT_PATHS=1 adds the worst path of each check
 set -u
 export FLOW_HOME=${FLOW_HOME:-/opt/orfs/flow}
 

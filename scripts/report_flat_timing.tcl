@@ -123,6 +123,12 @@ foreach {check side} {setup max hold min} {
 }
 
 puts ""
+# REPORT_PATHS=1 prints the worst path of each check, clock paths expanded
+if {[setting REPORT_PATHS 0]} {
+    foreach side {max min} {
+        report_checks -path_delay $side -format full_clock_expanded -fields {fanout cap slew} -digits 1
+    }
+}
 if {$misses} {
     fail "$misses checks fail in $mode at $corner"
 }

@@ -191,6 +191,18 @@ utl::info FLW 90 "[llength $changed] cells new, resized or moved; [dict size $ne
 global_route -end_incremental -allow_congestion -congestion_report_file $results/congestion_eco_$mode.rpt
 global_connect
 check_supplies
+# ECO_REROUTE=all: every signal wire comes off and the router starts again on the guides, which the
+# database keeps for every net (the changed nets' guides are new). Routing only the changed nets on the
+# rebuilt top stalled at 1,972 violations from the fourth pass on, shorts on M2 to M6 (runs/top_rebuild.rst).
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
+  set all_nets [lmap net [$block getNets] {
+    expr {[$net getSigType] in {POWER GROUND} || [llength [$net getGuides]] == 0 ? [continue] : $net}
+  }]
+  destroy_wires $all_nets
+  utl::info FLW 95 "every signal wire off: [llength $all_nets] nets to route on their guides"
+} elseif {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) ne "nets"} {
+  utl::error FLW 89 "ECO_REROUTE is $::env(ECO_REROUTE), not all or nets"
+}
 
 # A pin without an access point (DRT-1231) stops the router within its first pass, on nets that the ECO did
 # not touch. The wires of every net within 1.5 um of that pin come off, and the route starts again, up to

@@ -18,6 +18,11 @@ foreach vt {LVT RVT SLVT} {
   }
 }
 
+# The top's back end reads the routed partition's views from CHANNEL_VIEWS, as flow/hte_top/backend.tcl
+# does for the stages that load every corner
+if {$level eq "hte_top" && [info exists ::env(CHANNEL_VIEWS)]} {
+  set block_views [list [list $::env(CHANNEL_VIEWS)/hte_channel.lef $::env(CHANNEL_VIEWS)/hte_channel_$corner.lib]]
+}
 foreach macro [concat $macro_views $block_views] {
   read_lef [lindex $macro 0]
   read_liberty [lindex $macro 1]

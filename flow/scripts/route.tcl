@@ -96,13 +96,16 @@ if {$step eq "global"} {
 
   # Timing within 10% of the period at both corners
   # A path that only the RTL can mend should not hold back the layout, so the gate is twice the 5% that placement
-  # aims at. It still stops a run whose repair has failed.
+  # aims at. It still stops a run whose repair has failed. A level whose worst setup paths are known to need an
+  # RTL change sets its own setup gate (ROUTE_SETUP_GATE, in ps, flow/backend.mk says why).
   set limit [expr {-0.10 * 833}]
+  set setup_limit [expr {[info exists ::env(ROUTE_SETUP_GATE)] ? -$::env(ROUTE_SETUP_GATE) : $limit}]
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
   utl::info FLW 30 [format "worst setup slack %.1f ps, worst hold slack %.1f ps" $setup $hold]
-  if {$setup < $limit || $hold < $limit} {
-    utl::error FLW 31 [format "timing is not within %.1f ps, so detailed routing is not started" $limit]
+  if {$setup < $setup_limit || $hold < $limit} {
+    utl::error FLW 31 [format "timing is not within %.1f ps (setup) and %.1f ps (hold), so detailed routing is not started" \
+      $setup_limit $limit]
   }
 } else {
   # Detailed route
