@@ -50,3 +50,6 @@ top_rebuild,hte_top,sign-off --only on the fill of the detailed route (OPEN item
 top_rebuild,hte_top,full sign-off on the fill of the detailed route (FAIL),-0.0595,-3.231,-0.1689,,1,,
 top_balanced,hte_top,tree (repaired),-0.0244,-1.1253,0.0089,,,67458,
 top_balanced,hte_top,global route (before repair; stopped in repair),-0.1796,,-0.0503,0,,,
+top_balanced,hte_top,global route (repaired; setup gate 150 ps),-0.1242,-116.1034,0.0051,0,,67642,
+top_balanced,hte_top,detailed route (clean),,,,,0,67642,
+top_balanced,hte_top,full sign-off on the flow's fill of the detailed route (verdict not read),-0.1766,,-0.1944,,,,

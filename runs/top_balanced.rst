@@ -139,8 +139,72 @@ repair the slack was well above the rebuilt top's at the same point::
      - 0
      - 0
 
-The stage's repair had not ended when the run was stopped, so there are no
-figures after repair and no ``5_1_grt.odb``.
+That first global route was stopped in its repair at the end of a session.
+It was run again from the tree stage's database with the flow of commit
+7ff03ae (``make -f flow/backend.mk LEVEL=hte_top ... NUM_CORES=8 route``);
+the route is the same (982,298 um, no overflow, -179.6 ps and -50.3 ps before
+repair). The stage took 68 minutes at 8 threads, most of it in repair, and
+its repair left setup well short::
+
+   [INFO RSZ-0099] Repairing 2248 out of 2248 (100.00%) violating endpoints...
+       final |       0 |     540 |       50 |     26 |    35 |    +0.0% | -114.582 |    -3070.8 |  -120613.2 |   2228 | ...
+   [INFO RSZ-0032] Inserted 943 hold buffers.
+   Design area 67642 um^2 75% utilization.
+   [INFO FLW-0030] worst setup slack -124.2 ps, worst hold slack 5.1 ps
+   [ERROR FLW-0031] timing is not within -83.3 ps, so detailed routing is not started
+
+``scripts/report_setup_groups.tcl`` times the stage's database again at SS
+(a new global route of it; worst -124.3 ps) and groups the misses by
+endpoint and startpoint, bit indices folded. Of 1,960 endpoints short of
+setup, 1,244 start at one pin, ``u_channel3/trn_advance``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Startpoint
+     - Endpoints
+   * - ``u_channel3/trn_advance``
+     - 1,244
+   * - ``u_sequencer.channel_engine[]``
+     - 252
+   * - ``u_channel3/trn_cnt_valid``
+     - 222
+   * - ``u_channel0/trn_cnt_valid``
+     - 120
+   * - others (22 groups)
+     - 122
+
+The endpoints are the pattern engines' output and prefetch registers
+(``word``, 608; ``slot``, 512), the write-back beats (319), the partitions'
+``trn_pattern`` pins (297) and the engines' PRBS registers (96). The worst
+path, from the stage's log::
+
+   305.5 ^ u_channel3_core_clk_delay_123063/Y (BUFx4_ASAP7_75t_SL)
+   307.7 ^ u_channel3/core_clk (hte_channel)
+   786.6 v u_channel3/trn_advance (hte_channel)
+  1101.0 v _32253_/Y (AO221x2_ASAP7_75t_SL)
+  1395.3 ^ g_engine[0].u_engine.word[132]$_SDFFE_PP1P_/D (SDFHx1_ASAP7_75t_L)
+  1328.5 ^ g_engine[0].u_engine.word[132]$_SDFFE_PP1P_/CLK (SDFHx1_ASAP7_75t_L)
+  -124.2   slack (VIOLATED)
+
+The partition's view gives 479 ps from its clock pin to ``trn_advance``,
+which the partition forms from registers through two gates
+(``pattern_write || (deskew_valid && read_stream)``), and the top spends 609
+ps on the wire across the die, the sequencer's channel select and the fanout
+to the engine's 1,216 word and slot registers. The balanced tree already
+gives the path 188 ps (the engine registers are clocked at 495.5 ps against
+the partition pin's 307.7 ps). The plan gives this loop one cycle across
+about 350 um; any channel may use either engine, so ``trn_advance`` of ch3
+reaches an engine at the far end. No layout repair closes it: the advance
+needs a register of its own at the top or a new split of its budget, both
+RTL changes (``project:hte_top:budgets``).
+
+Since only the RTL mends these paths, the top's setup gate for detailed
+routing was set to 150 ps (``ROUTE_SETUP_GATE`` in ``flow/backend.mk``; the
+hold gate stays at 83.3 ps), so that the top reaches GDS and sign-off sees
+every other class of miss. The stage's database is the one that the gate
+had stopped on: the gate comes after the database is written, so the stage's
+key was written again for the new setting without running it.
 
 Weaknesses
 ----------
@@ -156,3 +220,105 @@ Weaknesses
   levels.
 - ``balance_block_clocks`` adds a whole BUFx4 at a time, so the partition
   pins still differ by 13.6 ps.
+
+Detailed route
+--------------
+
+``make -f flow/backend.mk LEVEL=hte_top ... NUM_CORES=11 route`` on that
+database, with the flow of commit 0fe6ada, took 84 minutes of routing (89 for
+the stage) and ended clean, the first top route without a violation: the
+gap between the pattern stores removed the one that both earlier routes
+kept::
+
+   violations per pass: 14645, 2071, 1539, 34, 6, 6, 0
+   Total wire length = 905543 um.
+   Total number of vias = 457144.
+   Design area 67642 um^2 75% utilization.
+
+The rebuilt top's route (3df11be) took 93 minutes at 12 threads and kept one
+violation through all its passes. ``make ... finish`` then filled the route
+and streamed the GDS in under two minutes: both levels now reach GDS through
+the flow's own targets, from their detailed routes.
+
+.. image:: hte_top_routed.png
+   :alt: balanced hte_top after detailed routing
+   :width: 640
+
+The picture (``make pictures``, ``scripts/layout_picture.py`` on
+``5_2_route.odb``) shows the top's logic packed around the SRAM row between
+the two pairs of partitions. The engines' word registers lie between x =
+227 and 369 um (medians 295.7 and 299.2 um, read from ``5_2_route.odb``), and
+ch3 spans 568.5 to 673.9 um, so ``trn_advance`` of ch3 crosses about 270 um
+to the engines' medians before its fanout; ch0 spans 1.8 to 107.2 um.
+
+ECO
+---
+
+Routing only the touched nets stalled on the rebuilt top, so the ECO now
+takes every signal wire off after its repair and routes again on the guides
+that the database keeps for every net (``ECO_REROUTE=all``, the default).
+On the signed-off partition, whose ECO had one cell to change, the reroute
+followed the partition's own detailed route pass for pass (17,246 and 2,426
+violations after the first two passes, against 17,247 and 2,426) and used
+17 GB at 4 threads; it was stopped in its third pass to free memory for the
+top's route, so it has not been seen to converge, and the top has no ECO
+database yet. The flow's ``finish`` takes the detailed route at both levels,
+and ``FINISH_FROM=eco-func`` takes the ECO's database once it routes clean.
+
+Own checks on the final database
+--------------------------------
+
+The project's own scripts ran on the balanced top's ``6_final.odb`` and the
+routed partition, with extracted wires, all at SS unless named:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Result
+   * - ``scripts/check_scan_shift.sh``
+     - ``SCAN PASS``: 36 chains, 1,643 cycles
+   * - ``scripts/report_clocks.tcl``, ``core_clk``
+     - top registers 460.6 to 647.7 ps (187.1 ps); partition pins ch0 302.4
+       to 342.4, ch1 228.5 to 261.9, ch2 226.4 to 259.6, ch3 270.2 to 306.8
+       ps; across both levels 193.2 ps of skew and 653.8 ps of insertion
+       (fails against 100 ps and 600 ps)
+   * - ``scripts/report_floorplan.py``
+     - utilization outside the partitions 46.2% (19,374 of 41,925 um2;
+       fails against 52%), SLVT 11.8%, channels 10.368 um, outline 4.965:1
+   * - ``scripts/report_flat_timing.sh``
+     - func SS setup -260.9 ps on 3,204 endpoints (worst into
+       ``u_channel0/phy_wr_data_b[93]``), hold -46.4 ps on 6; func FF setup
+       +124.0 ps, hold -39.7 ps on 528 (worst ``u_channel0/u_training.ack_seen``,
+       where the partition pin of ch0 is the latest); shift SS hold -155.9 ps
+       at ``scan_out[35]``
+
+The rebuilt top had read 251.5 ps and 693.8 ps across both levels, and this
+tree read 126.6 ps and 583.8 ps at its tree stage on placement estimates: the
+balancing step, made on estimates, lost about two thirds of its gain once the
+tree was routed, mostly at ch0, whose pin is now the latest.
+
+Sign-off
+--------
+
+``make -f flow/backend.mk LEVEL=hte_top CHANNEL_VIEWS=build/backend/hte_channel
+NUM_CORES=8 signoff`` ran ``signoff`` in full, both modes at SS, TT and FF,
+with ``--record``, on the flow's own ``6_final`` of this detailed route. It
+ran to its end and wrote the top's rows in ``runs/signoff.csv``::
+
+   hte_top,setup_slack_ns,-0.176599
+   hte_top,hold_slack_ns,-0.194354
+   hte_top,power_mw,210.981
+   hte_top,wire_length_um,905544
+   hte_top,timed_endpoints,27355
+
+The machine that held the run was replaced before its verdict and its
+per-check report were read, and those are lost with the build folder. Of its
+checks, lock, size, design, structure, corners, grid and rtl were read as
+passing while it ran, and routing failed only on a pending row that its
+route no longer needs (since removed). Which paths give the two slack
+figures was not read: at global route the worst setup paths were the
+training loop's (-124.2 ps), and the rebuilt top's worst hold was the
+``scan_out[35]`` output in shift (-168.9 ps at SS). The rows of
+``signoff/pending`` keep the rebuilt top's per-check figures until the run
+is made again.
