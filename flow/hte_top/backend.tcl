@@ -163,3 +163,40 @@ proc register_tree_sinks {net} {
   }
   return $sinks
 }
+
+# Clock balance on the global route
+# The tree stage balances the top's core_clk sinks and the partition pins on placement estimates: the balanced
+# top's tree read its registers from 457.1 to 556.4 ps there, but 460.6 to 647.7 ps with extracted wires once
+# routed, and its partition pins 226.4 to 342.4 ps, so the skew across both levels came back from 126.6 ps to
+# 193.2 ps (runs/top_balanced.rst). The same two steps run again here on the global route's parasitics, ahead
+# of repair: the partition pins to the latest pin, then every early subtree of the top's own sinks to the
+# latest of them. Each new buffer sits at its load, so its short net is estimated well before the incremental
+# route that places and routes it.
+proc level_after_global_route {} {
+  source flow/scripts/sram_clocks.tcl
+  source flow/scripts/balance_clocks.tcl
+  set ::clock_parasitics global_routing
+  if {![info exists ::clock_balance_index]} {
+    set ::clock_balance_index 0
+  }
+  global_route -start_incremental
+  # insert_buffer legalizes each new buffer with the detailed placer, which this session has not yet set up
+  detailed_placement
+  balance_block_clocks core_clk
+  lassign [clock_tree_graph core_clk $::sram_masters] kinds children inputs parents
+  set values [dict values [clock_sink_arrivals $kinds]]
+  set target [tcl::mathfunc::max {*}$values]
+  utl::info FLW 46 [format "core_clk on the global route at SS: %d sinks from %.1f to %.1f ps" \
+    [llength $values] [tcl::mathfunc::min {*}$values] $target]
+  set inserted [delay_early_clock_cells core_clk $::sram_masters $target 12 8]
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::results/congestion_clock_balance.rpt
+  lassign [clock_tree_graph core_clk $::sram_masters] kinds children inputs parents
+  set values [dict values [clock_sink_arrivals $kinds]]
+  utl::info FLW 47 [format "core_clk on the global route at SS: %d sinks from %.1f to %.1f ps after %d delay buffers" \
+    [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] $inserted]
+  foreach pin [get_pins -quiet u_channel*/core_clk] {
+    utl::info FLW 48 [format "%s at %.1f ps" [get_full_name $pin] [get_property $pin arrival_max_rise]]
+  }
+  set ::clock_parasitics placement
+}

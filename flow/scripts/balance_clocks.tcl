@@ -52,9 +52,9 @@ proc clock_tree_graph {clock macro_masters} {
   return [list $kinds $children $inputs $parents]
 }
 
-# Late arrival of every sink at SS, on a fresh estimate
+# Late arrival of every sink at SS, on a fresh estimate (clock_parasitics, flow/scripts/sram_clocks.tcl)
 proc clock_sink_arrivals {kinds} {
-  estimate_parasitics -placement
+  clock_parasitics
   set arrivals [dict create]
   dict for {node kind} $kinds {
     if {$kind eq "sink"} {

@@ -39,6 +39,14 @@ if {$step eq "global"} {
   report_worst_slack -max -digits 1
   report_worst_slack -min -digits 1
 
+  # Steps of the level's own on the global route's parasitics, ahead of repair (flow/LEVEL/backend.tcl)
+  if {[info procs level_after_global_route] ne ""} {
+    level_after_global_route
+    estimate_parasitics -global_routing
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+  }
+
   # Repair on global-route parasitics
   repair_design
   global_route -start_incremental

@@ -124,6 +124,16 @@ proc attach_sram_clocks {detached} {
   }
 }
 
+# Parasitics for the clock balancing steps: placement estimates at the tree stage, or the global route's where
+# the global-route stage balances the tree again (::clock_parasitics set to global_routing)
+proc clock_parasitics {} {
+  if {[info exists ::clock_parasitics] && $::clock_parasitics eq "global_routing"} {
+    estimate_parasitics -global_routing
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 # Delays the partitions' clock pins to the latest of them, one buffer at a time. The tree builder balances the
 # partitions' pins against each other only coarsely, and each pin's arrival plus the partition's own insertion
 # is what the partition's registers see.
@@ -149,7 +159,7 @@ proc balance_block_clocks {pin_name} {
     for {set step 0} {$step < 12 && $target - $arrival > 8} {incr step} {
       insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [list $pin] -location $location \
         -buffer_name [$instance getName]_${pin_name}_delay_$step -net_name [$instance getName]_${pin_name}_delay_$step
-      estimate_parasitics -placement
+      clock_parasitics
       set pin [get_pins $name]
       set arrival [get_property $pin arrival_max_rise]
       incr inserted
