@@ -168,3 +168,30 @@ logic. Mutant 23 is caught only by the partition's own bench, which
 lane 37. The reset run assumes that a core reset ends training's ownership of
 the write path even while the controller still holds its acknowledge;
 ``doc/interface.rst`` does not say so in as many words.
+
+Rebuilt on a new machine
+------------------------
+
+The build folder was lost with its machine, and the partition was built
+again from the committed files of commit 199a7b9 into an empty folder:
+``make place-channel synth-top abstract-channel NUM_CORES=12``, then ``make
+backend-channel`` at 8 and 9 threads. Every stage gave the figures of the
+first build (global route -4.9 ps of setup and +7.3 ps of hold after repair),
+and the detailed route took 35 minutes at 8 threads. The route stage's
+database was written, but the stage then failed on a variable of the
+global-route branch (``can't read "limit"``), after the route script had
+been changed on disk while the stage ran. The database loads as routed and
+the router's final violation report is empty, so the stage's key was written
+without routing again, and fill, GDS and views ran from it; the stage's log
+was overwritten by a rerun that was stopped. The full run (``make -f flow/backend.mk
+LEVEL=hte_channel NUM_CORES=6 signoff``, about 25 minutes) passed with the
+same figures in ``runs/signoff.csv``::
+
+   PASS  slack        33 of 33 items passed, 166 s
+   PASS  bench        18 of 18 items passed, 772 s
+   PASS  drc          3 of 3 items passed, 985 s
+   PASS  mutants      2 of 2 items passed, 1064 s
+   SIGNOFF PASS hte_channel: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+``record`` is not applicable because the run wrote its 17 figures
+(``--record``) instead of comparing them; the file did not change.

@@ -53,3 +53,6 @@ top_balanced,hte_top,global route (before repair; stopped in repair),-0.1796,,-0
 top_balanced,hte_top,global route (repaired; setup gate 150 ps),-0.1242,-116.1034,0.0051,0,,67642,
 top_balanced,hte_top,detailed route (clean),,,,,0,67642,
 top_balanced,hte_top,full sign-off on the flow's fill of the detailed route (verdict not read),-0.1766,,-0.1944,,,,
+top_grt_balance,hte_top,global route (clock balanced on its parasitics; repaired),-0.1088,-76.4385,0.0112,0,,67639,
+top_grt_balance,hte_top,detailed route (clean),,,,,0,67639,
+top_grt_balance,hte_top,full sign-off on the flow's fill of the detailed route (OPEN items),-0.1507,-131,-0.2628,,0,,

@@ -322,3 +322,7 @@ training loop's (-124.2 ps), and the rebuilt top's worst hold was the
 ``scan_out[35]`` output in shift (-168.9 ps at SS). The rows of
 ``signoff/pending`` keep the rebuilt top's per-check figures until the run
 is made again.
+
+The top's rows in ``runs/signoff.csv`` have since been rewritten by the full
+run of ``runs/top_grt_balance.rst``; the figures above are the ones that
+this run wrote.
