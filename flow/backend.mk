@@ -29,8 +29,8 @@ export NUM_CORES
 
 LEVEL_VIEWS = $(if $(filter hte_top,$(LEVEL)),$(foreach view,hte_channel.lef hte_channel_SS.lib hte_channel_TT.lib hte_channel_FF.lib,$(CHANNEL_VIEWS)/$(view)))
 LEVEL_INPUTS = flow/scripts/load_corners.tcl flow/scripts/checks.tcl flow/scripts/scan_controls.tcl flow/scripts/sram_clocks.tcl \
-	flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/backend.tcl $(SDC) $(CAPTURE_SDC) $(LEVEL_VIEWS) \
-	$(if $(filter hte_top,$(LEVEL)),flow/scripts/balance_clocks.tcl)
+	flow/scripts/clock_structure.tcl \
+	flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/backend.tcl $(SDC) $(CAPTURE_SDC) $(LEVEL_VIEWS)
 
 .PHONY: start cts global-route route eco-func eco finish gds views capture-check signoff
 

@@ -50,29 +50,42 @@ buffer_scan_controls
 # SRAM clock pins
 # The tree builder puts SRAMs on the macro tree with the partitions, whose clock pins carry the partitions' own
 # insertion, so an SRAM would be clocked far from its registers. Each SRAM's clock pin is taken off before the
-# tree and hung on the nearest leaf of the register tree after it.
+# tree and hangs on a tap of its own in the core_clk structure.
 source flow/scripts/sram_clocks.tcl
 set sram_clock_pins [detach_sram_clocks $sram_masters]
 
 # Clock trees
 # The platform estimates clock wires at 51 ohm/um. They are routed from M4 up, so M5 is used instead.
+# core_clk runs on the designed structure of flow/scripts/clock_structure.tcl: trunks and taps placed by script,
+# and the tree builder builds only below the taps (and from the other roots' muxes and gates). At the top the SRAM
+# clock pins hang on taps of their own in the structure.
 set_routing_layers -clock $clock_routing_layers
 set_wire_rc -clock -layer M5
 set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+source flow/scripts/clock_structure.tcl
+if {[llength $block_views]} {
+  build_top_clock_structure core_clk $sram_clock_pins
+  set sram_clock_pins {}
+} else {
+  build_partition_clock_structure core_clk
+}
 clock_tree_synthesis -sink_clustering_enable -repair_clock_nets \
-  -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL
+  -buf_list $clock_buffers -root_buf BUFx16f_ASAP7_75t_SL -clk_nets [clock_structure_tree_nets $clock_roots]
 attach_sram_clocks $sram_clock_pins
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-if {[llength $block_views]} {
-  balance_block_clocks core_clk
-  global_connect
-}
+detailed_placement
+report_clock_structure core_clk
+balance_clock_structure core_clk
+global_connect
 if {[info procs level_after_tree] ne ""} {
   level_after_tree
 }
 detailed_placement
+fix_clock_structure
+estimate_parasitics -placement
+report_clock_structure core_clk
 write_db $results/4_1_cts.odb
 
 # Tree figures

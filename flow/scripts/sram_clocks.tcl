@@ -124,47 +124,12 @@ proc attach_sram_clocks {detached} {
   }
 }
 
-# Parasitics for the clock balancing steps: placement estimates at the tree stage, or the global route's where
-# the global-route stage balances the tree again (::clock_parasitics set to global_routing)
+# Parasitics for the clock balancing steps: placement estimates, or the global route's where ::clock_parasitics
+# is set to global_routing
 proc clock_parasitics {} {
   if {[info exists ::clock_parasitics] && $::clock_parasitics eq "global_routing"} {
     estimate_parasitics -global_routing
   } else {
     estimate_parasitics -placement
   }
-}
-
-# Delays the partitions' clock pins to the latest of them, one buffer at a time. The tree builder balances the
-# partitions' pins against each other only coarsely, and each pin's arrival plus the partition's own insertion
-# is what the partition's registers see.
-proc balance_block_clocks {pin_name} {
-  set pins [get_pins -quiet */$pin_name -filter "direction == input"]
-  set pins [lmap pin $pins {expr {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock] ? $pin : [continue]}}]
-  if {[llength $pins] < 2} {
-    return
-  }
-  set target 0
-  foreach pin $pins {
-    set target [expr {max($target, [get_property $pin arrival_max_rise])}]
-  }
-  set inserted 0
-  foreach pin $pins {
-    set name [get_full_name $pin]
-    set instance [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    set iterm [$instance findITerm $pin_name]
-    set box [$iterm getBBox]
-    set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
-    set arrival [get_property $pin arrival_max_rise]
-    set before $arrival
-    for {set step 0} {$step < 12 && $target - $arrival > 8} {incr step} {
-      insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -load_pins [list $pin] -location $location \
-        -buffer_name [$instance getName]_${pin_name}_delay_$step -net_name [$instance getName]_${pin_name}_delay_$step
-      clock_parasitics
-      set pin [get_pins $name]
-      set arrival [get_property $pin arrival_max_rise]
-      incr inserted
-    }
-    utl::info FLW 74 [format "%s: %.1f ps, now %.1f ps against %.1f ps" $name $before $arrival $target]
-  }
-  utl::info FLW 75 "$inserted delay buffers on the partitions' $pin_name pins"
 }
