@@ -1,12 +1,13 @@
 Design review
 =============
 
-The plan was reviewed before design work, against the requirements and the
-plan alone. Each row below is a case in which the plan failed when it was
-worked through step by step. A serious case breaks function, timing or the
-floorplan, and a minor one is a gap or an inconsistency. The fixes are carried
-by the design plan and the interface specification. Tests are runs of the
-top-level testbench, named by their ``+test=`` argument.
+The design plan was reviewed before design work, with only the requirements
+and the plan to hand. Concrete cases were worked through it step by step, and
+the cases in which it failed are kept here with their fixes. A serious case
+breaks function, timing or the floorplan, and a minor one is a gap or an
+inconsistency. The design plan and the interface specification carry the
+fixes. Tests are runs of the top-level testbench, named by their ``+test=``
+argument.
 
 First review
 ------------
@@ -28,8 +29,8 @@ First review
        does not fit in 4 entries.
      - serious
      - Start at a distance that gives a true residency of 2 to 3 cycles.
-       ``DEPTH`` 6 is planned (±1 cycle), and ``DEPTH`` 4 holds ±0.5. Latency
-       recomputed.
+       ``DEPTH`` 6 is planned (±1 cycle), and ``DEPTH`` 4 holds ±0.5. The
+       latency is recomputed.
      - ``start_phase`` (start phase stepped across a whole cycle, first word
        out is word 0 with nothing lost or repeated, wander of +1 and -1 cycle,
        and beyond it with overrun and underrun reported)
@@ -59,9 +60,9 @@ First review
        are one word off and the eye map shows no eye. At the end, training
        words in flight reach the controller as read data.
      - serious
-     - ``mc_trn_ack`` from the controller and ``mc_trn_write`` for the phase.
-       Counting starts at the acknowledge, and words are discarded until it
-       falls.
+     - The controller acknowledges with ``mc_trn_ack``, and ``mc_trn_write``
+       names the phase. Counting starts at the acknowledge, and words are
+       discarded until it falls.
      - ``handoff`` (functional reads outstanding when a sweep starts, training
        reads in flight when it ends)
    * - DR-5
@@ -75,9 +76,9 @@ First review
      - ``user_pattern`` (user-pattern sweep with read gaps of each length from
        1 to N, an open eye counts zero)
    * - DR-6
-     - The write path maps 36 logical lanes onto 38, so physical lanes 36 and
-       37 hold nothing and count 255 at each tap. With lane 7 repaired the
-       region is written shifted and 31 lanes fail.
+     - The write path maps 36 logical lanes onto 38, and physical lanes 36
+       and 37 therefore hold nothing and count 255 at each tap. With lane 7
+       repaired the region is written shifted and 31 lanes fail.
      - serious
      - In the write phase the engine words go straight to the 38 physical
        lanes, bypassing write steering. The read compare uses identity
@@ -101,12 +102,12 @@ First review
      - Size from the flop count (about 4,400 um2 of cells, partitions about
        80 x 94 um, block about 560 x 112 um) and set the outline from the
        first synthesis.
-     - first synthesis of both levels (record in runs/), First synthesis
-       table of the plan
+     - first synthesis of both levels (``runs/first_synthesis.rst``) and the
+       design plan (First synthesis)
    * - DR-9
      - The rows of the latency table did not add up.
      - minor
-     - Restated, 8 cycles at ``DEPTH`` 6.
+     - Restated as 8 cycles at ``DEPTH`` 6.
      - ``workload`` (``FIGURE read_latency_cycles``), ``start_phase``
    * - DR-10
      - Two stacked pattern stores need 93.6 um, more than an 86 um core.
@@ -132,8 +133,8 @@ First review
      - Feedback is taken from the buffer read side in ``core_clk``.
      - sign-off clock-domain crossing check, ``write_level``
    * - DR-14
-     - On a ring without ready, packets that arrive while the ring node is
-       still in reset are lost.
+     - Packets that arrive while the ring node is still in reset are lost,
+       because the ring has no ready.
      - minor
      - ``ring_rst_n`` is common to the ring, and the master sends nothing for
        three ring cycles after release.
@@ -153,11 +154,11 @@ First review
      - ``user_pattern``, ``ring`` (user-pattern sweeps on both engines after
        a pattern write)
 
-Second set
-----------
+Second round
+------------
 
-These cases were worked through the plan after the fixes above, and each of
-them held. All are fixed.
+These cases were worked through the plan after the fixes above. Each of them
+failed as described, and all are fixed.
 
 .. list-table::
    :header-rows: 1
@@ -184,12 +185,13 @@ them held. All are fixed.
        the pin edge, and a capture flop clocked 350 ps after that edge misses
        hold by about 290 ps while the mean-arrival view of sign-off passes.
      - serious
-     - Also time the inputs from the rclk port with the propagated tree at SS
-       and FF (a project script), and make capture pass in both views, with a
-       data delay that tracks the tree: the flow repairs the read inputs
-       against a pin-referenced clock as well (flow-only constraints). On the
-       routed partition both views pass at SS and FF, with 18.0 ps of setup
-       and 1.1 ps of hold left at worst (``runs/channel_routed.rst``).
+     - A project script also times the inputs from the rclk port with the
+       propagated tree at SS and FF, and capture must pass in both views,
+       with a data delay that tracks the tree. For this the flow also repairs
+       the read inputs against a clock referenced to the pin (constraints
+       used by the flow only). On the routed partition both views pass at SS
+       and FF, with 18.0 ps of setup and 1.1 ps of hold left at worst
+       (``runs/channel_routed.rst``).
      - ``scripts/check_rclk_capture.tcl`` (PHY inputs from the rclk pin with
        the propagated tree, SS and FF)
    * - R-3
@@ -205,9 +207,9 @@ them held. All are fixed.
      - Nothing aligned the training write data with the write commands of the
        controller.
      - serious
-     - In the write phase ``mc_wr_ready`` stays high and each accepted write
-       carries one engine word with the normal write latency. The engine steps
-       once per transfer.
+     - In the write phase each accepted write carries one engine word with the
+       normal write latency, and the engine steps once per transfer. DR-18
+       later closed the write path until three pattern words are held.
      - ``sweep`` (the controller model counts N pattern writes, and an open
        eye counts zero)
    * - R-5
@@ -237,64 +239,64 @@ buffers, clock distribution and power grid) was reviewed in the same way.
    * - DR-17
      - At ``DEPTH`` 4 the reader sees the residency in one-cycle steps with
        edges at about 2.15, 3.15 and 4.15 cycles, and an entry is rewritten
-       from about 4.1 cycles. Group b started at 3.05 and drifting 1.07 cycles
-       later returns, at 4.12, the word from four beats later, marked valid,
-       and nothing is flagged until 4.15.
+       from about 4.1 cycles. Group b starts at 3.05 and drifts 1.07 cycles
+       later. At 4.12 the reader returns the word from four beats later,
+       marked valid, and nothing is flagged until 4.15.
      - serious
      - ``DEPTH`` stays 6, where the overrun is raised at 4.15 against a window
-       that ends at 6.1. The plan records why 4 was not taken (Wander
+       that ends at 6.1. The design plan records why 4 was not taken (Wander
        tolerance and ``DEPTH``).
-     - ``start_phase`` (both groups past the ±1 cycle tolerance: no wrong word
-       at the north port, overrun or underrun reported)
+     - ``start_phase`` (both groups past the ±1 cycle tolerance, with no
+       wrong word at the north port and an overrun or underrun reported)
    * - DR-18
      - With the loop registered and no queue, writes accepted at edges k and
-       k+1 both take word 0, since the first advance has not yet brought
-       word 1. The DRAM holds 0, 0, 1, ... and every read compare is one word
+       k+1 both take word 0, because the first advance has not yet brought
+       word 1. The DRAM holds 0, 0, 1, ... and each read compare is one word
        off.
      - serious
-     - A three-word pattern queue in the partition, preloaded when
-       ``mc_trn_busy`` rises and flushed while it is low, so at each phase
-       boundary, at the end of a sweep, after an abort and after a reset of
-       either domain (plan, Advance loop).
+     - A three-word pattern queue is added to the partition. It is preloaded
+       when ``mc_trn_busy`` rises and flushed while it is low, which covers
+       each phase boundary, the end of a sweep, an abort and a reset of either
+       domain (design plan, Advance loop).
      - ``trn_back_to_back``, ``trn_gaps`` (read gaps of 1 to 3 cycles, an
        open eye counts zero), ``trn_abort`` (a sweep aborted in each phase and
        restarted), ``trn_resets``, the model's loop tests
-       (``tests/test_model.py``), the partition bench
+       (``tests/test_model.py``), the partition testbench
    * - DR-19
-     - The ``core_clk`` skew budgets left out the 5% derates: one partition
-       pin spread 33 ps on its own, and padding ch1 and ch2 to ch0 made ch0
-       set the insertion at 654 ps against 600 ps.
+     - The ``core_clk`` skew budgets left out the 5% derates. One partition
+       pin spread 33 ps by itself, and padding ch1 and ch2 to ch0 made ch0 set
+       the insertion at 654 ps against 600 ps.
      - serious
      - Skew judged with the derates and common-path credit, and both trees
-       shortened so that the balance comes from the structure (plan,
+       shortened so that the balance comes from the structure (design plan,
        ``core_clk`` distribution).
      - ``scripts/report_clocks.tcl`` across both levels at SS with extracted
        wires, with and without derates
    * - DR-20
-     - A buffer on each read input at the top eats the PHY read window that
-       the partition was signed off on, and ``ch2_mc_trn_ack`` missed by 24
-       to 54 ps at the top without one.
+     - A buffer on each read input at the top uses up the PHY read window
+       that the partition was signed off on, and ``ch2_mc_trn_ack`` missed by
+       24 to 54 ps at the top without one.
      - serious
      - Each rclk gets the same buffer as its read data beside it, the other
        budgets give the top its buffer and wire, and ``mc_trn_ack`` is
        registered at the partition pin.
-     - the partition's sign-off on its budgets, the top's sign-off with every
-       port buffered, ``trn_handshake``
+     - the partition's sign-off on its budgets, the top's sign-off with all
+       ports buffered, ``trn_handshake``
    * - DR-21
-     - The outline was derived before the queue and the port buffers: the
+     - The outline was derived before the queue and the port buffers. The
        queue puts a partition sized at 58% at about 61.5%, and the port
        buffers put the top at about 53.9%.
      - serious
      - The outline is derived from the measured routed areas with both in
-       the netlist (plan, Derivation), and the die areas are held by the
-       sign-off goals.
+       the netlist (design plan, Derivation), and the die areas are held by
+       the sign-off goals.
      - ``scripts/report_floorplan.py`` on the routed levels (utilization,
        outline ratio, channel widths), the CI floorplan check
    * - DR-22
-     - The plan quoted its sweep margins from its own estimate (17,616 and
-       35,252 cycles) rather than from the bench (17,797 and 35,602).
+     - The plan quoted its sweep margins from an estimate (17,616 and 35,252
+       cycles) rather than from the testbench (17,797 and 35,602).
      - minor
-     - The margins are taken from the bench, and the registered loop may add
-       only start-up cycles per phase.
+     - The margins are taken from the testbench, and the registered loop may
+       add only start-up cycles per phase.
      - ``sweep`` (``FIGURE sweep_cycles`` and ``FIGURE sweep_all_cycles``
        against the sign-off goals)

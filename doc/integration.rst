@@ -9,7 +9,7 @@ write leveling, whose results are read over the register ring. An accelerator
 places 64 of these blocks on its PHY beachfront, one for every four channels.
 What each port does is specified in the Darningneedle-HTE interface
 specification, and the sizes, floorplan and clocking are derived in the design
-plan. These notes collect what the chip team has to provide around the block.
+plan. Here we describe what the chip has to provide around the block.
 
 Placement and abutment
 ----------------------
@@ -17,26 +17,26 @@ Placement and abutment
 The block is placed unrotated (R0), with its long edges along the beachfront.
 The PHY abuts the south edge and the memory controller the north edge. The
 four channel partitions stand in one row along the south edge, ch0 and ch1
-west of the centre and ch2 and ch3 east of it, and each channel's PHY and
-controller pins lie straight below and above its own partition. The shared
-logic, the eye maps and the pattern stores fill the centre.
+west of the centre and ch2 and ch3 east of it. The PHY and controller pins of
+a channel lie directly below and above its partition. The shared logic, the
+eye maps and the pattern stores fill the centre.
 
 Neighbouring blocks abut west to east. The register ring enters on the west
-edge and leaves on the east edge, on the same layer and at the same heights,
-so one block's ``ring_out`` pins meet the next block's ``ring_in`` pins by
-abutment. The first block of a row takes the ring from the ring master and the
-last one returns it. The outline, the partition positions and the strip and
-band sizes are given in the design plan (Floorplan).
+edge and leaves on the east edge, on the same layer and at the same heights.
+The ``ring_out`` pins of one block therefore meet the ``ring_in`` pins of the
+next by abutment. The first block of a row takes the ring from the ring master
+and the last one returns it. The outline, the partition positions and the strip
+and band sizes are given in the design plan (Floorplan).
 
-The block uses every metal layer up to M9. Signals stay on M2 to M7, and M8
-and M9 carry the power grid, so no chip wire crosses the block.
+The block uses all metal layers up to M9, with signals on M2 to M7 and the
+power grid on M8 and M9. No chip wire can therefore cross the block.
 
 Pin map
 ~~~~~~~
 
-Every south and north port of a partition appears at the top as ``chC_`` plus
-its name (C = 0 to 3, g = ``a`` or ``b``), and its top pin sits straight below
-or above the partition pin, on the same layer. The block has 9,741 signal
+Each south and north port of a partition appears at the top as ``chC_`` plus
+its name (C = 0 to 3, g = ``a`` or ``b``). Its top pin is placed directly
+below or above the partition pin, on the same layer. The block has 9,741 signal
 pins.
 
 .. list-table::
@@ -124,24 +124,24 @@ Clocks
      - tester, used only while ``test_mode`` is high
 
 Inside the block ``core_clk`` runs from its south pin to two branch points and
-on to the four partitions, and each level has its own tree behind a test mux.
-The targets across both levels are 100 ps of skew and 600 ps of insertion from
-the pin. The last routed top measured 161.2 ps and 681.9 ps at SS, both over
-their targets (``runs/top_grt_balance.rst``), and the tree is being designed
-again with the new floorplan. Every port budget below counts from the mean
-arrival of the clock at the block's registers. The chip's tree must therefore
-clock the controller's and the PHY's ``core_clk`` registers at that mean
-arrival, which means that the block's pin sees each edge one block insertion
-earlier than they do.
+on to the four partitions, and each level has a separate tree behind a test
+mux. The targets across both levels are 100 ps of skew and 600 ps of insertion
+from the pin. The last routed top measured 161.2 ps and 681.9 ps at SS, both
+over their targets (``runs/top_grt_balance.rst``), and the tree is being
+designed again with the new floorplan. All port budgets below count from the
+mean arrival of the clock at the block's registers. The chip's tree must
+therefore clock the controller's and the PHY's ``core_clk`` registers at that
+mean arrival, which means that the block's pin sees each edge one block
+insertion earlier than they do.
 
-Each rclk has its own tree in its partition (targets 80 ps of skew and at most
-350 ps of insertion from the partition pin), and the top gives each rclk the
-same buffer as its read data, so that both see the same delay from the block
-pin. The chip routes each rclk together with its group's read data, because
-the read budget is a relation between the two at the block's pins. A group's
-phase may wander by up to one core cycle either way between idle words without
-loss. Beyond that the block flags an overrun or underrun and recentres (the
-interface specification, Read path).
+Each rclk has a tree in its partition (targets 80 ps of skew and at most 350 ps
+of insertion from the partition pin). The top gives each rclk the same buffer
+as its read data, so that both see the same delay from the block pin. The chip
+routes each rclk together with its group's read data, because the read budget
+is a relation between the two at the block's pins. A group's phase may wander
+by up to one core cycle either way between idle words without loss. Beyond that
+the block flags an overrun or underrun and recentres (the interface
+specification, Read path).
 
 Resets
 ------
@@ -183,8 +183,8 @@ without a gap is not delivered until it pauses.
 Port budgets
 ------------
 
-The budgets are the specification's and are met at the block's pins. Every
-input is driven by a ``BUFx2_ASAP7_75t_R`` and every output loaded with 4 fF,
+The budgets are the specification's and are met at the block's pins. Each
+input is driven by a ``BUFx2_ASAP7_75t_R`` and each output loaded with 4 fF,
 with 25 ps of setup and 8 ps of hold uncertainty and 5% OCV, at SS, TT and
 FF. The last column shows what each partition is signed off to, which is the
 top's budget plus what the top spends on its port buffer and wire.
@@ -223,13 +223,13 @@ top's budget plus what the top spends on its port buffer and wire.
      - ``ring_clk``
      - output delay 0 to 2.0 ns
      -
-   * - every input and output, shift mode
+   * - all inputs and outputs, shift mode
      - ``scan_clk``
      - 0 to 1.0 ns each way
      - 0 to 1.4 ns
    * - ``scan_out`` (functional mode)
-     - the chain's own clock
-     - output delay 100 ps, never sampled
+     - the clock of its chain
+     - output delay 100 ps, not sampled
      -
    * - resets
      - none
@@ -237,16 +237,16 @@ top's budget plus what the top spends on its port buffer and wire.
      -
 
 ``test_mode`` and ``scan_en`` are static in each mode. In functional mode
-``test_mode``, ``scan_en`` and every ``scan_in`` bit are held low.
+``test_mode``, ``scan_en`` and all ``scan_in`` bits are held low.
 
 PHY
 ---
 
 The PHY delivers at most one word per ``rclk_g`` cycle on each group, and
-every read returns a word on both groups of the channel, because deskew pairs
-the *n*-th word of group a with the *n*-th of group b. It takes every word
-that ``phy_wr_valid_g`` marks, since the write port has no ready, and the
-block raises both groups' valids together. The PHY applies a new
+each read returns a word on both groups of the channel, because deskew pairs
+the *n*-th word of group a with the *n*-th of group b. The PHY must take each
+word that ``phy_wr_valid_g`` marks, because the write port has no ready. The
+block raises the valids of both groups together. The PHY applies a new
 ``phy_dly_tap_g`` within 8 core cycles and moves the write strobe one step on
 each ``phy_wl_step_g`` pulse, in the direction of ``phy_wl_up_g``.
 
@@ -260,18 +260,19 @@ The controller owns the north edge of each channel. Its obligations are:
 - Set the read-latency register for 9 core cycles through the block, counted
   from the ``rclk_g`` edge that loads a word into the capture register to the
   ``core_clk`` edge that loads it into the north output register, and sample
-  the word one edge later. ``mc_rd_valid`` marks every word, and most arrive
-  earlier. The workload run measured at most 5.18 cycles, and the netlist's
-  worst case is 8.15 (``runs/hand_off_reports.rst``).
+  the word one edge later. ``mc_rd_valid`` marks each word, and most arrive
+  earlier. The workload run measured at most 5.18 cycles
+  (``runs/read_latency_stage.rst``), and the netlist's worst case is 8.15
+  (``runs/hand_off_reports.rst``).
 
-A training phase is handed over as follows. The rules and the exact edges are
-in the interface specification (Training).
+A training phase is handed over as follows. The rules, edge by edge, are in
+the interface specification (Training).
 
 #. The block raises ``mc_trn_busy``, with ``mc_trn_write`` for the write
    phase. Ordinary reads and writes are still served.
-#. The controller stops issuing ordinary commands, lets every outstanding read
-   return and every write on offer be accepted, and raises ``mc_trn_ack``. It
-   never raises it while ``mc_trn_busy`` is low.
+#. The controller stops issuing ordinary commands, lets all outstanding reads
+   return and all writes on offer be accepted, and raises ``mc_trn_ack``. It
+   raises it only while ``mc_trn_busy`` is high.
 #. Write phase. From the cycle after it raises ``mc_trn_ack`` the controller
    offers the *N* writes of the pattern region, word 0 first. A write offered
    at the edge that first samples the acknowledge would still be taken as an
@@ -284,43 +285,44 @@ in the interface specification (Training).
    wrapping after word *N* - 1, back to back or with gaps, until
    ``mc_trn_busy`` falls. None of these words is offered on ``mc_rd_valid``.
 #. Write leveling. The controller puts the DRAM in write-leveling mode before
-   it raises ``mc_trn_ack`` and keeps reads going, as in the read phase, so
-   that the strobe samples reach the block.
+   it raises ``mc_trn_ack``. It keeps reads going, as in the read phase, for
+   the strobe samples to reach the block.
 #. ``mc_trn_ack`` stays high until ``mc_trn_busy`` has fallen. After a read
    phase or write leveling it falls no earlier than the controller's
    command-to-capture read latency plus 9 cycles after its last training read
-   command, so that every training word has reached the block. After a write
-   phase it may fall at once.
+   command, by which time all training words have reached the block. After a
+   write phase it may fall at once.
 #. The block gives the channel back once it sees the acknowledge low, and
    ``mc_trn_busy`` does not rise again before that. A core reset drops
-   ``mc_trn_busy``, and the controller then keeps ``mc_trn_ack`` high
-   by the same drain rule after a read phase or write leveling, so that the
-   training words still in flight are discarded, and may drop it at once
-   after a write phase. Ordinary writes are accepted meanwhile, and ordinary
-   reads are offered again once the acknowledge is seen low.
+   ``mc_trn_busy``. After a read phase or write leveling the controller then
+   keeps ``mc_trn_ack`` high by the same drain rule, so that the training
+   words still in flight are discarded. After a write phase it may drop it at
+   once. Ordinary writes are accepted meanwhile, and ordinary reads are
+   offered again once the acknowledge is seen low.
 
 Ring
 ----
 
 The register ring carries 32-bit beats on ``ring_clk`` with a valid bit and no
-backpressure. A packet is three consecutive beats, and each block passes
-foreign beats from ``ring_in`` to ``ring_out`` in exactly three ``ring_clk``
-cycles. A request with hop count 0 is taken by the block that receives it, and
-each block passes on a request with a higher count after decrementing it, so
-hop count *n* names the (*n* + 1)-th block downstream of the master. The ring
-master and the ring around it must do the following.
+backpressure. A packet is three consecutive beats, and each block forwards
+beats addressed to other blocks from ``ring_in`` to ``ring_out`` in three
+``ring_clk`` cycles. A request with hop count 0 is taken by the block that
+receives it, and each block passes on a request with a higher count after
+decrementing it. Hop count *n* therefore names the (*n* + 1)-th block
+downstream of the master. The ring master and the ring around it must do the
+following.
 
 - Run ``ring_clk`` at 250 MHz and meet the 2.0 ns budgets of the ring ports
   between abutted blocks and at both ends of the row. The budgets assume that
   ``ring_clk`` reaches the registers of neighbouring blocks at the same time,
-  so any skew between blocks comes out of them.
-- Accept every beat that comes back, since the ring cannot be held off.
+  and any skew between blocks comes out of them.
+- Accept all beats that come back, because the ring cannot be held off.
 - Keep one request outstanding to a block at a time. A second request is
   answered at once with BUSY (ERROR while the block's core side is in reset),
   and a third one sent while that answer is still pending gets no response.
 - Leave gaps in the traffic. A block sends its response only after three
-  ``ring_clk`` cycles in a row without a foreign beat entering it, so a ring
-  kept full starves the responses.
+  ``ring_clk`` cycles in a row in which no beat to forward enters it. On a
+  ring that is kept full, no block can respond.
 - Allow for a long wait. A read of a pattern store while both engines run
   user-pattern sweeps is answered when the first of them ends, about 17,800
   core cycles (15 us) with the default sweep settings.
@@ -335,42 +337,62 @@ figure is 211.0 mW for the whole block at TT with the activity of the bench's
 workload run, in which all four channels read at full rate. It comes from the
 full sign-off run of the top recorded in ``runs/signoff.csv`` and described in
 ``runs/top_grt_balance.rst`` (Sign-off), on the RTL of commit 88e87f7. That
-is 0.30 A on each rail. Each partition takes 38.8 mW of it (55 mA), from its
-own run in ``runs/channel_signed_off.rst``, and the ten SRAMs are counted at an
-assumed 19 mW. The registered training loop of commit 2a49322 adds about 920
-flops to each partition, so the next run will read somewhat higher.
+is 0.30 A on each rail. Each partition takes 38.8 mW of it (55 mA), from the
+partition's run in ``runs/channel_signed_off.rst``, and the ten SRAMs are
+counted at an assumed 19 mW. The registered training loop of commit 2a49322
+adds about 920 flops to each partition, and the next run will read somewhat
+higher.
 
 The top's grid has M1 and M2 rails along the rows, M5 straps outside the
 partitions that land on the SRAMs' M4 rails, M6 and M7 straps, and M8 and M9
-for power alone. Each partition takes its supply on its own M6 straps, which
-are its supply pins, from the top's straps above. The package bumps land on
-M9. VDD and VSS bump columns alternate, so each rail's bumps stand 50 um apart
-in both directions and the two rails' columns 25 um apart. Where the bumps sit
-on the outline, and the straps and pad model under them, are given in the
+for power alone. Each partition takes its supply from the top's straps above
+through its M6 straps, which are its supply pins. The package bumps land on M9.
+VDD and VSS bump columns alternate. The bumps of one rail stand 50 um apart in
+both directions, and the columns of the two rails 25 um apart. Where the bumps
+sit on the outline, and the straps and pad model under them, are given in the
 design plan (Power) and in the power sources of ``signoff/hte_top.toml``. A
-chip bump grid that does not land there needs its own IR analysis.
+chip bump grid that does not land there needs a separate IR analysis.
 
-The static drop is limited to 3% a rail, split as 1% inside a partition from
-its M6 pins and 2% at the top. The last run measured 0.49% (VDD) and 0.58%
-(VSS) in the partition and 2.34% and 2.43% at the top, worst at the
-partitions' terminals, so the top missed its share. The top grid is being
-sized again for the partitions' current with the new floorplan.
+The static drop is limited to 3% a rail and split between the levels as the
+table shows. The top's drop is worst at the partitions' terminals, and the top
+grid is sized for the partitions' current (design plan, Power).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Limit
+     - VDD
+     - VSS
+     - Run
+   * - partition, from its M6 pins
+     - 1%
+     - 0.53%
+     - 0.70%
+     - ``runs/channel_new_outline.rst`` (build B, signed off)
+   * - top
+     - 2%
+     - 0.68%
+     - 0.87%
+     - ``runs/top_power_grid.rst`` (the resized grid on the previous
+       outline's routed top; an estimate until the top of the derived
+       outline is signed off)
 
 Test
 ----
 
 The block has full scan, with one mode, shift. ``test_mode`` is static and
-high for the whole test. It switches every clock root to ``scan_clk`` and
+high for the whole test. It switches all clock roots to ``scan_clk`` and
 bypasses the reset synchronizers, which are the only flops outside the chains.
-``scan_en`` is high while the chains shift. It makes every scan flop take its
-scan input and opens the training logic's clock gates. The tester keeps every
-reset released and ``core_clk``, ``ring_clk`` and the rclks low while it
+``scan_en`` is high while the chains shift. It makes all scan flops take their
+scan input and opens the training logic's clock gates. The tester keeps all
+resets released and ``core_clk``, ``ring_clk`` and the rclks low while it
 shifts, and ``scan_clk`` runs at 200 MHz.
 
 Only shift is timed by sign-off. Capture cycles, with ``scan_en`` low under
-``test_mode``, are not a signed-off mode. The RTL ties ``scan_out`` to 0,
-because the chains are stitched in the layout, so only the hand-off netlist
-shows them.
+``test_mode``, are not a signed-off mode. The RTL ties ``scan_out`` to 0
+because the chains are stitched in the layout. Only the hand-off netlist shows
+them.
 
 .. list-table::
    :header-rows: 1
@@ -402,7 +424,7 @@ shows them.
 
 The lengths are those of the stitched chains recorded in
 ``runs/scan_and_reset_checks.rst``, before the registered training loop. Its
-pattern queue puts about 920 more ``core_clk`` flops in each partition, so the
+pattern queue puts about 920 more ``core_clk`` flops in each partition, and the
 partition's ``core_clk`` chains grow to about 1,670 flops (estimate) once they
 are stitched again. The longest chain shifts in 7.2 us at 200 MHz today and
 will take about 8.4 us. Two shift-mode items are open on the last routed top.
@@ -418,14 +440,15 @@ Estimates
 
 The SRAMs (``fakeram_256x128`` for the eye maps, ``fakeram7_64x256`` for the
 pattern stores) come with a typical-only Liberty view. Sign-off times them at
-every corner with 10% of derate each way, so these figures are estimates:
+all corners with 10% of derate each way. The following figures are therefore
+estimates:
 
-- the timing at SS and FF of every path into and out of the ten SRAMs, which
-  are the engines' store reads, the eye-map write-back and the ring's reads of
-  both kinds, and the hold buffers on the SRAM inputs;
-- the SRAMs' share of the block's power, taken as 2.0 mW for each eye map and
+- The timing at SS and FF of all paths into and out of the ten SRAMs (the
+  engines' store reads, the eye-map write-back and the ring's reads of both
+  kinds), and the hold buffers on the SRAM inputs.
+- The SRAMs' share of the block's power, taken as 2.0 mW for each eye map and
   1.5 mW for each pattern store, and with it the power figure and the static
   drop above.
 
-No path of a port budget passes through an SRAM, so the port budgets do not
-rest on these views.
+The port budgets do not rest on these views, because no path of a port budget
+passes through an SRAM.

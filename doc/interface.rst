@@ -2,11 +2,12 @@ Darningneedle-HTE interface specification
 =========================================
 
 Darningneedle-HTE sits between the HBM4 PHY and the memory controller and
-serves four channels. This document defines what is seen at every port of
-``hte_top`` and of the channel partition ``hte_channel``, the register map, the
-ring packet format and the training handshake. It is written so that a
-testbench can be built from it alone. Sizes and margins are derived in the
-design plan; this document only states the rules.
+serves four channels. Each channel has a partition (``hte_channel``) that
+takes the read data of its two strobe groups from the PHY and hands deskewed
+words to the controller, and the top (``hte_top``) adds the training
+sequencer, the pattern engines, the eye maps and the register ring node. The
+rules given here are complete enough to build a testbench from. The sizes and
+margins behind them are derived in the design plan.
 
 Conventions
 -----------
@@ -43,13 +44,13 @@ Clocks and resets
    * - ``scan_clk``
      - 5.0 ns
      - tester
-     - every register while ``test_mode`` is high
+     - all registers while ``test_mode`` is high
 
 ``rclk_a`` and ``rclk_b`` have the frequency of ``core_clk`` and a phase that
 drifts slowly against it and against each other. ``ring_clk`` is asynchronous
 to all other clocks.
 
-Every reset is asserted asynchronously and released through a two-stage
+Each reset is asserted asynchronously and released through a two-stage
 synchronizer in each clock domain that uses it.
 
 .. list-table::
@@ -60,38 +61,37 @@ synchronizer in each clock domain that uses it.
      - Effect while asserted
    * - ``core_rst_n``
      - all ``core_clk`` logic at both levels
-     - ``mc_wr_ready``, ``mc_rd_valid`` and ``phy_wr_valid_g`` low from the
-       moment it falls; registers return to their reset values; readers
-       stopped; sweeps and write leveling abandoned; ring requests to any
-       address answered with status ERROR (Ring); words of reads outstanding
-       when it falls may be lost or may still be offered after release
+     - ``mc_wr_ready``, ``mc_rd_valid`` and ``phy_wr_valid_g`` are low from
+       the moment it falls. Registers return to their reset values, the
+       readers stop, and sweeps and write leveling are abandoned. Ring
+       requests to any address are answered with status ERROR (Ring). Words
+       of reads outstanding when it falls may be lost or may still be offered
+       after release.
    * - ``ring_rst_n``
      - ring side of the ring node
-     - ``ring_out_valid`` low from the moment it falls; packets in the node
-       are lost; an access whose request has already reached the core side
-       may still be carried out there, but its response is lost
+     - ``ring_out_valid`` is low from the moment it falls, and packets in
+       the node are lost. An access whose request has already reached the
+       core side may still be carried out there, but its response is lost.
    * - ``rclk_a_rst_n``, ``rclk_b_rst_n`` (per partition)
      - write side of one strobe group
-     - capture and write pointer cleared; on the core side both groups'
-       readers stop, words of both groups are dropped, ``mc_rd_valid`` is low
-       after the word already in the north output register,
-       ``STATUS.GRP_RESET_g`` is set, and a sweep or write leveling on the
-       channel ends with an error (Requests that meet); the write path is not
-       affected
+     - The capture register and write pointer are cleared. On the core side
+       the readers of both groups stop, words of both groups are dropped,
+       ``mc_rd_valid`` is low after the word already in the north output
+       register, ``STATUS.GRP_RESET_g`` is set, and a sweep or write leveling
+       on the channel ends with an error (Requests that meet). The write path
+       is not affected.
 
 ``core_rst_n`` and the ``rclk_g_rst_n`` of a channel are independent. While a
 group's write side is in reset its ``rclk`` may stop or glitch. After release,
 both readers restart by the start rule of the elastic buffer and deskew
-realigns, so the first words after release can be lost. The ring master sends
-nothing in the first three ``ring_clk`` cycles after ``ring_rst_n`` rises.
-The ring side of the ring node sees a core reset that lasts at least two
-``ring_clk`` cycles. A shorter one can pass unseen (Requests that meet).
+realigns, and the first words after release can therefore be lost. The ring
+side of the ring node sees a core reset that lasts at least two ``ring_clk``
+cycles. A shorter one can pass unseen (Requests that meet).
 
-A port never accepts or offers a transfer while the logic behind it is in
-reset. ``mc_wr_ready`` and ``mc_rd_valid`` rise no earlier than the third
+No port accepts or offers a transfer while the logic behind it is in reset.
+``mc_wr_ready`` and ``mc_rd_valid`` rise no earlier than the third
 ``core_clk`` edge after ``core_rst_n`` rises. A write offered in the first
-cycle after release is therefore not accepted, because ``mc_wr_ready`` is
-still low.
+cycle after release is not accepted, because ``mc_wr_ready`` is still low.
 
 Partition ports
 ---------------
@@ -124,7 +124,8 @@ South edge (PHY)
      - in
      - 304
      - ``rclk_g``
-     - read data, 38 physical lanes: 0 to 31 DQ, 32 to 35 ECC, 36 and 37 spare
+     - read data, 38 physical lanes (0 to 31 DQ, 32 to 35 ECC, 36 and 37
+       spare)
    * - ``phy_rd_valid_g``
      - in
      - 1
@@ -149,7 +150,7 @@ South edge (PHY)
      - out
      - 1
      - ``core_clk``
-     - one-cycle pulse: move the write strobe phase one step
+     - one-cycle pulse that moves the write strobe phase one step
    * - ``phy_wl_up_g``
      - out
      - 1
@@ -210,11 +211,11 @@ North edge (memory controller)
    * - ``mc_trn_ack``
      - in
      - 1
-     - the controller has handed the channel to training; registered at the
-       pin
+     - the controller has handed the channel to training (registered at the
+       pin)
 
 All north ports are on ``core_clk``. Logical lanes 0 to 31 are DQ and 32 to
-35 are ECC; spare lanes never appear here.
+35 are ECC. The spare lanes do not appear on this edge.
 
 Inner short edge
 ~~~~~~~~~~~~~~~~
@@ -242,7 +243,8 @@ Inner short edge
    * - ``trn_phase``
      - in
      - 2
-     - training request: 0 none, 1 write phase, 2 read phase, 3 write leveling
+     - training request (0 none, 1 write phase, 2 read phase, 3 write
+       leveling)
    * - ``trn_words``
      - in
      - 7
@@ -250,18 +252,19 @@ Inner short edge
    * - ``trn_granted``
      - out
      - 1
-     - the channel is handed to training: ``mc_trn_ack`` as seen (Training),
-       from the rise of ``mc_trn_busy`` until the hand-off ends
+     - high while the channel is handed to training, which is
+       ``mc_trn_ack`` as seen (Training) from the rise of ``mc_trn_busy``
+       until the hand-off ends
    * - ``trn_done``
      - out
      - 1
-     - the requested phase has finished its work (write phase: *N* words
-       accepted; write leveling: both groups finished); not used in the read
-       phase
+     - the requested phase has finished its work, which is *N* words
+       accepted in the write phase and both groups finished in write
+       leveling. Not used in the read phase.
    * - ``trn_error``
      - out
      - 1
-     - a group reset ended the phase; held until ``trn_phase`` returns to 0
+     - a group reset ended the phase. Held until ``trn_phase`` returns to 0.
    * - ``trn_pattern``
      - in
      - 304
@@ -271,9 +274,10 @@ Inner short edge
    * - ``trn_advance``
      - out
      - 1
-     - one pulse for each pattern word the partition asks for, from a flop;
-       the engine registers it and steps at the edge after, so the word the
-       engine holds while its advance register is high is the one loaded
+     - one pulse from a flop for each pattern word the partition asks for.
+       The engine registers it and steps at the edge after, and the word that
+       the engine holds while its advance register is high is therefore the
+       one loaded.
    * - ``trn_tap``, ``trn_tap_load``
      - in
      - 6, 1
@@ -285,22 +289,23 @@ Inner short edge
    * - ``trn_cmp_start``
      - in
      - 1
-     - one-cycle pulse: clear the counters and compare the next
-       ``trn_cmp_pairs`` valid pairs, counted from the second edge after
+     - one-cycle pulse that clears the counters and starts a compare of the
+       next ``trn_cmp_pairs`` valid pairs, counted from the second edge after
        the pulse (the partition registers it at the pin)
    * - ``trn_cnt_valid``
      - out
      - 1
-     - count beat valid; 10 consecutive beats follow each compare window
+     - count beat valid. Each compare window is followed by 10 consecutive
+       beats.
    * - ``trn_cnt_a``, ``trn_cnt_b``
      - out
      - 32, 32
      - count beat *k* holds the counts of lanes 4k to 4k+3, lane 4k+j in
-       bits ``[8j+7:8j]``; lanes above 37 read 0
+       bits ``[8j+7:8j]``. Lanes above 37 read 0.
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
      - in
      - 1, 1, 6, 32
-     - register bus request; ``reg_req`` is a one-cycle pulse
+     - register bus request, with ``reg_req`` a one-cycle pulse
    * - ``reg_ack``, ``reg_rdata``
      - out
      - 1, 32
@@ -309,7 +314,7 @@ Inner short edge
 Top ports
 ---------
 
-Every south and north port of a partition appears at the top as ``chC_`` plus
+Each south and north port of a partition appears at the top as ``chC_`` plus
 its name, for C = 0 to 3 (for example ``ch2_phy_rd_data_a``,
 ``ch0_mc_wr_valid``, ``ch3_rclk_b``, ``ch1_rclk_a_rst_n``). The inner short
 edge ports of the partitions are internal. The shared ports are:
@@ -336,8 +341,8 @@ edge ports of the partitions are internal. The shared ports are:
    * - ``scan_in``, ``scan_out``
      - in, out
      - 36
-     - bits 8C to 8C+7 are channel C's chains; 32 to 34 are the top's
-       ``core_clk`` chains and 35 its ``ring_clk`` chain
+     - bits 8C to 8C+7 carry the chains of channel C, bits 32 to 34 the
+       top's ``core_clk`` chains and bit 35 its ``ring_clk`` chain
    * - ``ring_in_valid``, ``ring_in_data``
      - in
      - 1, 32
@@ -350,18 +355,18 @@ edge ports of the partitions are internal. The shared ports are:
 Read path
 ---------
 
-Each group writes every ``rclk_g`` cycle into its elastic buffer, one entry
-of 304 data bits and the valid bit. The read side runs in ``core_clk``. Once
-both groups' write pointers have been seen, both readers start in the same
-core cycle at a distance that puts the true residency of an entry at two to
-three cycles. Each reader then reads one entry per cycle. When phase wander
-moves the residency out of that band, the reader slips one entry (skips or
-repeats) at the next entry whose valid bit is 0, so a burst is never cut.
-Wander of up to one core cycle either way between idle entries is absorbed
-without loss. Beyond that the reader sets ``STATUS.OVERRUN_g`` (the writer has
-come too close from behind) or ``STATUS.UNDERRUN_g`` (the reader has caught up
-with the writer), and recentres at the next invalid entry; words in between
-can be lost or repeated.
+Each group writes one entry of 304 data bits and the valid bit into its elastic
+buffer in each ``rclk_g`` cycle. The read side runs in ``core_clk``. Once both
+groups' write pointers have been seen, both readers start in the same core
+cycle at a distance that puts the true residency of an entry at two to three
+cycles. Each reader then reads one entry per cycle. When phase wander moves the
+residency out of that band, the reader slips one entry (skips or repeats) at
+the next entry whose valid bit is 0, to avoid cutting a burst. Wander of up to
+one core cycle either way between idle entries is absorbed without loss. Beyond
+that the reader sets ``STATUS.OVERRUN_g`` (the writer has come too close from
+behind) or ``STATUS.UNDERRUN_g`` (the reader has caught up with the writer),
+and recentres at the next invalid entry. Words in between can be lost or
+repeated.
 
 Deskew pairs the *n*-th valid word of group a with the *n*-th valid word of
 group b. The group that arrives first waits in a queue of two words. A pair
@@ -373,14 +378,14 @@ cycle after the event and starts again at any valid entry. A queue overflows
 when a word of one group arrives while two words of that group already wait
 and the other group offers none in that cycle. ``STATUS.REALIGN`` is set when
 deskew enters realignment for any reason but the first start of the readers
-after ``core_rst_n``. Both halves of every pair therefore come from the same
+after ``core_rst_n``. Both halves of each pair therefore come from the same
 beat once a realignment has completed. A realignment during the read phase of
 a sweep ends the sweep with an error, because the engine steps only on pairs.
 Note that a single word lost without any buffer event keeps the pairs one beat
 apart until a queue overflows or an overrun or underrun is seen.
 
 Read lane repair maps the 38 physical lanes of each group onto its 36 logical
-lanes: logical lane *i* is the *i*-th physical lane, counting from 0, that is
+lanes. Logical lane *i* is the *i*-th physical lane, counting from 0, that is
 not marked failed in ``REPAIR_g``. With no lane marked, logical lane *i* is
 physical lane *i*. The pair then goes to ``mc_rd_data`` through the north
 output register.
@@ -389,7 +394,7 @@ Latency. The read latency of a word is the time from the ``rclk_g`` edge that
 loads it into the capture register to the ``core_clk`` edge that loads it
 into the north output register (after which it is on ``mc_rd_data``),
 counted in core periods from the earlier of the two halves' capture edges. It
-is at most 9 cycles at every phase within the wander tolerance. The controller
+is at most 9 cycles at any phase within the wander tolerance. The controller
 samples ``mc_rd_data`` at the next edge.
 
 Backpressure. The read port cannot stall. The controller must hold
@@ -405,11 +410,12 @@ Write path
 
 ``mc_wr_ready`` is high when the partition is out of reset and training does
 not own the write path (Training). A word accepted at edge *k* is steered onto
-the physical lanes and appears on ``phy_wr_data_g`` with ``phy_wr_valid_g``
-high for exactly the cycle after edge *k*+1. Write lane repair is the inverse of
-read repair: the *i*-th non-failed physical lane carries logical lane *i*, and
-every other physical lane carries 0. Both groups use their own ``REPAIR_g``.
-``phy_wr_valid_g`` is low in every cycle that carries no accepted word.
+the physical lanes and appears on ``phy_wr_data_g``, with ``phy_wr_valid_g``
+high, for the one cycle after edge *k*\ +1. Write lane repair is the inverse
+of read repair. The *i*-th physical lane not marked failed carries logical
+lane *i*, and the other physical lanes carry 0. Each group uses its
+``REPAIR_g``. ``phy_wr_valid_g`` is low in each cycle that carries no
+accepted word.
 
 Training
 --------
@@ -444,9 +450,9 @@ edge *j* is seen low at edge *j* + 1.
    commands and drops ``mc_trn_ack`` no earlier than its read latency plus 9
    cycles after its last training read command, its read latency being the
    time from a read command to the ``rclk_g`` edge that loads the word into
-   the capture register. Every training word has then reached the north
+   the capture register. All training words have then reached the north
    output register before the acknowledge is seen low. The controller does not
-   count training returns, because they are never offered on ``mc_rd_valid``.
+   count training returns, because they are not offered on ``mc_rd_valid``.
    A write phase has no training reads, and its acknowledge may fall as soon
    as ``mc_trn_busy`` has fallen.
 #. From the fall of ``mc_trn_busy`` until ``mc_trn_ack`` is seen low, read
@@ -462,23 +468,22 @@ phase.
 Write phase
 ~~~~~~~~~~~
 
-Ordinary writes are accepted until the acknowledge is seen, so a write
-accepted at edge *k*, the first edge that samples the acknowledge high, is
-still an ordinary write. The controller therefore offers its first pattern
-write no earlier than the cycle after edge *k*. After edge *k*,
-``mc_wr_ready`` is low until the partition holds the first three pattern words
-(see the design plan, Advance loop). The partition asks for them as soon as
-``mc_trn_busy`` rises, and with *s* the first edge that samples
-``mc_trn_busy`` high, the first pattern write can be accepted at edge *s* + 5
-or at edge *k* + 1, whichever is later. From then on ``mc_wr_ready`` stays
-high, and the controller writes the *N*-word pattern region, in order from
-word 0. Each accepted write is replaced by the next pattern word: both groups'
-``phy_wr_data_g`` carry the same 304-bit word on all 38 physical lanes,
-bypassing write repair, with the normal write latency. Writes may be accepted
-back to back or with gaps of any length. The controller's ``mc_wr_data`` is
-ignored. After *N* accepted writes ``mc_wr_ready`` falls and stays low until
-``mc_trn_ack`` is seen low, and ``trn_done`` rises so that the sequencer ends
-the phase.
+A write accepted at edge *k*, the first edge that samples the acknowledge high,
+is still an ordinary write, because the acknowledge is not seen until edge
+*k* + 1. The controller therefore offers its first pattern write no earlier
+than the cycle after edge *k*. After edge *k*, ``mc_wr_ready`` is low until the
+partition holds the first three pattern words (design plan, Advance loop). The
+partition asks for them as soon as ``mc_trn_busy`` rises. With *s* the first
+edge that samples ``mc_trn_busy`` high, the first pattern write can be accepted
+at edge *s* + 5 or at edge *k* + 1, whichever is later. From then on
+``mc_wr_ready`` stays high, and the controller writes the *N*-word pattern
+region, in order from word 0. The data of each accepted write is replaced by
+the next pattern word. The ``phy_wr_data_g`` of both groups carry the same
+304-bit word on all 38 physical lanes with the normal write latency, bypassing
+write repair. Writes may be accepted back to back or with gaps of any length.
+The controller's ``mc_wr_data`` is ignored. After *N* accepted writes
+``mc_wr_ready`` falls and stays low until ``mc_trn_ack`` is seen low, and
+``trn_done`` rises so that the sequencer ends the phase.
 
 Read phase
 ~~~~~~~~~~
@@ -486,22 +491,22 @@ Read phase
 The engine restarts at word 0 before the phase begins. While ``mc_trn_ack``
 is high the controller streams reads of the region in order from word 0,
 wrapping after word *N*-1, back to back or with gaps of any length, until
-``mc_trn_busy`` falls. Every valid deskewed pair that enters the north
+``mc_trn_busy`` falls. Each valid deskewed pair that enters the north
 output register from the edge at which the acknowledge is seen consumes the
-next pattern word, so the expected word follows the data through every tap and
-through the settle time. Gaps only lengthen the sweep. Read repair is set to
-identity during the read phase and the two spare lanes of each group are
+next pattern word. The expected word thus follows the data through all taps
+and through the settle time. Gaps only lengthen the sweep. Read repair is set
+to identity during the read phase, and the two spare lanes of each group are
 compared too.
 
 For each tap the sequencer loads the tap on both groups, waits the settle time
 counted in core cycles, and pulses ``trn_cmp_start``. The partition clears its
 38 counters per group and compares the next ``trn_cmp_pairs`` valid pairs.
-Each lane's counter adds one for every pair in which the lane's byte differs
+Each lane's counter adds one for each pair in which the lane's byte differs
 from the expected byte, and saturates at 255. For errors that depend on the
 data, the counts repeat from tap to tap only when the pairs per tap are a
-multiple of *N*. When the window closes the
-partition sends the 10 count beats of both groups and the sequencer loads the
-next tap, so the next settle time overlaps the read-out.
+multiple of *N*. When the window closes, the partition sends the 10 count
+beats of both groups and the sequencer loads the next tap. The next settle
+time therefore overlaps the read-out.
 
 Write leveling
 ~~~~~~~~~~~~~~
@@ -511,12 +516,12 @@ controller places the DRAM in write-leveling mode before raising
 ``mc_trn_ack``, and the PHY then returns the DRAM's strobe samples as read
 data. The samples come back for reads that the controller keeps issuing while
 ``mc_trn_ack`` is high, as in the read phase, and the controller drops
-``mc_trn_ack`` by the same rule. Each group runs on its own:
+``mc_trn_ack`` by the same rule. Each group runs separately:
 
 #. Take 16 valid words from the group's elastic buffer read side. A word
    votes 1 when at least 17 of its 32 DQ lanes (physical lanes 0 to 31, before
-   repair) have bit 0 set. The sample is
-   1 when at least 9 of the 16 votes are 1.
+   repair) have bit 0 set. The sample is 1 when at least 9 of the 16 votes
+   are 1.
 #. If the first sample is 1, step down (``phy_wl_up_g`` low) until a sample
    is 0. Then step up until a sample is 1. The edge is the first step position
    at which the sample is 1 after a 0.
@@ -541,95 +546,96 @@ Requests that meet
      - Outcome
    * - sweep or write leveling requested for a channel whose ``BUSY_C`` is
        set (a sweep or write leveling waiting, running or being released)
-     - ignored for that channel, whichever kind either request is; the other
-       channels named in the same write start normally
+     - Ignored for that channel, whichever kind either request is. The other
+       channels named in the same write start normally.
    * - write leveling requested for one channel while others sweep
-     - it starts at once, because it needs no engine
+     - It starts at once, because it needs no engine.
    * - two or more channels waiting for an engine, whether they started in the
        same cycle or not
-     - a free engine goes to the lowest-numbered waiting channel, engine 0
-       first when both are free; one engine is granted per cycle, so the next
-       waiting channel takes the other free engine one cycle later, and a
+     - A free engine goes to the lowest-numbered waiting channel, engine 0
+       first when both are free. One engine is granted per cycle, and the
+       next waiting channel takes the other free engine one cycle later. A
        freed engine goes to the next waiting channel one cycle after it is
-       freed
+       freed.
    * - ``SWEEP_CFG`` or ``SWEEP_TAPS`` written while sweeps wait or run
-     - only sweeps whose start is accepted after the write use the new values
+     - Only sweeps whose start is accepted after the write use the new
+       values.
    * - a group in reset while the partition takes a phase request or while
        ``mc_trn_busy`` is high (a sweep or write leveling asked for during a
        group reset, or a group reset during a phase)
-     - the phase ends at once with an error; ``STATUS.TRN_ERROR`` and
-       ``SWEEP_STATUS.ERROR_C`` are set; the engine is freed; the eye map
+     - The phase ends at once with an error. ``STATUS.TRN_ERROR`` and
+       ``SWEEP_STATUS.ERROR_C`` are set and the engine is freed. The eye map
        keeps the taps already written, and a tap whose counts were already
        being sent is completed. A sweep still waiting for an engine is
        requested from the partition only once it has one. A group reset that
        falls entirely in a time when ``mc_trn_busy`` is low and no request is
        taken (while a sweep waits for an engine, between its two phases, or
        in its final hand-off) does not end the sweep, and only
-       ``STATUS.GRP_RESET_g`` records it
+       ``STATUS.GRP_RESET_g`` records it.
    * - ``core_rst_n`` during training
-     - everything stops, and no ``DONE_C`` is set for the abandoned work. The
+     - Everything stops, and no ``DONE_C`` is set for the abandoned work. The
        controller sees ``mc_trn_busy`` low. After a write phase it may drop
        ``mc_trn_ack`` at once. After a read phase or write leveling it drops
        it by the rule of the hand-off (Handshake with the controller, step 3),
        because the words of training reads still in flight are discarded only
-       while the acknowledge is seen high. The reset ends training's ownership
-       of the channel: ``trn_granted`` stays low and ``mc_wr_ready`` rises as
-       after any core reset, even while that ``mc_trn_ack`` is still high
+       while the acknowledge is seen high. The reset also ends the hand-off
+       of the channel to training. ``trn_granted`` stays low, and
+       ``mc_wr_ready`` rises as after any core reset, even while that
+       ``mc_trn_ack`` is still high.
    * - ring write of pattern slice 7 while a user-pattern sweep holds an
        engine, from its grant until the engine is freed (when its ``BUSY_C``
        clears, or earlier after an error)
-     - refused at once with status BUSY, and neither store changes. Writes to
-       slices 0 to 6 are always accepted into the staging register. A PRBS
+     - Refused at once with status BUSY, and neither store changes. A PRBS
        sweep, or a user-pattern sweep still waiting for an engine, does not
        refuse the write, and a user-pattern sweep uses what the stores hold
-       when it is granted its engine
+       when it is granted its engine.
    * - ring read of a pattern store against the engines' reads
-     - the engines never wait; the read is served from a store that no
-       user-pattern sweep is reading (store 0 when both are free); if both
+     - The engines do not wait. The read is served from a store that no
+       user-pattern sweep is reading (store 0 when both are free). If both
        are in use, it waits until one of them frees its engine and answers
-       with status WAITED
+       with status WAITED.
    * - ring read of an eye map against the sweep's write-back to it
-     - the write-back goes first; a ring read that meets it waits for the
+     - The write-back goes first. A ring read that meets it waits for the
        next cycle without a write-back and answers with status WAITED. A
        ring read sees the addressed word as it stood before or after its
-       write-back, and which one is free; a tap that the sweep has not
-       reached yet reads its old counts
+       write-back, and which one is free. A tap that the sweep has not
+       reached yet reads its old counts.
    * - ``TAP_g`` written during a sweep
      - ``TAP_g`` takes the value at once and reads it back, but
        ``phy_dly_tap_g`` carries the sweep's tap from the first tap load of
        the read phase until ``mc_trn_ack`` is seen low at its end, and
-       ``TAP_g`` after that
+       ``TAP_g`` after that.
    * - ``REPAIR_g`` written during a sweep
-     - ``REPAIR_g`` takes the value at once; the sweep does not use it,
+     - ``REPAIR_g`` takes the value at once. The sweep does not use it,
        because the read phase compares with identity steering and pattern
-       writes bypass write repair, so it applies to the ordinary traffic
-       around and after the sweep
+       writes bypass write repair. The new value applies to the ordinary
+       traffic around and after the sweep.
    * - ring read of a register while the hardware updates it
-     - the read returns the register as it stood at one ``core_clk`` edge,
+     - The read returns the register as it stood at one ``core_clk`` edge,
        before or after the update, and which one is free. A status bit that
        an event sets in the cycle in which a one is written to it stays set.
-       ``GRP_RESET_g`` and ``TRN_ERROR`` are set again in every cycle while
-       their cause lasts, so a clear takes effect only after it. A
-       ``DROP_COUNT`` write in the cycle of a drop leaves 1. ``DONE_C`` and
-       ``ERROR_C`` are set one cycle after ``BUSY_C`` clears, so software
-       waits for ``DONE_C``
+       ``GRP_RESET_g`` and ``TRN_ERROR`` are set again in each cycle while
+       their cause lasts, and a clear takes effect only after the cause has
+       ended. A ``DROP_COUNT`` write in the cycle of a drop leaves 1.
+       Software waits for ``DONE_C`` rather than for ``BUSY_C`` to clear,
+       because of the cycle between the two (Top registers).
    * - ``core_rst_n`` during a ring access
-     - the response is ERROR, or the access's own status when the core side
-       answered before the ring side saw the reset. A write may have been
-       carried out before the reset in either case; the reset then returns
-       the registers to their reset values, but the pattern stores and eye
-       maps keep what was written. A reset shorter than two ``ring_clk``
-       cycles can pass unseen by the ring side, which then has the access
-       carried out after the reset
+     - The response is ERROR, or the status of the access when the core
+       side answered before the ring side saw the reset. In either case a
+       write may have been carried out before the reset. The reset then
+       returns the registers to their reset values, but the pattern stores
+       and eye maps keep what was written. A reset shorter than two
+       ``ring_clk`` cycles can pass unseen by the ring side, which then has
+       the access carried out after the reset.
    * - ring request while the ring node's previous request is still in
        progress
-     - cannot happen when the ring master keeps one request outstanding; if
-       it does, the new request changes nothing and is answered with status
-       BUSY (ERROR while the core side is in reset) without waiting for the
-       first; a third request that arrives while that answer waits gets no
-       response
+     - This cannot happen while the ring master keeps one request
+       outstanding. If it does happen, the new request changes nothing and
+       is answered with status BUSY (ERROR while the core side is in reset)
+       without waiting for the first. A third request that arrives while
+       that answer waits gets no response.
    * - ``mc_rd_ready`` low with a word due
-     - the word is dropped and counted (see Read path)
+     - The word is dropped and counted (Read path).
 
 Pattern sources
 ---------------
@@ -637,12 +643,12 @@ Pattern sources
 An engine gives one 304-bit word per step, for lanes 0 to 37, and wraps to
 word 0 after word *N*-1.
 
-PRBS. Each lane runs its own PRBS15 generator, polynomial x^15 + x^14 + 1,
+PRBS. Each lane has a separate PRBS15 generator, polynomial x^15 + x^14 + 1,
 with state ``s[14:0]``. One shift computes ``b = s[14] ^ s[13]`` and sets
-``s = {s[13:0], b}``; ``b`` is the output bit. A word takes eight shifts per
-lane, and the first bit produced is bit 0 of the lane byte. Word 0 starts from
-the seed of lane *l*, which is ``15'h7fff ^ (421 * l)``. Wrapping to word 0
-reloads the seeds.
+``s = {s[13:0], b}``, and ``b`` is the output bit. A word takes eight shifts
+per lane, and the first bit produced is bit 0 of the lane byte. Word 0 starts
+from the seed of lane *l*, which is ``15'h7fff ^ (421 * l)``. Wrapping to word
+0 reloads the seeds.
 
 User pattern. Word *k* is entry *k* of the pattern store. An entry holds 32
 DQ lanes, lane *l* in bits ``[8l+7:8l]`` of the 256-bit entry. Lanes 32 to 37
@@ -651,21 +657,21 @@ of the word repeat DQ lanes 0 to 5.
 Eye maps
 --------
 
-There is one eye map per pseudo-channel: map *m* = 2C + g, with g = 0 for
-group a and 1 for group b. Address ``{tap[5:0], w[1:0]}`` holds, for
-w = 0, 1, 2, the counts of lanes 16w to 16w+15, lane 16w+j in bits
+There is one eye map per pseudo-channel. Map *m* = 2C + g belongs to group a of
+channel C for g = 0 and to group b for g = 1. Address ``{tap[5:0], w[1:0]}``
+holds, for w = 0, 1, 2, the counts of lanes 16w to 16w+15, lane 16w+j in bits
 ``[8j+7:8j]`` of the 128-bit word. Word 2 holds lanes 32 to 37 in its low 48
-bits and 0 above. Word 3 of each tap is never written. A sweep writes the taps
+bits and 0 above. Word 3 of each tap is not written. A sweep writes the taps
 from ``SWEEP_TAPS.FIRST`` up to ``SWEEP_TAPS.LAST`` and leaves the others as
 they were. With FIRST above LAST the sweep wraps from tap 63 to tap 0. Ring
-slice *s* of an eye-map word is its bits ``[32s+31:32s]``. Words never written
-since power-up, word 3 of every tap among them, are undefined.
+slice *s* of an eye-map word is its bits ``[32s+31:32s]``. Words not written
+since power-up, including word 3 of each tap, are undefined.
 
 Ring
 ----
 
 The ring carries 32-bit beats on ``ring_clk`` with a valid bit and no
-backpressure. Every packet is three consecutive beats.
+backpressure. A packet is three consecutive beats.
 
 .. list-table::
    :header-rows: 1
@@ -681,7 +687,7 @@ backpressure. Every packet is three consecutive beats.
      - 1 for a write, 0 for a read
    * -
      - 29:28
-     - response status: 0 OK, 1 WAITED, 2 BUSY, 3 ERROR; 0 in a request
+     - response status (0 OK, 1 WAITED, 2 BUSY, 3 ERROR), 0 in a request
    * -
      - 27:24
      - tag, returned unchanged
@@ -696,10 +702,11 @@ backpressure. Every packet is three consecutive beats.
      - register address (word address)
    * - 2
      - 31:0
-     - write data; in a response, read data (0 for a write or an error)
+     - write data, or in a response the read data (0 for a write or an
+       error)
 
 A node forwards a request with a hop count above 0 after decrementing it, and
-takes a request with hop count 0 as its own. Responses pass through unchanged.
+takes a request with hop count 0 for itself. Responses pass through unchanged.
 Forwarded beats leave ``ring_out`` three ``ring_clk`` cycles after they enter
 ``ring_in``. A node sends its response as a new packet in the first cycle in
 which no forwarded beat is in flight through it, which is the third of three
@@ -715,7 +722,7 @@ Status BUSY means that nothing was changed and the request may be sent again.
 Status ERROR means an address outside the map, a write to a read-only
 register or an eye map, or a request while the core side is in reset as the
 ring side sees it, which lasts up to about three ``ring_clk`` cycles after
-``core_rst_n`` rises. Every address that the register map does not name is
+``core_rst_n`` rises. Any address that the register map does not name is
 outside the map, among them top offsets ``0x07`` to ``0xff``, partition
 offsets ``0x03`` and ``0x0a`` to ``0xff``, ``0x0100`` to ``0x0fff``,
 ``0x1400`` to ``0x1fff``, ``0x2200`` to ``0x3fff``, and ``0x6000`` and
@@ -736,11 +743,11 @@ Register map
    * - ``0x2000 + 8 * e + s``, e = 0 to 63, s = 0 to 7
      - pattern store entry e, 32-bit slice s (bits ``[32s+31:32s]``)
    * - ``0x4000 + 0x400 * m + 4 * a + s``, m = 0 to 7, a = 0 to 255, s = 0 to 3
-     - eye map m, address a, 32-bit slice s; read only
+     - eye map m, address a, 32-bit slice s (read only)
 
 Pattern store writes. Slices 0 to 6 of any entry are collected in one staging
-register, which keeps its contents after use and is not reset, so a slice
-that has not been written since power-up is undefined. Writes to slices
+register. It keeps its contents after use and is not reset, and a slice that
+has not been written since power-up is therefore undefined. Writes to slices
 0 to 6 are always accepted with status OK. A write to slice 7 writes the
 staged slices and slice 7 to entry e of both stores, and only this write can
 be refused with BUSY. Reads return the slice from the store.
@@ -787,15 +794,14 @@ Top registers
      - [31:0] (0)
 
 A sweep takes its settings from ``SWEEP_CFG`` and ``SWEEP_TAPS`` when its
-``SWEEP_START`` write is accepted, so later changes affect only later
-requests. A length *N* of 0 or above 64 runs as 64, and pairs per tap of 0 or
-above 256 run as 256. ``BUSY_C`` is set from the accepted start of a
-channel's sweep or write leveling until its work has ended and, unless a group
-reset ended it, the controller has let go of the channel. The channel then
-sets its ``DONE_C`` bit, one cycle after ``BUSY_C`` clears, and also its
-``ERROR_C`` bit when a group reset ended it. Engine busy bit *e* is set while
-engine *e* serves a sweep. In every register, bits that the tables do not name
-read 0 and are ignored on write.
+``SWEEP_START`` write is accepted (Requests that meet). A length *N* of 0 or
+above 64 runs as 64, and pairs per tap of 0 or above 256 run as 256. ``BUSY_C``
+is set from the accepted start of a channel's sweep or write leveling until its
+work has ended and, unless a group reset ended it, the controller has let go of
+the channel. The channel then sets its ``DONE_C`` bit, one cycle after
+``BUSY_C`` clears, and also its ``ERROR_C`` bit when a group reset ended it.
+Engine busy bit *e* is set while engine *e* serves a sweep. In all registers,
+bits that the tables do not name read 0 and are ignored on write.
 
 Partition registers
 ~~~~~~~~~~~~~~~~~~~
@@ -826,8 +832,8 @@ Partition registers
      - ``REPAIR_A``, ``REPAIR_B``
      - RW
      - [5:0] FAIL0 lane, [6] FAIL0 enable, [13:8] FAIL1 lane, [14] FAIL1
-       enable (0); a lane number above 37 marks nothing, and equal numbers
-       mark one lane (physical lane 37 then carries 0 on write)
+       enable (0). A lane number above 37 marks nothing, and equal numbers
+       mark one lane (physical lane 37 then carries 0 on write).
    * - ``0x06``, ``0x07``
      - ``TAP_A``, ``TAP_B``
      - RW
@@ -835,22 +841,22 @@ Partition registers
    * - ``0x08``, ``0x09``
      - ``WL_STATUS_A``, ``WL_STATUS_B``
      - RO
-     - [0] DONE, [1] ERROR, [15:8] OFFSET (signed), all 0; cleared when
-       write leveling starts
+     - [0] DONE, [1] ERROR, [15:8] OFFSET (signed), all 0. Cleared when
+       write leveling starts.
 
-Other addresses read 0, and writes to them are ignored inside the partition;
-the top answers them with status ERROR. A ``REPAIR_g`` write applies to both
+Other addresses read 0, and writes to them are ignored inside the partition.
+The top answers them with status ERROR. A ``REPAIR_g`` write applies to both
 paths within a few cycles, and a word on its way through at that moment may
-be steered by either map, so ``REPAIR_g`` is changed only while the channel
-carries no traffic.
+be steered by either map. ``REPAIR_g`` is therefore changed only while the
+channel carries no traffic.
 
 Sweep time
 ----------
 
-The sweep time of a channel is counted from the rise of its ``mc_trn_busy``
-for the write phase to the fall of its ``mc_trn_ack`` after the read phase.
-For four channels it runs from the first such rise to the last such fall. With
-the default settings, a controller that raises and drops ``mc_trn_ack``
-within 8 cycles of the change of ``mc_trn_busy`` (read phase end: within 8
+The sweep time of a channel is counted from the rise of its ``mc_trn_busy`` for
+the write phase to the fall of its ``mc_trn_ack`` after the read phase. For
+four channels it runs from the first such rise to the last such fall. With the
+default settings, a controller that raises and drops ``mc_trn_ack`` within 8
+cycles of the change of ``mc_trn_busy`` (at the end of the read phase, within 8
 cycles of its drain time) and a DRAM read latency of 20 cycles, one channel
 takes under 18,000 cycles and four channels under 36,000.

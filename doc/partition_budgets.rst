@@ -1,39 +1,38 @@
 Partition port budgets
 ======================
 
-Each ``hte_channel`` is signed off on its own, so its ports need budgets of
-their own. We take them from the top's budgets and add what the top spends
-between its port and the partition pin. On the PHY and controller edges that is
-one port buffer and a short wire. On the inner short edge, where the partition
-talks to the top's own logic, it is the top's logic and the repeaters in the
+Each ``hte_channel`` is signed off separately and needs budgets at its ports.
+We take them from the top's budgets and add the delay that the top spends
+between its port and the partition pin. On the PHY and controller edges that
+is one port buffer and a short wire. On the inner short edge, where the
+partition talks to logic at the top, it is that logic and the repeaters in the
 north strip.
 
-Both levels drive every input with a ``BUFx2_ASAP7_75t_R``, load every output
+Both levels drive each input with a ``BUFx2_ASAP7_75t_R``, load each output
 with 4 fF and count budgets from the mean clock arrival at the registers. The
-driving cell therefore cancels between the levels, and only the top's own
-buffer and wire are added.
+driving cell therefore cancels between the levels.
 
 Clock alignment
 ---------------
 
 The top balances ``core_clk`` so that the partition's registers see the same
-mean arrival as its own, which is the 100 ps skew target across the levels. A
-``core_clk`` budget therefore moves from one level to the other with only the
-buffer and wire added.
+mean arrival as the top's registers, which is the 100 ps skew target across
+the levels. A ``core_clk`` budget therefore moves from one level to the other
+with only the top's buffer and wire added.
 
 An ``rclk`` has no registers at the top. It crosses the south band to the
-partition pin through a buffer, as its read data does, so the two delays
+partition pin through a buffer, as its read data does, and the two delays
 cancel except for their mismatch. Within one corner we allow 15 ps either way
 for it (one buffer type, loads within a factor of two).
 
 Derivation
 ----------
 
-The buffer figures are a ``BUFx2_ASAP7_75t_R`` with 2 to 4 fF on its output,
-about 12 ps at FF and 36 ps at SS, plus 3 to 5 um of wire in the south band
-or about 15 um up the north strip. We round them up. For an output the spend is added
-to the output delay too, because it comes out of the time left to the
-partition.
+The buffer figures assume a ``BUFx2_ASAP7_75t_R`` with 2 to 4 fF on its
+output, which takes about 12 ps at FF and 36 ps at SS, plus 3 to 5 um of wire
+in the south band or about 15 um up the north strip. We round them up. For an
+output the top's delay is added to the output delay as well, because it comes
+out of the time left to the partition.
 
 .. list-table::
    :header-rows: 1
@@ -67,37 +66,37 @@ partition.
      - 0 to 420
    * - ``trn_pattern`` (in)
      - ``core_clk``
-     - none, the far end is a top register
+     - none (the far end is a top register)
      - 550, 66% of the cycle
      - 0 to 550
    * - ``trn_advance`` (out)
      - ``core_clk``
-     - none, the far end is a top register
+     - none (the far end is a top register)
      - 650, 78% of the cycle
      - 0 to 650
    * - other ``trn_*``, ``reg_*`` (in)
      - ``core_clk``
-     - none, the far end is a top register
+     - none (the far end is a top register)
      - 500, 60% of the cycle
      - 0 to 500
    * - other ``trn_*``, ``reg_*`` (out)
      - ``core_clk``
-     - none, the far end is a top register
+     - none (the far end is a top register)
      - 500, 60% of the cycle
      - 0 to 500
-   * - every port except clocks, resets and mode pins, shift mode
+   * - all ports except clocks, resets and mode pins, shift mode
      - ``scan_clk``
      - 0 to 1000
      - up to 400
      - 0 to 1400
 
-The minimum of a ``core_clk`` input stays at 0 at the partition. We take no
-credit for the top's buffer there, so the partition fixes its own hold and the
-top keeps its few ps as margin.
+Sign-off holds every partition input to a minimum of 0. We keep that minimum
+for the ``core_clk`` inputs and take no credit for the top's buffer there. The
+partition fixes its hold by itself, and the top keeps its few ps as margin.
 
 The training and register bus runs between registers at both levels in one
-``core_clk`` cycle. The top pays for clock to output, its own logic and up to
-about 350 um of repeated wire in the strip, so we give it 60% of the 833 ps
+``core_clk`` cycle. Because the top pays for clock to output, its logic and up
+to about 350 um of repeated wire in the strip, we give it 60% of the 833 ps
 cycle. That leaves the partition 833 - 500 - 25 = 308 ps for a flop, a little
 logic and the pin buffer on its side.
 
@@ -106,23 +105,21 @@ of the ``scan_clk`` period. The longest route from a shared top port to a
 partition pin runs along the strip and down a channel, and we allow 400 ps for
 it at SS. Every partition port gets that worst case, 1.4 ns.
 
-The figures above are estimates until the top is placed. The top's own
-sign-off times the partitions through their Liberty views, so it shows any
-budget that the top's layout does not keep.
+The top's sign-off times the partitions through their Liberty views and
+therefore shows any budget that the top's layout does not keep.
 
-The pattern loop is registered at both ends of the partition
-(the plan, Advance loop). ``trn_advance`` leaves from a flop, so the top gets
-650 ps for the wire across the die, the advance OR and the engine's own
-register. ``trn_pattern`` enters the pattern queue's flops through their load
+The pattern loop is registered at both ends of the partition (design plan,
+Advance loop). Because ``trn_advance`` leaves from a flop, the top gets 650 ps
+for the wire across the die, the advance OR and the engine's register.
+``trn_pattern`` enters the flops of the pattern queue through their load
 select, and the top gets 550 ps for the engine's register, the steering mux
-and the wire. At 650 ps the window closed inside the partition: the queue's
-flops stand on the late side of its tree, and with the 5% derates on both
-clock paths the same pin was left 15.0 ps of setup and -16.8 ps of hold at
-global route, so repair could not add the hold delay. Sign-off holds every
-partition input to a minimum of 0. Before this change the first placed top
-spent 621.5 ps on the ``trn_pattern`` pins of ch3 and 582 ps from the ch0
-``trn_advance`` pin, and the signed-off top missed setup by 150.7 ps on the
-advance.
+and the wire. With 650 ps on ``trn_pattern`` the window closed inside the
+partition. The queue's flops sit on the late side of the partition's tree,
+and with the 5% derates on both clock paths the same pin was left 15.0 ps of
+setup and -16.8 ps of hold at global route, which left repair no room to add
+the hold delay. Before this change the first placed top spent 621.5 ps on the
+``trn_pattern`` pins of ch3 and 582 ps from the ch0 ``trn_advance`` pin, and
+the signed-off top missed setup by 150.7 ps on the advance.
 
 Read capture against the pin edge
 ---------------------------------
@@ -131,9 +128,9 @@ Sign-off counts the PHY read window from the mean arrival at the capture
 flops. The PHY launches against the ``rclk_g`` edge at the pin, though, and the
 capture flops see that edge one tree insertion later. With the planned 350 ps
 rclk insertion, the earliest data (45 ps after the pin edge) reaches a capture
-flop about 300 ps before the flop sees the edge that launched it, so the flop
-can take the new word a cycle early. That is a hold miss that the mean-arrival
-view cannot show.
+flop about 300 ps before the flop sees the edge that launched it, and the flop
+can take the new word a cycle early. The mean-arrival view cannot show this
+hold miss.
 
 ``scripts/check_rclk_capture.tcl`` times the read inputs in both views at SS
 and FF. It reads the latest ``hte_channel`` database (final, routed, clock
@@ -146,8 +143,22 @@ no database exists.
    openroad -no_init -exit scripts/check_rclk_capture.tcl
    RCLK_CAPTURE_DB=build/hte_channel/results/3_place.odb openroad -no_init -exit scripts/check_rclk_capture.tcl
 
-It is expected to fail until the capture clocking changes. On the first
-synthesized netlist of the flow, with the planned insertion, the pin view
-missed hold by 317 ps at SS and 320 ps at FF in both groups (at
-``u_capture_g.data[0]``), while the mean view passed with 33 ps at SS and
-30 ps at FF. The placed and routed databases have not been checked yet.
+On the first synthesized netlist of the flow, with the planned insertion, the
+pin view missed hold in both groups (at ``u_capture_g.data[0]``) while the
+mean view passed. On the routed partition of ``runs/channel_routed.rst``,
+with extracted wires, both views pass at both corners, with 18.0 ps of setup
+(mean view, group a, SS) and 1.1 ps of hold (pin view, group a, FF) as the
+smallest margins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Hold slack at SS (ps)
+     - Hold slack at FF (ps)
+   * - pin
+     - -317
+     - -320
+   * - mean
+     - 33
+     - 30
