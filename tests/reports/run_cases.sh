@@ -46,6 +46,11 @@ expect clocks_before_tree 'FAIL report_clocks: no clock tree on core_clk' \
   env REPORT_LEVEL=hte_channel REPORT_DB=$build/hte_channel/results/3_place.odb REPORT_DIR=$scratch \
   openroad -no_splash -exit scripts/report_clocks.tcl
 
+# Clock report: the top on partition figures written before the skew with credit
+expect clocks_old_partition_figures "FAIL report_clocks: $cases/clocks_old_figures/clocks_hte_channel.tcl lacks the partition's core_clk early, late and credited skew" \
+  env REPORT_LEVEL=hte_top REPORT_DB=$build/hte_top/results/3_place.odb REPORT_DIR=$cases/clocks_old_figures \
+  openroad -no_splash -exit scripts/report_clocks.tcl
+
 # Floorplan report: a channel between partitions wider than 12 um
 if edit $cases/wide_channel.tcl $build/hte_top/results/3_place.odb $scratch/wide_channel.odb; then
   expect floorplan_wide_channel 'figures miss their target' \
