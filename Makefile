@@ -216,7 +216,7 @@ own-checks: backend-top
 	BUILD=$(BUILD) scripts/check_reset_x.sh || status=1; \
 	scripts/report_channel.sh hte_channel $(BACKEND_OUT)/hte_channel/6_final.odb || status=1; \
 	REPORT_LEVEL=hte_channel REPORT_DB=$(BACKEND_OUT)/hte_channel/6_final.odb $(OPENROAD) -no_splash -exit scripts/report_clocks.tcl || status=1; \
-	REPORT_LEVEL=hte_top REPORT_DB=$(BACKEND_OUT)/hte_top/6_final.odb $(OPENROAD) -no_splash -exit scripts/report_clocks.tcl || status=1; \
+	REPORT_LEVEL=hte_top REPORT_DB=$(BACKEND_OUT)/hte_top/6_final.odb CHANNEL_VIEWS=$(BACKEND_OUT)/hte_channel $(OPENROAD) -no_splash -exit scripts/report_clocks.tcl || status=1; \
 	for level in hte_channel hte_top; do \
 	  $(OPENROAD) -python -no_splash -exit scripts/report_floorplan.py $$level $(BACKEND_OUT)/$$level/6_final.odb || status=1; \
 	done; \

@@ -260,6 +260,49 @@ in VLSI Based Multiprocessor Communications Networks (Appendix I, Section 6.0,
 Clock Distribution). Equal lengths remove the wire mismatch, and the skew that
 remains comes from buffer and wire variation.
 
+The structure is placed by ``flow/scripts/clock_structure.tcl`` in the tree
+stage, before the tree builder, which then builds only below its taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Part
+     - Built as
+   * - top
+     - partition branches
+     - a root buffer beside the port in the band, trunks west and east along
+       the band to the two branch points, and from each branch point a
+       sub-branch along the band and up the channel to a buffer beside each
+       partition pin, all four of equal length and buffer count
+   * - top
+     - own tree
+     - the top mux beside the port drives a trunk to the centre of the
+       top's registers, where the ungated tap and the three clock gates
+       stand; each fans out over equal buffer counts to one tap for each
+       group of sinks (below and above the macro row, each channel between
+       macros, and the SRAM clock pins of each channel)
+   * - partition
+     - trunk
+     - the mux beside the clock pin drives a trunk to the centre of the
+       registers, where the ungated tap and the training clock gate stand
+       side by side on the same net
+   * - both
+     - balance
+     - after the tree builder, a branch that is early by more than half a
+       pad gets a ``BUFx4`` pad at its tap, and the rest is trimmed by the
+       tap's size; at the top the partitions count as one branch, at their
+       pins plus the insertion of their Liberty view
+   * - both
+     - fixing
+     - every cell and net of the structure is then fixed and kept from
+       repair, so later legalization, repair and routing leave it as built
+
+The structure's buffers carry most of the delay, and each of its nets is a
+short wire of two or three pins, so routing moves its arrivals little. The
+four partition paths are mirror images, and a change of wire delay falls on
+all four alike (``runs/clock_structure.rst``).
+
 .. list-table::
    :header-rows: 1
 

@@ -64,7 +64,7 @@ proc delay_ring_tree {} {
   while {$target - $arrival > 10 && $inserted < 40} {
     set name ring_clk_delay_$inserted
     insert_buffer -buffer_cell BUFx4_ASAP7_75t_SL -net [get_nets [$output getName]] -location $location \
-      -buffer_name $name -net_name $name
+      -buffer_name $name -net_name ${name}_net
     incr inserted
     estimate_parasitics -placement
     set arrival [register_mean_arrival ring_clk]

@@ -103,7 +103,8 @@ proc clock_structure_stops {corners count first} {
 proc clock_structure_cell {name x y input} {
   set block [ord::get_db_block]
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $::clock_structure_buffer] $name]
-  set output [odb::dbNet_create $block $name]
+  # A net and a cell of one name make the netlist unreadable
+  set output [odb::dbNet_create $block ${name}_net]
   $output setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $output
@@ -563,7 +564,7 @@ proc clock_structure_pad {inst name} {
   set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
   set pin [sta::find_pin "[$inst getName]/$input"]
   insert_buffer -buffer_cell $::clock_structure_pad_cell -load_pins [list $pin] -location [list $x $y] \
-    -buffer_name $name -net_name $name
+    -buffer_name $name -net_name ${name}_net
   # insert_buffer may add a number to the names that it is given
   set net [[$inst findITerm $input] getNet]
   set pad [clock_structure_driver $net]
@@ -694,10 +695,13 @@ proc clock_structure_size_table {inst sizes sinks} {
 }
 
 # Cells of the structure stay where they are and keep their size, and its nets keep their buffers
+# A clock gate stays movable by repair, which must be able to buffer its enable (RSZ-3006 at the top's global route).
 proc fix_clock_structure {} {
   foreach inst $::clock_structure_cells {
     $inst setPlacementStatus FIRM
-    $inst setDoNotTouch 1
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      $inst setDoNotTouch 1
+    }
   }
   foreach net $::clock_structure_nets {
     $net setDoNotTouch 1

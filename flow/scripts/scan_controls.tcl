@@ -19,9 +19,11 @@ proc scan_control_ports {} {
   return $ports
 }
 
-# Once the tree is built, scan_in gets the shift mode's minimum at the mean core_clk arrival (the shift SDC takes
-# scan_clk's mean, which the core_clk registers set), so that hold repair sees the hop to the first flop of each chain.
-# There is no maximum: at the top a chain on ring_clk starts at scan_in, and a core_clk budget there is no setup path.
+# Once the tree is built, scan_in gets the shift mode's minimum so that hold repair sees the hop to the first flop
+# of each chain. The shift SDC counts it from scan_clk's mean arrival over every register, and the partition's
+# shorter rclk trees put that mean about 15 ps before core_clk's, which left the partition 2.2 ps short of hold at
+# FF in shift. The minimum is therefore taken from core_clk's mean less that difference. There is no maximum: at
+# the top a chain on ring_clk starts at scan_in, and a core_clk budget there is no setup path.
 proc free_scan_controls {} {
   unset_case_analysis [get_ports scan_en]
   set scan_inputs [get_ports -quiet scan_in*]
@@ -30,8 +32,28 @@ proc free_scan_controls {} {
   }
   unset_case_analysis $scan_inputs
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
-    set_input_delay {*}[at_mean_arrival core_clk] -min 0 $scan_inputs
+    set lead [expr {min(0.0, [scan_register_mean [all_registers -clock_pins]] \
+      - [scan_register_mean [all_registers -clock core_clk -clock_pins]])}]
+    set_input_delay {*}[at_mean_arrival core_clk] -min $lead $scan_inputs
+    utl::info FLW 146 [format "scan inputs held from %.1f ps before core_clk's mean arrival" [expr {-$lead}]]
   }
+}
+
+# Mean late arrival over register clock pins, leaving out partitions and SRAMs
+proc scan_register_mean {pins} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    if {[[[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster] isBlock]} {
+      continue
+    }
+    set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    utl::error FLW 147 "no registers for the scan inputs' reference"
+  }
+  return [expr {$sum / $count}]
 }
 
 # A buffer at each scan control port, beside the pin, then a fanout tree from repair_design
