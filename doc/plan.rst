@@ -451,6 +451,14 @@ bench's start-phase run pushes both groups past the ±1 cycle tolerance and
 checks that no wrong word reaches the north port and that the overrun or
 underrun is reported.
 
+In the bench's workload run every group of the four channels wanders up to
+0.85 cycle either way on its own course, for the latency table and the
+throughput and latency figures, and the sweep run times the four-channel sweep
+under the same kind of wander held to 0.45 cycle either way, because a read
+phase streams back to back and the whole swing must then stay within one cycle.
+The start-phase run drives every group of every channel 2.2 to 2.5 cycles past
+its start, once each way, and checks that no wrong word reaches the north port.
+
 Worked timeline
 ~~~~~~~~~~~~~~~
 
@@ -719,7 +727,7 @@ pipeline from the pins to the compare.
 Four channels share two engines. Channels 0 and 1 start together, and each
 engine then takes channel 2 or 3. Four channels take 2 x 17,616 plus about
 20 cycles of engine hand-over, 35,252 cycles in all. The bench measures
-17,798 and 35,605 cycles with the registered loop (17,797 and 35,602 before
+17,798 and 35,604 cycles with the registered loop (17,797 and 35,602 before
 it: the acknowledge's pin register adds a cycle to each phase), so the margins
 to the targets of 18,000 and 36,000 cycles are 1.1%.
 

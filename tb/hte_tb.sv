@@ -974,6 +974,7 @@ module hte_tb;
     logic [31:0] value;
     longint      first_rise;
     longint      last_fall;
+    real         wander;
     watchdog_ns = 150000.0;
     ring_check(REG_SWEEP_CFG, 32'h0100_1040, 32'h01ff_ff7f, "SWEEP_CFG reset value");
     ring_check(REG_SWEEP_TAPS, 32'h0000_3f00, 32'h0000_3f3f, "SWEEP_TAPS reset value");
@@ -1005,6 +1006,19 @@ module hte_tb;
     check_eye_tap(0, 1, 24, 1'b0);
     check_eye_tap(0, 1, 63, 1'b0);
 
+    // Every group wanders on its own course about the centres set at time 0, which lie within a
+    // quarter cycle of each other for the deskew queues. A read phase streams back to back and gives
+    // the reader no idle entry to slip at, so we hold the wander to 0.45 cycle either way and its
+    // whole swing stays inside the one cycle that the buffer absorbs between idle entries.
+    wander = 0.45;
+    for (int c = 0; c < CHANNELS; c++) begin
+      clear_status(c);
+      for (int g = 0; g < 2; g++) begin
+        rclk_slew[c][g] = random_range(test_random, 600, 1000);
+        rclk_down[c][g] = 1'(random_range(test_random, 0, 1));
+        rclk_wander[c][g] = int'(wander * real'(period_ps));
+      end
+    end
     start_sweep(4'hf, 1'b0);
     expect_sweep_end(4'hf, 4'h0, 80000);
     first_rise = longint'(mc_status[0].sweep_start_cycle);
@@ -1016,6 +1030,14 @@ module hte_tb;
         last_fall = longint'(mc_status[c].sweep_end_cycle);
     end
     $display("FIGURE sweep_all_cycles %0d", last_fall - first_rise);
+    $display("Four-channel sweep with each group wandering up to %0.2f cycle", wander);
+
+    // Wander inside the tolerance raises no buffer event, drop or realignment
+    for (int c = 0; c < CHANNELS; c++) begin
+      for (int g = 0; g < 2; g++)
+        rclk_wander[c][g] = 0;
+      check_status_bits(c, 9'h000, 9'h0fc);
+    end
     check_eye_tap(0, 0, 31, 1'b0);
     check_eye_tap(1, 0, 19, 1'b0);
     check_eye_tap(1, 1, 45, 1'b0);
