@@ -172,8 +172,11 @@ check-reports:
 BACKEND = $(MAKE) --no-print-directory -f flow/backend.mk NUM_CORES=$(NUM_CORES)
 BACKEND_OUT = $(BUILD)/backend
 
+# The partition goes to GDS from its functional ECO, which buffers the nets that detailed routing took past
+# the slew limit (runs/structure_builds.rst)
 backend-channel: stitch-channel
-	$(BACKEND) LEVEL=hte_channel PLACED=$(CHANNEL_RESULTS)/3_stitch.odb OUT=$(BACKEND_OUT)/hte_channel finish views
+	$(BACKEND) LEVEL=hte_channel PLACED=$(CHANNEL_RESULTS)/3_stitch.odb OUT=$(BACKEND_OUT)/hte_channel \
+	  FINISH_FROM=eco-func ECO_REROUTE=nets finish views
 
 backend-top: stitch-top backend-channel
 	$(BACKEND) LEVEL=hte_top PLACED=$(TOP_RESULTS)/3_stitch.odb OUT=$(BACKEND_OUT)/hte_top CHANNEL_VIEWS=$(BACKEND_OUT)/hte_channel finish views

@@ -66,10 +66,10 @@ route: global-route
 
 # Timing ECO on the routed layout, one mode a session: functional setup and hold, then shift
 # hold, each routing again only the nets that it touched and those of the input's routing
-# violations. Both ECOs are run on demand, and both levels go to GDS from their detailed route:
-# the partition's first ECO repaired its functional misses but its detailed route did not converge
-# (runs/channel_routed.rst), and the top's stalled at 1,972 violations (runs/top_rebuild.rst).
-# ECO_REROUTE=all takes every signal wire off after the repair and routes again on the guides.
+# violations. The partition goes to GDS from its functional ECO (FINISH_FROM=eco-func, set by the
+# Makefile), the top from its detailed route: the top's last ECO stalled at 1,972 violations
+# (runs/top_rebuild.rst). ECO_REROUTE=all takes every signal wire off after the repair and routes
+# again on the guides.
 # $(call extract_stage,DATABASE): its SPEF, written in a session of its own
 extract_stage = $(STAGE) --out $(OUT)/$(1).spef --in flow/scripts/extract.tcl --in $(OUT)/$(1).odb \
 	--in flow/scripts/load.tcl --in flow/$(LEVEL)/settings.tcl \

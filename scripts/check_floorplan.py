@@ -27,6 +27,7 @@ TOP_UTILIZATION_MAX = 0.52
 BLOCK_RATIO = 5.0
 PARTITION_GAP_MAX = 12.0
 MACRO_KEEP_OUT = 2.0
+STORE_PIN_CHANNEL = 6.0
 LAYERS = {"hte_channel": ("M5", "M6"), "hte_top": ("M7", "M9")}
 SCAN_CHAINS = {
     "hte_channel": {"rclk_a": [0, 1], "rclk_b": [2, 3], "core_clk": [4, 5, 6, 7]},
@@ -42,6 +43,8 @@ TOP_EDGES = [
 ]
 PARTITION_ORIENT = {"u_channel0": "MY", "u_channel1": "MY", "u_channel2": "R0", "u_channel3": "R0"}
 STORE_STACK_HEIGHT = 94.0
+# One row-grid step between the stacked stores (flow/hte_top/floorplan.tcl)
+STORE_STACK_GAP = 2.16
 CHANNEL_EDGES = [
     (r"^(phy_|rclk_)", "south", {"M3", "M5"}),
     (r"^mc_", "north", {"M3", "M5"}),
@@ -147,10 +150,18 @@ def check_top(block, um, um2, cells, macros, core_area, legal):
     # The stores' pins are on their west edge as drawn, which faces the engines
     check(all(inst.getOrient() == "R0" for inst in stores),
           f"pattern stores {sorted(str(inst.getOrient()) for inst in stores)}, planned R0 with pins toward the engines")
+    # The stores' pin edge needs a channel for the engines' wires
+    for store in stores:
+        x0, y0, x1, y1 = box_of(store)
+        west_edges = [box_of(inst)[2] for inst in sram if inst is not store and box_of(inst)[2] <= x0
+                      and box_of(inst)[1] < y1 and y0 < box_of(inst)[3]]
+        channel = um(x0 - max(west_edges)) if west_edges else um(x0 - centre[0])
+        check(channel >= STORE_PIN_CHANNEL,
+              f"pattern store {store.getName()} faces a pin channel of {channel:.2f} um (at least {STORE_PIN_CHANNEL} um)")
     if len(stores) == 2:
         lower, upper = sorted(stores, key=lambda inst: box_of(inst)[1])
         core_height = um(block.getCoreArea().dy())
-        stacked = box_of(lower)[0] == box_of(upper)[0] and box_of(lower)[3] == box_of(upper)[1]
+        stacked = box_of(lower)[0] == box_of(upper)[0] and 0 <= um(box_of(upper)[1] - box_of(lower)[3]) <= STORE_STACK_GAP
         side_by_side = box_of(lower)[1] == box_of(upper)[1]
         planned = "stacked" if core_height >= STORE_STACK_HEIGHT else "side by side"
         check(stacked if planned == "stacked" else side_by_side,

@@ -29,6 +29,9 @@ foreach channel {0 1 2 3} orient {MY MY R0 R0} {
 # to east: the eye maps of ch0 and ch1, room for the engines, the pattern
 # stores stacked with their pins facing the engines, the eye maps of ch2 and
 # ch3. Each channel's two eye maps face each other across a pin channel.
+# Pairs of eye maps, and the stores against the ch2 pair, meet at edges without
+# pins, at least 0.4 um apart. With halos between them the stores' pin edge stood
+# 0.03 um from the ch1 pair, and detailed routing kept 13,800 violations there.
 set centre_west [expr {[lindex $channel_x 1] + $channel_width + $centre_gap + $macro_halo}]
 set centre_east [expr {[lindex $channel_x 2] - $centre_gap - $macro_halo}]
 set middle_y [expr {$row_y + $channel_height / 2}]
@@ -36,13 +39,10 @@ set eye_map [[ord::get_db] findMaster fakeram_256x128]
 set eye_map_width [expr {[$eye_map getWidth] / double($micron)}]
 set eye_map_y [expr {round(($middle_y - [$eye_map getHeight] / double($micron) / 2) / $snap_y) * $snap_y}]
 set pair_width [expr {2 * $eye_map_width + $pair_channel}]
-set pair_x {}
-foreach x [list $centre_west [expr {$centre_west + $pair_width + 2 * $macro_halo}]] {
-  lappend pair_x [expr {ceil($x / $snap_x) * $snap_x}]
-}
-foreach x [list [expr {$centre_east - 2 * $pair_width - 2 * $macro_halo}] [expr {$centre_east - $pair_width}]] {
-  lappend pair_x [expr {floor($x / $snap_x) * $snap_x}]
-}
+set west_pair [expr {ceil($centre_west / $snap_x) * $snap_x}]
+set east_pair [expr {floor(($centre_east - $pair_width) / $snap_x) * $snap_x}]
+set pair_x [list $west_pair [expr {ceil(($west_pair + $pair_width + 0.5) / $snap_x) * $snap_x}] \
+  [expr {floor(($east_pair - $pair_width - 0.5) / $snap_x) * $snap_x}] $east_pair]
 foreach inst [[ord::get_db_block] getInsts] {
   if {[[$inst getMaster] getName] != "fakeram_256x128"} {
     continue
@@ -52,10 +52,14 @@ foreach inst [[ord::get_db_block] getInsts] {
   place_macro -macro_name [$inst getName] -location [list $x $eye_map_y] -orientation [expr {$group ? "R0" : "MY"}]
 }
 
+# The stores' pins are horizontal, so their x needs only the site grid (8 sites)
 set store [[ord::get_db] findMaster fakeram7_64x256]
 set store_width [expr {[$store getWidth] / double($micron)}]
 set store_height [expr {[$store getHeight] / double($micron)}]
-set store_x [expr {floor(([lindex $pair_x 2] - 2 * $macro_halo - $store_width) / $snap_x) * $snap_x}]
+set store_snap 0.432
+set store_x [expr {floor(([lindex $pair_x 2] - $store_snap - $store_width) / $store_snap) * $store_snap}]
+utl::info FLW 148 [format "pattern stores' pin edge %.3f um from the ch1 eye maps" \
+  [expr {$store_x - [lindex $pair_x 1] - $pair_width}]]
 # The upper store's first read-data pin lies 48 nm above its edge, against the
 # lower store's M4 obstruction, so the two stand one grid step apart
 set store_y [expr {round(($middle_y - $store_height) / $snap_y) * $snap_y}]
