@@ -64,3 +64,10 @@ top_new_outline,hte_top,placement (ideal clocks),0.0147,0,,,,,
 top_new_outline,hte_top,tree stage (repaired),-0.0558,-0.1867,0.0092,,,,
 top_new_outline,hte_top,global route (stopped with congestion),,,,122,,,
 channel_new_outline_B,hte_channel,full sign-off (SIGNOFF PASS),0.003059,,0.002457,,0,8263.9,54415
+top_grt_experiment_base,hte_top,global route (10 iterations; 0.25 M2-M5; 0.05 M6-M7),,,,92,,,
+top_grt_experiment_adjust,hte_top,global route (10 iterations; 0.15 M2-M5; 0 M6-M7),,,,0,,,
+channel_structure_1,hte_channel,global route (repaired),0.0120,,0.0111,0,,,
+channel_structure_1,hte_channel,full sign-off (SIGNOFF FAIL: netlist names; shift hold),0.015276,,-0.002164,,0,8227.1,
+top_structure_1,hte_top,placement (ideal clocks),0.0301,0,,,,,
+top_structure_1,hte_top,tree stage (repaired),-0.0527,-0.1383,0.0098,,,,
+top_structure_1,hte_top,global route (before repair; repair stopped on RSZ-3006),-0.1612,,-0.0038,0,,,
