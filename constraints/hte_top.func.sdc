@@ -97,10 +97,8 @@ set_false_path -hold -from $resets
 
 # Scan outputs
 # In this mode scan_out shows the last flop of each chain, which nobody samples. Each chain end is timed as an
-# output of its chain's clock domain with the whole cycle inside the block, so that it stays constrained. A chain
-# end of ch0 or ch3 crosses the neighbouring partition to the ports at the north centre, where no repeater can
-# stand, and with 100 ps outside it missed by 52.7 ps at the tree stage. A bound by set_max_delay does not serve,
-# because a partition's view counts the partition's clock tree into the path.
+# output of its chain's clock domain, with 100 ps outside and the rest of the cycle inside. A bound by
+# set_max_delay does not serve, because a partition's view counts the partition's clock tree into the path.
 set chain_clocks {0 rclk_a 1 rclk_a 2 rclk_b 3 rclk_b 4 core_clk 5 core_clk 6 core_clk 7 core_clk}
 foreach channel $channels {
     set edges [dict create core_clk $core_edge]
@@ -109,12 +107,12 @@ foreach channel $channels {
     }
     foreach {chain clock} $chain_clocks {
         set port [get_ports "scan_out\[[expr {8 * $channel + $chain}]\]"]
-        set_output_delay {*}[dict get $edges $clock] -max 0 $port
+        set_output_delay {*}[dict get $edges $clock] -max 100 $port
         set_output_delay {*}[dict get $edges $clock] -min 0 $port
     }
 }
 set top_chain_outputs [get_ports {scan_out[32] scan_out[33] scan_out[34]}]
-set_output_delay {*}$core_edge -max 0 $top_chain_outputs
+set_output_delay {*}$core_edge -max 100 $top_chain_outputs
 set_output_delay {*}$core_edge -min 0 $top_chain_outputs
-set_output_delay {*}$ring_edge -max 0 [get_ports {scan_out[35]}]
+set_output_delay {*}$ring_edge -max 100 [get_ports {scan_out[35]}]
 set_output_delay {*}$ring_edge -min 0 [get_ports {scan_out[35]}]

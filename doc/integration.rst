@@ -229,7 +229,7 @@ top's budget plus what the top spends on its port buffer and wire.
      - 0 to 1.4 ns
    * - ``scan_out`` (functional mode)
      - the clock of its chain
-     - output delay 0 ps, not sampled
+     - output delay 100 ps, not sampled
      -
    * - resets
      - none

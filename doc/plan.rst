@@ -851,8 +851,14 @@ The partition sits on a grid of 1.728 x 2.16 um, so that mirrored copies stay
 on the tracks, and its height is the block's less the band, the strip and the
 top's 1.08 um margins. The block is then the smallest 5:1 outline on the row
 grid whose core outside the partitions holds the top at 52%. The centre between
-ch1 and ch2 is 224.64 um wide. The macro row needs 207 um with its halos, and
-4 um are kept between each partition and the row's halo. The pattern queue took 661 um2 of
+ch1 and ch2 is 224.64 um wide, and 4 um are kept between each partition and
+the row's halo. The four eye-map pairs (41.44 um each with their 8 um pin
+channels) and the stacked pattern stores (33.25 um) take 199 um. The pairs,
+and the stores against the ch2 pair, meet at edges without pins 0.4 to
+1.8 um apart, so that the stores' pin edge faces a 7.8 um channel for the
+engines' wires. With halos between them that channel had shrunk to 0.03 um,
+and the top's detailed route stalled there (``runs/structure_builds.rst``).
+The pattern queue took 661 um2 of
 synthesized area (912 flops and their load and head selects), against the
 150 to 300 um2 planned, which is why both outlines sit near the top of their
 ranges. The flow prints the expected utilization of both levels at floorplan
@@ -862,7 +868,11 @@ to 56% to 60%.
 A partition routes its signals on M2 to M5 and uses M6 only for its supply
 straps. Its abstract blocks M1 to M5 whole and, on M6, only the shapes that are
 drawn there, so the top routes east-west over a partition on M6 between the
-partition's straps (M7 is vertical, and M8 and M9 carry power). Wires to ch0
+partition's straps (M7 is vertical, and M8 and M9 carry power). The global
+router halves M6 over a partition's M5 blockage and takes M7 at each of its
+M6 supply pin rows, so the top's global route keeps its layer adjustments
+low (0.15 on M2 to M5, none above) to leave the crossing wires their
+corridors (``runs/top_global_route.rst``). Wires to ch0
 and ch3 run over ch1 and ch2 or in the north strip and reach the inner edge
 down the channel. The engines sit in the middle of the centre, which keeps
 both pattern fan-outs to about 250 um.

@@ -71,3 +71,12 @@ channel_structure_1,hte_channel,full sign-off (SIGNOFF FAIL: netlist names; shif
 top_structure_1,hte_top,placement (ideal clocks),0.0301,0,,,,,
 top_structure_1,hte_top,tree stage (repaired),-0.0527,-0.1383,0.0098,,,,
 top_structure_1,hte_top,global route (before repair; repair stopped on RSZ-3006),-0.1612,,-0.0038,0,,,
+channel_structure_2,hte_channel,global route (repaired),0.0121,,0.0111,0,,,
+channel_structure_2,hte_channel,functional ECO (71 routing violations left),0.0165,,0.0058,,71,8286,
+channel_structure_2,hte_channel,full sign-off (SIGNOFF PASS),0.016178,,0.005859,,0,8230.8,
+top_structure_2,hte_top,tree stage (repaired),0.0064,,0.0098,,,,
+top_structure_2,hte_top,global route (repaired),-0.0096,,0.0105,0,,,
+top_structure_2,hte_top,detailed route (stopped: 13806 violations at the stores' pin edge),,,,,13806,,
+top_structure_3,hte_top,placement (ideal clocks),0.0079,0,,,,,
+top_structure_3,hte_top,tree stage (repaired),0.0052,,0.0097,,,,
+top_structure_3,hte_top,global route (repaired; detailed route not started),-0.4841,-21.2408,0.0119,0,,,

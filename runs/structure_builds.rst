@@ -49,8 +49,12 @@ top's branches to mid-ranges of 414.9 to 431.9 ps. The tree stage missed
 setup by 52.7 ps on functional chain ends (``u_channel0/scan_out[3]`` to
 ``scan_out[3]``: 347.5 ps inside the partition, then 202.2 ps on one
 repeater across ch1, where no repeater can stand). Nobody samples scan_out
-in the functional mode, so its output delay there is now 0 and the chain
-end keeps the whole cycle (``constraints/hte_top.func.sdc``).
+in the functional mode, so its output delay there was set to 0 for the
+second and third tops, and the chain end kept the whole cycle. That change was taken back: sign-off's sdc check
+requires at least 100 ps outside on every output (``output_delay/func:
+scan_out[0] ... [0, 0] ns as written at SS (min at most 0, max at least
+0.1)``), so the chain ends of ch0 and ch3 must meet 100 ps outside in the
+layout.
 
 The global route had no overflow, as the experiments showed. Repair after it
 stopped::
@@ -134,3 +138,71 @@ failed on the old placement::
 
 Its check of the stacked stores had also failed since the stores were set
 one row-grid step apart, and it now allows that step.
+
+Third top
+---------
+
+With the stores' channel open the top was placed again (+7.9 ps of setup
+with ideal clocks, against +30.1 ps before) and its tree stage met timing (setup
++5.2 ps, hold +9.7 ps). The clock structure at that stage, on placement
+estimates, with the partition's own tree from the signed-off partition
+(``scripts/report_clocks.tcl``, SS)::
+
+                                  with derates, ps                           without derates, ps
+   clock                       sinks    early     late     l-e  spread credited     l-e credited     late
+   core_clk top registers       4077    333.5    449.5   115.9    51.7     83.6    77.0     55.7    428.1   PASS
+   u_channel0/core_clk pin         -    164.4    189.8
+   u_channel3/core_clk pin         -    162.7    187.9
+   core_clk both levels            -    333.5    450.6   117.1       -    110.6    78.1     75.0    429.2   FAIL
+
+Insertion across both levels is 450.6 ps against 600 ps (681.9 ps on the
+previous outline's routed top), and skew with credit is 110.6 ps against
+100 ps (161.2 ps before). The four partition pins stand within 2.1 ps.
+
+The global route had no overflow, but after repair setup stood at
+-484.1 ps (TNS -21.2 ns, 60 endpoints), so the flow did not start detailed
+routing::
+
+   [INFO FLW-0030] worst setup slack -484.1 ps, worst hold slack 11.9 ps
+   [ERROR FLW-0031] timing is not within -150.0 ps (setup) and -83.3 ps (hold), so detailed routing is not started
+
+The worst paths start at ``u_channel3/reg_ack`` and other outputs of ch3's
+inner edge and end at the register block in the centre. Their first
+repeater, placed by repair in the band under ch2 (``wire14592`` at x 530,
+y 1.35 um), drives a net that the global route laid along the band on M2
+and M3 for 476 um to reach a point 70 um away, and the next buffer takes
+715 ps. The second top, on the old macro row, had repaired to -9.6 ps at the
+same stage, so the band's routing varies between runs rather than holding
+these wires. The cure that follows is the one ``runs/top_new_outline.rst``
+named: keep repair buffers out of the band and the strip over the
+partitions, so that repair places the repeaters of wires that cross a
+partition in the channels and the centre and the wire itself runs over the
+partition on M6. It was not tried in this build.
+
+The signed-off partition (after the ECO), from ``scripts/report_floorplan.py``
+and the sign-off run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Build B (stock tree)
+     - With the structure
+   * - setup, hold at sign-off
+     - +3.1 ps, +2.5 ps
+     - +16.2 ps, +5.9 ps
+   * - ``core_clk`` insertion, skew with credit
+     - 321.0 ps, 63.5 ps
+     - 260.9 ps, 60.3 ps
+   * - utilization on the routed database
+     - 58.3%
+     - 58.1%
+   * - SLVT share
+     - 9.6%
+     - 9.8%
+   * - IR drop VDD, VSS
+     - 0.53%, 0.70%
+     - 0.53%, 0.70%
+   * - power at TT
+     - 41.4 mW
+     - 41.4 mW

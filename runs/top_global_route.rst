@@ -65,4 +65,8 @@ the top most of the core is partitions and SRAMs, where the router already
 halves the layers above, and the remaining corridors are what the crossing
 wires need, so the top now uses 0.15 and 0 (``flow/hte_top/backend.tcl``).
 Every experiment ran on the tree stage of the previous build (stock tree,
-partition views of build A); the run of record follows below.
+partition views of build A). With the new adjustments the global route of
+each of the three tops that followed, on the designed clock structure, had
+no overflow after its first pass (``runs/structure_builds.rst``). What the
+lower adjustment costs in detailed routing is not yet known, since none of
+those tops finished its detailed route for other causes.
