@@ -80,3 +80,5 @@ top_structure_2,hte_top,detailed route (stopped: 13806 violations at the stores'
 top_structure_3,hte_top,placement (ideal clocks),0.0079,0,,,,,
 top_structure_3,hte_top,tree stage (repaired),0.0052,,0.0097,,,,
 top_structure_3,hte_top,global route (repaired; detailed route not started),-0.4841,-21.2408,0.0119,0,,,
+top_fence_1,hte_top,global placement (stopped: GPL-0304 with fences),,,,,,,
+top_fence_2,hte_top,detailed placement (stopped: RSZ-0025 with fences),,,,,,,

@@ -177,7 +177,16 @@ these wires. The cure that follows is the one ``runs/top_new_outline.rst``
 named: keep repair buffers out of the band and the strip over the
 partitions, so that repair places the repeaters of wires that cross a
 partition in the channels and the centre and the wire itself runs over the
-partition on M6. It was not tried in this build.
+partition on M6. Two quick attempts to fence the port buffers over each
+partition in an exclusive region both failed at placement, and neither is in
+the flow::
+
+   [ERROR GPL-0304] RePlAce diverged at initial iteration with steplength being -nan.
+   [ERROR RSZ-0025] max utilization reached.
+
+The first put the fences in at the pin stage, before global placement; the
+second added them at the first legalization after it, where the resizer then
+counted the fenced rows as used.
 
 The signed-off partition (after the ECO), from ``scripts/report_floorplan.py``
 and the sign-off run:
