@@ -169,7 +169,10 @@ check-reports:
 
 # Back end: the partition to GDS and views, then the top on the routed partition's views
 .PHONY: backend-channel backend-top views signoff signoff-channel signoff-top own-checks
-BACKEND = $(MAKE) --no-print-directory -f flow/backend.mk NUM_CORES=$(NUM_CORES)
+# The router's and the resizer's results depend on the thread count, so the back end's is pinned: the runs of
+# record used 8 (and 5 for the partition's ECO, flow/backend.mk).
+BACKEND_CORES = 8
+BACKEND = $(MAKE) --no-print-directory -f flow/backend.mk NUM_CORES=$(BACKEND_CORES)
 BACKEND_OUT = $(BUILD)/backend
 
 # The partition goes to GDS from its functional ECO, which buffers the nets that detailed routing took past

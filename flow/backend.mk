@@ -22,6 +22,9 @@ CHANNEL_VIEWS ?= build/backend/hte_channel
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 # ECO reroute: all (every signal wire, on the guides) or nets (only the touched nets)
 ECO_REROUTE ?= all
+# Threads of the ECO stages. The router's result depends on the thread count, and the partition's ECO of
+# record ran at 5.
+ECO_CORES ?= 5
 
 STAGE := $(PYTHON) flow/scripts/stage.py
 PLATFORM = $(FLOW_HOME)/platforms/asap7
@@ -34,12 +37,12 @@ LEVEL_INPUTS = flow/scripts/load_corners.tcl flow/scripts/checks.tcl flow/script
 
 .PHONY: start cts global-route route eco-func eco finish gds views capture-check signoff
 
-# $(call openroad_stage,OUTPUT,SCRIPT,INPUTS[,SETTINGS])
+# $(call openroad_stage,OUTPUT,SCRIPT,INPUTS[,SETTINGS[,THREADS]])
 openroad_stage = $(STAGE) --out $(OUT)/$(1) \
 	$(addprefix --in ,$(2) $(3) $(LEVEL_INPUTS)) $(addprefix --set ,$(4)) \
 	--set FLOW_LEVEL=$(LEVEL) --set RESULTS_DIR=$(OUT) --set SDC_FILE=$(SDC) --set CAPTURE_SDC=$(CAPTURE_SDC) \
 	$(if $(LEVEL_VIEWS),--set CHANNEL_VIEWS=$(CHANNEL_VIEWS)) \
-	--env FLOW_HOME=$(FLOW_HOME) --env NUM_CORES=$(NUM_CORES) \
+	--env FLOW_HOME=$(FLOW_HOME) --env NUM_CORES=$(or $(5),$(NUM_CORES)) \
 	--log $(OUT)/logs/$(basename $(1)).log -- $(OPENROAD) -no_splash -exit $(2)
 
 # Start from the placed level
@@ -79,11 +82,11 @@ extract_stage = $(STAGE) --out $(OUT)/$(1).spef --in flow/scripts/extract.tcl --
 
 eco-func: route
 	$(call extract_stage,5_2_route)
-	$(call openroad_stage,5_3_eco_func.odb,flow/scripts/eco.tcl,$(OUT)/5_2_route.odb $(OUT)/5_2_route.spef $(OUT)/5_route_drc.rpt,ECO_MODE=func ECO_REROUTE=$(ECO_REROUTE) ECO_INPUT=$(OUT)/5_2_route.odb ECO_SPEF=$(OUT)/5_2_route.spef ECO_OUTPUT=$(OUT)/5_3_eco_func.odb ECO_DRC_REPORT=$(OUT)/5_route_drc.rpt)
+	$(call openroad_stage,5_3_eco_func.odb,flow/scripts/eco.tcl,$(OUT)/5_2_route.odb $(OUT)/5_2_route.spef $(OUT)/5_route_drc.rpt,ECO_MODE=func ECO_REROUTE=$(ECO_REROUTE) ECO_INPUT=$(OUT)/5_2_route.odb ECO_SPEF=$(OUT)/5_2_route.spef ECO_OUTPUT=$(OUT)/5_3_eco_func.odb ECO_DRC_REPORT=$(OUT)/5_route_drc.rpt,$(ECO_CORES))
 
 eco: eco-func
 	$(call extract_stage,5_3_eco_func)
-	$(call openroad_stage,5_4_eco_shift.odb,flow/scripts/eco.tcl,$(OUT)/5_3_eco_func.odb $(OUT)/5_3_eco_func.spef $(OUT)/5_eco_func_drc.rpt $(SHIFT_SDC),ECO_MODE=shift ECO_REROUTE=$(ECO_REROUTE) ECO_INPUT=$(OUT)/5_3_eco_func.odb ECO_SPEF=$(OUT)/5_3_eco_func.spef ECO_OUTPUT=$(OUT)/5_4_eco_shift.odb ECO_DRC_REPORT=$(OUT)/5_eco_func_drc.rpt SHIFT_SDC=$(SHIFT_SDC))
+	$(call openroad_stage,5_4_eco_shift.odb,flow/scripts/eco.tcl,$(OUT)/5_3_eco_func.odb $(OUT)/5_3_eco_func.spef $(OUT)/5_eco_func_drc.rpt $(SHIFT_SDC),ECO_MODE=shift ECO_REROUTE=$(ECO_REROUTE) ECO_INPUT=$(OUT)/5_3_eco_func.odb ECO_SPEF=$(OUT)/5_3_eco_func.spef ECO_OUTPUT=$(OUT)/5_4_eco_shift.odb ECO_DRC_REPORT=$(OUT)/5_eco_func_drc.rpt SHIFT_SDC=$(SHIFT_SDC),$(ECO_CORES))
 
 # Fill, final database and DEF, then the GDS streamed by KLayout with the kit's cells
 # FINISH_FROM=eco-func takes the functional ECO's database instead of the detailed route's.
