@@ -87,7 +87,7 @@ check-scan-channel: stitch-channel
 TOP_STITCH_RESULTS = $(BUILD)/hte_top/results
 
 stitch-top: place-top
-	$(call openroad_stage,hte_top,$(TOP_SDC),3_stitch,flow/scripts/stitch.tcl,$(TOP_STITCH_RESULTS)/3_place.odb $(TOP_STITCH_RESULTS)/2_scan_chains.json $(CHANNEL_RESULTS)/hte_channel.lef $(CHANNEL_RESULTS)/hte_channel_SS.lib)
+	$(call openroad_stage,hte_top,$(TOP_SDC),3_stitch,flow/scripts/stitch.tcl,$(TOP_STITCH_RESULTS)/3_place.odb $(TOP_STITCH_RESULTS)/2_scan_chains.json $(TOP_VIEWS),CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS))
 
 check-scan-top: stitch-top stitch-channel
 	BUILD=$(BUILD) scripts/check_scan_shift.sh hte_top $(TOP_STITCH_RESULTS)/3_stitch.odb $(CHANNEL_RESULTS)/3_stitch.odb
@@ -102,18 +102,24 @@ abstract-channel: place-channel
 
 # Top placement stages
 
+# The top is placed on the routed partition's views, so that the partition's abstract in the top's database is
+# the one that the partition hands off. Sign-off compares the two, and the placed partition's abstract reached
+# 1 nm less far (112.968 um against 112.969 um) on eleven obstruction layers (runs/structure_builds.rst).
+# TOP_CHANNEL_VIEWS=$(CHANNEL_RESULTS) places the top on the placed partition's views, to start early.
 TOP_RESULTS = $(BUILD)/hte_top/results
-TOP_VIEWS = $(CHANNEL_RESULTS)/hte_channel.lef $(CHANNEL_RESULTS)/hte_channel_SS.lib
+TOP_CHANNEL_VIEWS ?= $(BUILD)/backend/hte_channel
+TOP_VIEWS = $(TOP_CHANNEL_VIEWS)/hte_channel.lef $(TOP_CHANNEL_VIEWS)/hte_channel_SS.lib
+TOP_CHANNEL_STAGE = $(if $(filter $(CHANNEL_RESULTS),$(TOP_CHANNEL_VIEWS)),abstract-channel,backend-channel)
 
-floorplan-top: synth-channel synth-top abstract-channel
-	$(call openroad_stage,hte_top,$(TOP_SDC),2_floorplan,flow/hte_top/floorplan.tcl,$(TOP_RESULTS)/1_2_yosys.v $(TOP_VIEWS) $(OUTLINE_INPUTS))
-	$(call openroad_stage,hte_top,$(TOP_SDC),2_pins,flow/hte_top/pins.tcl,$(TOP_RESULTS)/2_floorplan.odb $(TOP_VIEWS) flow/hte_top/port_buffers.tcl)
-	$(call openroad_stage,hte_top,$(TOP_SDC),2_pdn,flow/hte_top/pdn.tcl,$(TOP_RESULTS)/2_pins.odb $(TOP_VIEWS))
+floorplan-top: synth-channel synth-top $(TOP_CHANNEL_STAGE)
+	$(call openroad_stage,hte_top,$(TOP_SDC),2_floorplan,flow/hte_top/floorplan.tcl,$(TOP_RESULTS)/1_2_yosys.v $(TOP_VIEWS) $(OUTLINE_INPUTS),CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS))
+	$(call openroad_stage,hte_top,$(TOP_SDC),2_pins,flow/hte_top/pins.tcl,$(TOP_RESULTS)/2_floorplan.odb $(TOP_VIEWS) flow/hte_top/port_buffers.tcl,CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS))
+	$(call openroad_stage,hte_top,$(TOP_SDC),2_pdn,flow/hte_top/pdn.tcl,$(TOP_RESULTS)/2_pins.odb $(TOP_VIEWS),CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS))
 
 place-top: floorplan-top
-	$(call openroad_stage,hte_top,$(TOP_SDC),2_scan,flow/scripts/scan.tcl,$(TOP_RESULTS)/2_pdn.odb $(TOP_VIEWS))
-	$(call openroad_stage,hte_top,$(TOP_SDC),3_1_global_place,flow/scripts/global_place.tcl,$(TOP_RESULTS)/2_scan.odb flow/scripts/timing.tcl $(TOP_VIEWS))
-	$(call openroad_stage,hte_top,$(TOP_SDC),3_place,flow/scripts/place.tcl,$(TOP_RESULTS)/3_1_global_place.odb flow/scripts/timing.tcl $(TOP_VIEWS))
+	$(call openroad_stage,hte_top,$(TOP_SDC),2_scan,flow/scripts/scan.tcl,$(TOP_RESULTS)/2_pdn.odb $(TOP_VIEWS),CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS))
+	$(call openroad_stage,hte_top,$(TOP_SDC),3_1_global_place,flow/scripts/global_place.tcl,$(TOP_RESULTS)/2_scan.odb flow/scripts/timing.tcl $(TOP_VIEWS),CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS))
+	$(call openroad_stage,hte_top,$(TOP_SDC),3_place,flow/scripts/place.tcl,$(TOP_RESULTS)/3_1_global_place.odb flow/scripts/timing.tcl $(TOP_VIEWS),CHANNEL_VIEWS=$(TOP_CHANNEL_VIEWS))
 
 # Checks
 

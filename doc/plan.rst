@@ -281,7 +281,10 @@ stage, before the tree builder, which then builds only below its taps.
        top's registers, where the ungated tap and the three clock gates
        stand; each fans out over equal buffer counts to one tap for each
        group of sinks (below and above the macro row, each channel between
-       macros, and the SRAM clock pins of each channel)
+       macros, and the SRAM clock pins of each channel); a register counts as
+       in the row only within the height of the macro nearest to it in x, so
+       that registers under and over the eye maps join the groups below and
+       above the row (fifth top of ``runs/structure_builds.rst``)
    * - partition
      - trunk
      - the mux beside the clock pin drives a trunk to the centre of the
@@ -796,11 +799,15 @@ Outline
        ch3 east
    * - north strip
      - 704.7 x 5.94 (22 rows, 14 of them outside the partitions' 2 um halo)
-     - north port buffers, ring port buffers, repeaters
+     - north port buffers, ring port buffers, repeaters of the centre; over
+       a partition only the cells of that partition's port paths (the flow
+       moves any other cell to the channel beside it after each
+       legalization)
    * - south band
      - 704.7 x 3.24 (12 rows, 4 of them under the partitions outside their
        halo)
-     - south port buffers, the rclk buffers
+     - south port buffers, the rclk buffers; over a partition only the
+       cells of that partition's port paths, as in the strip
    * - centre
      - 224.64 x 129.6
      - eye maps, pattern stores, engines, sequencer, write-back, ring node,

@@ -89,11 +89,12 @@ eco: eco-func
 	$(call openroad_stage,5_4_eco_shift.odb,flow/scripts/eco.tcl,$(OUT)/5_3_eco_func.odb $(OUT)/5_3_eco_func.spef $(OUT)/5_eco_func_drc.rpt $(SHIFT_SDC),ECO_MODE=shift ECO_REROUTE=$(ECO_REROUTE) ECO_INPUT=$(OUT)/5_3_eco_func.odb ECO_SPEF=$(OUT)/5_3_eco_func.spef ECO_OUTPUT=$(OUT)/5_4_eco_shift.odb ECO_DRC_REPORT=$(OUT)/5_eco_func_drc.rpt SHIFT_SDC=$(SHIFT_SDC),$(ECO_CORES))
 
 # Fill, final database and DEF, then the GDS streamed by KLayout with the kit's cells
-# FINISH_FROM=eco-func takes the functional ECO's database instead of the detailed route's.
+# FINISH_FROM=eco-func takes the functional ECO's database instead of the detailed route's, and FINISH_FROM=eco
+# the shift ECO's after it.
 FINISH_FROM ?= route
-FINISH_SOURCE = $(OUT)/$(if $(filter eco-func,$(FINISH_FROM)),5_3_eco_func,5_2_route).odb
+FINISH_SOURCE = $(OUT)/$(if $(filter eco-func,$(FINISH_FROM)),5_3_eco_func,$(if $(filter eco,$(FINISH_FROM)),5_4_eco_shift,5_2_route)).odb
 finish: $(FINISH_FROM)
-	$(call openroad_stage,6_final.odb,flow/scripts/finish.tcl,$(FINISH_SOURCE),$(if $(filter eco-func,$(FINISH_FROM)),FINISH_SOURCE=$(FINISH_SOURCE)))
+	$(call openroad_stage,6_final.odb,flow/scripts/finish.tcl,$(FINISH_SOURCE),$(if $(filter eco-func eco,$(FINISH_FROM)),FINISH_SOURCE=$(FINISH_SOURCE)))
 	$(MAKE) -f flow/backend.mk --no-print-directory gds
 
 # The .lyt names its LEFs relative to the DEF's folder, so it is written beside the DEF.

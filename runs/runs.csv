@@ -82,3 +82,11 @@ top_structure_3,hte_top,tree stage (repaired),0.0052,,0.0097,,,,
 top_structure_3,hte_top,global route (repaired; detailed route not started),-0.4841,-21.2408,0.0119,0,,,
 top_fence_1,hte_top,global placement (stopped: GPL-0304 with fences),,,,,,,
 top_fence_2,hte_top,detailed placement (stopped: RSZ-0025 with fences),,,,,,,
+top_structure_4,hte_top,placement (ideal clocks; repair kept out of the band and strip),0.0300,0,,,,,
+top_structure_4,hte_top,tree stage (repaired),0.0054,,0.0097,,,,
+top_structure_4,hte_top,global route (repaired),-0.0284,-0.0611,0.0023,0,,,
+top_structure_4,hte_top,detailed route,,,,,0,,
+top_structure_4,hte_top,sign-off (SIGNOFF FAIL: slack electrical clocks macros),-0.0582,-0.893,-0.0066,,0,97498.5,43850
+top_structure_4_eco,hte_top,functional ECO repair (before its detailed route),-0.0426,,0.0051,,,,
+top_structure_5,hte_top,tree stage (registers grouped by the macros beside them),0.0056,,0.0092,,,,
+top_structure_5,hte_top,global route (repaired),0.0087,,0.0100,0,,,

@@ -215,3 +215,163 @@ and the sign-off run:
    * - power at TT
      - 41.4 mW
      - 41.4 mW
+
+Fourth top: repair kept out of the band and the strip
+-----------------------------------------------------
+
+Change (``flow/hte_top/settings.tcl``): after every legalization at the
+top, each movable cell in the band or the strip over a partition that joins
+anything but that partition, its port buffers and the cells beside them is
+moved 3 um past the partition's edge on the side of its other pins, at their
+mean height, and legalized again. On the third top's global-route database
+this found 199 such cells (146 placement repeaters, 50 global-route
+repeaters, 3 hold buffers) and left none after one round. The hold buffers of
+the port paths (968 there) stay in the band.
+
+The top was placed again with the change (``make stitch-top``, 4 threads)
+and taken through the back end at 8 threads::
+
+   [INFO FLW-0149] cells moved out of the band and the strip in 1 rounds, 0 left there
+   placement:    worst slack max 30.05 (ps), 0 endpoints fail setup
+   tree stage:   setup +5.4 ps, hold +9.7 ps
+   global route: 0 overflow
+   [INFO FLW-0030] worst setup slack -28.4 ps, worst hold slack 2.3 ps
+   detailed route: [INFO DRT-0199]   Number of violations = 0.
+
+Setup at global route went from -484.1 ps (third top) to -28.4 ps (TNS
+-61.1 ps), and the worst paths are the functional chain ends of ch0 on
+``rclk_b`` (``scan_out[2]``, ``scan_out[3]``): from the partition's pin at
+ch0's inner edge to the north port in the centre the wire crosses ch1, and
+three BUFx12f stages take 50, 148 and 140 ps.
+
+Sign-off (``signoff run``, 6 threads, build ``build/alt``)::
+
+   SIGNOFF FAIL hte_top (not signed off): 23 passed; failed: macros, ir, goals; open: slack, clocks, electrical
+
+Routing, DRC, LVS, placement, power, crossings, equivalence, the bench and
+the SDC checks passed; ``ir`` and ``goals`` failed only because their
+pending rows no longer had anything to hold (drop 1.21%, die area in its
+goal), and the rows are gone. What failed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Figure
+     - Cause
+   * - slack, setup func SS
+     - -58.2 ps, 55 endpoints, TNS -0.893 ns
+     - ``g_engine[1]`` pattern word into ``u_channel3/trn_pattern``: the
+       crossing over ch2 ends in a BUFx10 driving 50.5 fF, 160 ps of wire
+       and 485 ps of slew at the pin
+   * - slack, output setup func SS
+     - -42.6 ps, 4 endpoints
+     - ch0's functional chain ends into ``scan_out[2]`` and ``[3]``
+   * - slack, hold shift SS
+     - -6.6 ps, 1 endpoint
+     - ``scan_in[35]`` into ``u_ring_node.a_data[28]/SI``
+   * - electrical, slew
+     - 327 pins over 0.32 ns at SS (87 at TT, 113 at FF)
+     - ``test_mode``'s net, 0.59 ns: one port buffer to the four partitions
+       and the clock muxes over 588 um, which the flow holds as a constant
+       and the resizer therefore leaves alone; long nets of high fanout
+       (``u_registers.access_address[0]``'s branch to 72 pins, 0.48 ns)
+   * - clocks, slew TT
+     - 65.6 ps against 60 ps, 26 pins
+     - a leaf of the register block's clock
+   * - macros, lef/hte_channel
+     - 11 differences
+     - the top was placed on the placed partition's abstract, whose
+       obstructions on eleven layers end at 112.968 um, against 112.969 um in
+       the routed partition's; the top's back end reads the routed views
+       but the database keeps the first master
+
+Fixes put in the flow for the next top, none of them built yet: the top is
+placed on the routed partition's views (``Makefile``, ``place-top``), so the
+partition's master in the top's database is the one handed off;
+``test_mode`` is released from its case analysis for the tree stage's
+repair at the top (``flow/scripts/scan_controls.tcl``); the functional ECO
+does the same for its own repair and sizes up the tree cell of any register
+clock pin over 80 ps at SS (``flow/scripts/eco.tcl``).
+
+The functional ECO on the routed database (``ECO_REROUTE=nets``, 5
+threads) repaired 211 nets for slew with 54 buffers and took setup from
+-58.2 ps to -42.6 ps (the chain ends of ch0), with 112 cells new or changed
+and 260 nets to route again::
+
+   [INFO RSZ-0034] Found 215 slew violations.
+   [INFO RSZ-0038] Inserted 54 buffers in 211 nets.
+   after repair
+   worst slack max -42.6
+   worst slack min 5.1
+
+Its detailed route was stopped in its first pass (1,204 violations at 30%):
+together with the fifth top's detailed route it had filled the machine's
+47 GB, and both had stalled. The ECO was not run again in this build.
+
+Measured on the routed database with extracted wires (SS), the top's
+utilization is 51.5% (19,749 of 38,376 um2, target 52% within 2 points) and
+its SLVT share 6.8% (``scripts/report_floorplan.py``). The clocks across
+both levels (``scripts/report_clocks.tcl``)::
+
+                                  with derates, ps                           without derates, ps
+   clock                       sinks    early     late     l-e  spread credited     l-e credited     late
+   core_clk top registers       4077    356.6    489.0   132.4    68.6    111.9    90.3     79.7    465.7   FAIL
+   u_channel0/core_clk pin         -    168.5    194.1
+   u_channel3/core_clk pin         -    161.1    186.0
+   core_clk both levels            -    353.8    489.0   135.2       -    129.0    93.3     90.2    465.7   FAIL
+
+Routed, the top's own tree reads 465.7 ps late against 428.1 ps on the
+global route's estimates, and skew with credit across both levels 129.0 ps
+against 110.6 ps. At the global route the early and late ends of the top's
+own registers were both leaves of one clock gate's tree (the write-back's),
+from 379 ps to 428 ps late without derates: its group of registers ran from
+x 253 to 318 um across three channels of the macro row and under and over
+two eye maps, because the row's height was taken from the pattern stores,
+which reach 6.5 um lower and 5.3 um higher than the eye maps, and its tap
+stood at the group's corner.
+
+Flat timing (``scripts/report_flat_timing.sh``, both signed-off netlists and
+SPEF, func at SS) first read -781.6 ps: the top's pattern-steering
+multicycle names the partitions' pattern pins with ``-to``, which in the
+flat netlist are hierarchical pins, so the exception matched nothing
+(Warning 1551) and the select paths were timed in one cycle. The script now
+gives that exception again through those pins, and reads::
+
+   func   SS     setup      -268.4     -26867.4        441  FAIL    u_channel3/u_pattern_queue.word[1][14]$_DFFE_PP_/D
+   func   SS     hold         24.5          0.0          0  PASS    g_engine[0].u_engine.word[110]$_SDFFE_PP1P_/SI
+
+The flat path is the hierarchical one (-58.2 ps) continued into ch3: the
+crossing wire reaches the pin with 185 ps of slew, and the partition's own
+hold buffer behind the pin (``hold6750``, HB4) then takes 496 ps. The
+partition's timing view gives that pin a scalar setup constraint written with
+ideal input slew, so hierarchical timing cannot see it. The partition's
+pins need a transition limit in their view, which the top's repair then
+holds; this is not done yet.
+
+Fifth top: the top's register groups by the macros beside them
+--------------------------------------------------------------
+
+Change (``flow/scripts/clock_structure.tcl``): a register of the top counts
+as in the macro row only within the height of the macro nearest to it in x,
+so registers under and over the eye maps join the groups below and above
+the row, and each channel of the row is a group of its own. From the fourth
+top's placement (same ``3_stitch.odb``), at 8 threads::
+
+   tree stage:   setup +5.6 ps, hold +9.2 ps
+   global route: 0 overflow
+   [INFO FLW-0030] worst setup slack 8.7 ps, worst hold slack 10.0 ps
+
+The clocks on the global route's estimates (SS), against the fourth top's
+at the same stage::
+
+                                  with derates, ps                           without derates, ps
+   clock                       sinks    early     late     l-e  spread credited     l-e credited     late
+   core_clk top registers       4077    347.5    434.8    87.3    22.6     64.4    48.3     37.7    414.1   PASS
+   core_clk both levels            -    347.5    450.6   103.1       -     96.7    63.4     60.3    429.2   PASS
+   fourth top, both levels         -    333.5    450.6   117.1       -    110.6    78.1     75.0    429.2   FAIL
+
+The top's own registers' late spread fell from 51.7 ps to 22.6 ps, and skew
+with credit across both levels from 110.6 ps to 96.7 ps. The fourth top lost
+18.4 ps of that figure between its global route and its routed database, so
+the fifth top's routed figure decides whether the target holds.

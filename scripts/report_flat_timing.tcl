@@ -83,6 +83,18 @@ if {$top_spef ne ""} {
     set ::clock_tree_built 1
 }
 read_sdc $constraints
+# The top's pattern-steering multicycle ends at the partitions' pattern pins, which are endpoints in the
+# partition's view and only hierarchical pins here, where the SDC's -to matches nothing (Warning 1551). It is given
+# again through those pins, from the same select registers.
+if {$mode eq "func"} {
+    set engine_selects [get_cells -quiet {u_sequencer.channel_engine*}]
+    set pattern_pins [get_pins -quiet {u_channel*/trn_pattern*}]
+    if {![llength $engine_selects] || ![llength $pattern_pins]} {
+        fail "no engine select registers ([llength $engine_selects]) or pattern pins ([llength $pattern_pins]) in the flat netlist"
+    }
+    set_multicycle_path 2 -setup -from $engine_selects -through $pattern_pins
+    set_multicycle_path 1 -hold -from $engine_selects -through $pattern_pins
+}
 # The partitions' own crossings, bounded as the partition's SDC bounds them, on the top's clock names
 if {$mode eq "func"} {
     foreach partition $partitions {

@@ -275,17 +275,51 @@ proc clock_structure_macro_row {port} {
   return [list [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$high]]
 }
 
+# Macros of the top that are not partitions, as {x0 x1 y0 y1} in um
+proc clock_structure_row_macros {port} {
+  set boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock] && [$inst findITerm $port] eq "NULL"} {
+      set box [$inst getBBox]
+      lappend boxes [list [clock_structure_um [$box xMin]] [clock_structure_um [$box xMax]] \
+        [clock_structure_um [$box yMin]] [clock_structure_um [$box yMax]]]
+    }
+  }
+  return $boxes
+}
+
+# Span in y of the macro nearest in x to a point: a register lies in the macro row only within the span of the
+# macros beside it. The row's span as a whole counted the registers under and over the eye maps (the pattern
+# stores reach 6.5 um lower and 5.3 um higher) as the row's, so that one group of the write-back's clock gate ran
+# from x 253 to 318 um across three channels and two eye maps, and its leaves arrived from 379 to 428 ps at SS
+# at the fourth top's global route (runs/structure_builds.rst).
+proc clock_structure_local_row {boxes x} {
+  set best {}
+  foreach box $boxes {
+    lassign $box x0 x1 y0 y1
+    set distance [expr {$x < $x0 ? $x0 - $x : ($x > $x1 ? $x - $x1 : 0.0)}]
+    if {$best eq "" || $distance < $best_distance} {
+      set best [list $y0 $y1]
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
 # Groups of the top's own clock pins: registers below and above the macro row, each split at the root's x, and
 # in each channel between macros, and the macro clock pins of each channel. A group of registers smaller than
 # clock_structure_group_size joins the nearest other one. Macro pins keep groups of their own: on a group of
 # registers their 25 fF pins came out up to 50 ps before the registers.
 proc clock_structure_groups {sinks rx row} {
-  lassign $row low high
+  set boxes [clock_structure_row_macros core_clk]
   set groups [dict create]
   set middle {}
   set macros {}
   foreach iterm $sinks {
     lassign [clock_structure_centre [$iterm getBBox]] x y
+    if {[llength $row]} {
+      lassign [clock_structure_local_row $boxes $x] low high
+    }
     if {[[[$iterm getInst] getMaster] isBlock]} {
       lappend macros $iterm
     } elseif {![llength $row] || $y < $low} {

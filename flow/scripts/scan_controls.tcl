@@ -86,7 +86,17 @@ proc buffer_scan_controls {} {
   utl::info FLW 61 "$buffered scan control ports buffered"
   free_scan_controls
   estimate_parasitics -placement
+  # test_mode stays held for timing, since it selects the clocks, and the resizer leaves a held net alone. At the
+  # top its one port buffer then drove the four partitions and the clock muxes over 588 um, 0.59 ns of slew at SS
+  # in the fourth top's sign-off (runs/structure_builds.rst), so the top releases it for this repair.
+  set test_mode [expr {[llength $::block_views] ? [get_ports -quiet test_mode] : {}}]
+  if {[llength $test_mode]} {
+    unset_case_analysis $test_mode
+  }
   repair_design -max_utilization $::repair_utilization
+  if {[llength $test_mode]} {
+    set_case_analysis 0 $test_mode
+  }
   detailed_placement
   foreach iterm [[[$block findBTerm scan_en] getNet] getITerms] {
     set driven [[$iterm getInst] findITerm Y]
