@@ -130,3 +130,12 @@ proc check_macros {} {
   }
   utl::info FLW 17 "[llength $macros] macros placed legally"
 }
+
+# Margins for repair_design: a level's settings may name a slew margin in percent (repair_slew_margin), which
+# then applies wherever the flow repairs slew and load
+proc repair_design_margins {} {
+  if {[info exists ::repair_slew_margin]} {
+    return [list -slew_margin $::repair_slew_margin]
+  }
+  return {}
+}

@@ -4,7 +4,7 @@ read_db $results/3_1_global_place.odb
 source flow/scripts/timing.tcl
 estimate_parasitics -placement
 
-repair_design
+repair_design {*}[repair_design_margins]
 repair_timing -setup -repair_tns 100 -max_utilization 80
 global_connect
 check_supplies

@@ -48,7 +48,7 @@ if {$step eq "global"} {
   }
 
   # Repair on global-route parasitics
-  repair_design
+  repair_design {*}[repair_design_margins]
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $results/congestion_repair_design.rpt

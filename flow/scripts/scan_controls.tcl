@@ -36,6 +36,22 @@ proc free_scan_controls {} {
       - [scan_register_mean [all_registers -clock core_clk -clock_pins]])}]
     set_input_delay {*}[at_mean_arrival core_clk] -min $lead $scan_inputs
     utl::info FLW 146 [format "scan inputs held from %.1f ps before core_clk's mean arrival" [expr {-$lead}]]
+    # At the top a chain on the ring node's clock starts at its own scan input, and timed from core_clk that hop
+    # was a crossing that hold repair left alone: the fourth top missed hold in shift by 6.6 ps from scan_in[35]
+    # into the ring node's first flop (runs/structure_builds.rst). Its input is timed from its chain's clock.
+    if {[llength $::block_views] && [info exists ::scan_chains]} {
+      foreach {clock bits} $::scan_chains {
+        if {$clock eq "core_clk" || ![llength [get_clocks -quiet $clock]]} {
+          continue
+        }
+        foreach bit $bits {
+          set port [get_ports -quiet "scan_in\[$bit\]"]
+          if {[llength $port]} {
+            set_input_delay {*}[at_mean_arrival $clock] -min $lead $port
+          }
+        }
+      }
+    }
   }
 }
 
