@@ -34,11 +34,11 @@ proc free_scan_controls {} {
   if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set lead [expr {min(0.0, [scan_register_mean [all_registers -clock_pins]] \
       - [scan_register_mean [all_registers -clock core_clk -clock_pins]])}]
-    set_input_delay {*}[at_mean_arrival core_clk] -min $lead $scan_inputs
-    utl::info FLW 146 [format "scan inputs held from %.1f ps before core_clk's mean arrival" [expr {-$lead}]]
     # At the top a chain on the ring node's clock starts at its own scan input, and timed from core_clk that hop
     # was a crossing that hold repair left alone: the fourth top missed hold in shift by 6.6 ps from scan_in[35]
-    # into the ring node's first flop (runs/structure_builds.rst). Its input is timed from its chain's clock.
+    # into the ring node's first flop (runs/structure_builds.rst). Such an input is timed from its chain's clock.
+    # An input delay with a reference pin cannot be replaced, so each port gets one clock only.
+    set chain_inputs [dict create]
     if {[llength $::block_views] && [info exists ::scan_chains]} {
       foreach {clock bits} $::scan_chains {
         if {$clock eq "core_clk" || ![llength [get_clocks -quiet $clock]]} {
@@ -47,11 +47,18 @@ proc free_scan_controls {} {
         foreach bit $bits {
           set port [get_ports -quiet "scan_in\[$bit\]"]
           if {[llength $port]} {
-            set_input_delay {*}[at_mean_arrival $clock] -min $lead $port
+            dict set chain_inputs [get_full_name $port] $clock
           }
         }
       }
     }
+    set core_inputs [lmap port $scan_inputs {expr {[dict exists $chain_inputs [get_full_name $port]] ? [continue] : $port}}]
+    set_input_delay {*}[at_mean_arrival core_clk] -min $lead $core_inputs
+    dict for {name clock} $chain_inputs {
+      set_input_delay {*}[at_mean_arrival $clock] -min $lead [get_ports $name]
+    }
+    utl::info FLW 146 [format "scan inputs held from %.1f ps before their clock's mean arrival, %d of them on a clock other than core_clk" \
+      [expr {-$lead}] [dict size $chain_inputs]]
   }
 }
 
