@@ -90,3 +90,8 @@ top_structure_4,hte_top,sign-off (SIGNOFF FAIL: slack electrical clocks macros),
 top_structure_4_eco,hte_top,functional ECO repair (before its detailed route),-0.0426,,0.0051,,,,
 top_structure_5,hte_top,tree stage (registers grouped by the macros beside them),0.0056,,0.0092,,,,
 top_structure_5,hte_top,global route (repaired),0.0087,,0.0100,0,,,
+top_structure_5,hte_top,detailed route (stopped to make room for the sixth top),,,,,,,
+top_structure_6,hte_top,placement (ideal clocks; routed partition views; slew margin 20%),0.0180,0,,,,,
+top_structure_6,hte_top,tree stage (repaired),0.0056,,0.0097,,,,
+top_structure_6,hte_top,global route (repaired),-0.0400,-0.0400,0.0081,0,,,
+top_structure_6,hte_top,detailed route,,,,,0,,

@@ -375,3 +375,67 @@ The top's own registers' late spread fell from 51.7 ps to 22.6 ps, and skew
 with credit across both levels from 110.6 ps to 96.7 ps. The fourth top lost
 18.4 ps of that figure between its global route and its routed database, so
 the fifth top's routed figure decides whether the target holds.
+
+Its detailed route was stopped to make room for the sixth top, which
+carries the same grouping with the other fixes.
+
+Sixth top: every fix of the fourth top's sign-off
+-------------------------------------------------
+
+Changes, all in the flow: the top placed on the routed partition's views
+(``Makefile``, so the partition's master in the top's database is the one
+handed off); the register groups of the fifth top; ``test_mode`` released
+from its case analysis for the tree stage's repair at the top; repair at the
+top aiming 20% under the slew limit (``repair_slew_margin``); the ring
+chain's scan input timed from ``ring_clk`` (the first attempt gave the port
+two input delays with reference pins, which OpenSTA refuses, and each scan
+input now gets one clock). Placement at 4 threads, the back end at 8::
+
+   placement:    worst slack max 17.95 (ps), 0 endpoints fail setup
+   [INFO FLW-0146] scan inputs held from -0.0 ps before their clock's mean arrival, 1 of them on a clock other than core_clk
+   tree stage:   setup +5.6 ps, hold +9.7 ps
+   global route: 0 overflow
+   [INFO FLW-0030] worst setup slack -40.0 ps, worst hold slack 8.1 ps
+   detailed route: [INFO DRT-0199]   Number of violations = 0.   (45 min)
+
+The one endpoint over at global route is again ch0's chain end into
+``scan_out[2]``: after the partition's 315.7 ps to its pin, the wire crosses
+ch1 (149.0 ps) and then runs from the centre's west edge to the north port
+(152.6 ps). The scan ports stand at the middle of the north edge; those of
+ch0 and ch3 belong nearer their partitions.
+
+Routed, with extracted wires (SS)::
+
+                                  with derates, ps                           without derates, ps
+   clock                       sinks    early     late     l-e  spread credited     l-e credited     late
+   core_clk top registers       4077    363.8    452.4    88.6    30.1     69.4    47.9     40.3    430.8   PASS
+   u_channel0/core_clk pin         -    161.9    186.8
+   u_channel3/core_clk pin         -    158.9    183.7
+   core_clk both levels            -    351.7    452.4   100.7       -     94.5    60.7     57.5    430.8   PASS
+
+Skew with credit across both levels is 94.5 ps against 100 ps and
+insertion 452.4 ps against 600 ps (129.0 ps and 489.0 ps on the fourth top,
+routed). The top's own registers spread 30.1 ps late (68.6 ps before).
+Utilization is 51.8% (19,879 of 38,376 um2) and the SLVT share 6.8%.
+
+Its ``signoff`` run (8 threads) had not finished when this record was
+written (the checks still running, among them clocks, DRC, sdc and mutants,
+end with the session). Of those that had ended::
+
+   PASS  placement, structure, crossings, grid, design, equiv, parasitics, corners,
+         coverage, bench, lvs, power, gatesim, routing, rtl, ir
+   OPEN  slack        37 of 39 items passed
+         fail setup/func/SS: -0.052497 ns, g_engine[1].u_engine.word[7]$_SDFFE_PP0P_/QN to u_channel3/trn_pattern[7]; 30 of 16465 endpoints miss
+         fail output_setup/func/SS: -0.066954 ns, u_channel0/scan_out[2] to scan_out[2]; 1 of 4893 endpoints miss
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 109 pins over; worst wire14696/A 0.3897 ns (at most 0.32)
+   FAIL  macros       15 of 16 items passed
+         fail pending/*: nothing fails under the pending row hte_top:macros: remove the row
+
+The partition's abstract now matches (the row is removed), hold is met in
+both modes at every corner, and slew misses fell from 327 pins to 109. What
+remains is the wires that cross a partition: the pattern bus into ch3
+(-52.5 ps, 30 endpoints) and ch0's chain end to the north port
+(-67.0 ps), and the repeaters of such wires, whose input slew reaches
+0.39 ns. Those need the partitions' pin transition limit and scan ports
+nearer ch0 and ch3.
