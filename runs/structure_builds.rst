@@ -420,7 +420,7 @@ Utilization is 51.8% (19,879 of 38,376 um2) and the SLVT share 6.8%.
 
 Its ``signoff`` run (8 threads) had not finished when this record was
 written (the checks still running, among them clocks, DRC, sdc and mutants,
-end with the session). Of those that had ended::
+were not recorded). Of those that had ended::
 
    PASS  placement, structure, crossings, grid, design, equiv, parasitics, corners,
          coverage, bench, lvs, power, gatesim, routing, rtl, ir
