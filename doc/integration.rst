@@ -80,10 +80,18 @@ pins.
      - middle of each partition's span
    * - north
      - ``ring_clk``, ``ring_rst_n``, ``core_rst_n``, ``scan_clk``,
-       ``scan_en``, ``test_mode``, ``scan_in[35:0]``, ``scan_out[35:0]``
-     - 78
+       ``scan_en``, ``test_mode``, ``scan_in[35:32]``, ``scan_out[35:32]``
+       (the top's own chains)
+     - 14
      - M5
      - within 20 um of the middle of the edge
+   * - north
+     - ``scan_in[8C+7:8C]``, ``scan_out[8C+7:8C]`` (the chains of chC)
+     - 64
+     - M5
+     - above chC's inner edge: the channel between ch0 and ch1 for ch0, the
+       channel between ch2 and ch3 for ch3, the first 10 um of the centre
+       beside ch1 and ch2
    * - west
      - ``ring_in_valid``, ``ring_in_data[31:0]``
      - 33

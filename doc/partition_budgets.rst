@@ -121,6 +121,29 @@ the hold delay. Before this change the first placed top spent 621.5 ps on the
 ``trn_pattern`` pins of ch3 and 582 ps from the ch0 ``trn_advance`` pin, and
 the signed-off top missed setup by 150.7 ps on the advance.
 
+Input slew
+----------
+
+The partition's timing views give each data input one setup and one hold
+figure, taken at ideal input slew: ``write_timing_model`` sets the input
+arrivals and slews aside while it times the paths behind a pin. The cells
+behind the pin slow down with the slew that the top delivers, and the top's
+view of the pin does not show it. The sixth top's sign-off had 0.50 ns of slew
+at ch3's ``trn_pattern[7]`` (the wire from the last repeater crosses ch2),
+because no limit applied at a partition pin and the top's repair stopped at
+its driver, and flat timing on the fourth top missed setup by 268.4 ps into
+ch3's pattern queue where the hierarchical figure was -58.2 ps.
+
+Every data input of the partition's views therefore carries a
+``max_transition`` of 80 ps (``view_input_slew_ps`` in the partition's
+settings; clock inputs keep their trees' slew). The top's repair holds each
+pin to it, and the top's sign-off checks it with the other slew limits. On the
+sixth top's routed layout, with its sign-off extraction, 1,163 partition pins
+were over it, up to 1.11 ns (``u_channel3/scan_in[7]``). At
+80 ps the first cell behind a pin is slower than in the view by a few ps; the
+flat timing over both levels (``scripts/report_flat_timing.sh``) shows what is
+left.
+
 Read capture against the pin edge
 ---------------------------------
 

@@ -32,3 +32,7 @@ set abstract_open_layers {M6}
 set repair_utilization 80
 set place_density 0.80
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* SDFL* DHL* DLL*}
+
+# Input slew budget of this level's timing views (flow/scripts/views.tcl): late paths are written at it, and
+# every data input carries it as max_transition for the level above (design plan, Partition port budgets)
+set view_input_slew_ps 80

@@ -82,10 +82,37 @@ proc place_span {side names layers from to} {
   }
 }
 
-# North, over the centre: ring clock, test and resets
+# North, over the centre: ring clock, test, resets and the top's own chains
 set middle [expr {$width / 2}]
-set north [list ring_clk ring_rst_n core_rst_n scan_clk scan_en test_mode {*}[bus scan_in 36] {*}[bus scan_out 36]]
+set north [list ring_clk ring_rst_n core_rst_n scan_clk scan_en test_mode {*}[lrange [bus scan_in 36] 32 end] \
+  {*}[lrange [bus scan_out 36] 32 end]]
 place_span north $north $edge_layers_vertical [expr {$middle - 20}] [expr {$middle + 20}]
+
+# North, above each partition's inner edge: that partition's chains, so that a chain end runs up the channel
+# or the centre's edge to its port rather than along the strip (ch0's ends crossed ch1 and half the centre
+# and missed setup by 67.0 ps on the sixth top). ch0 and ch3 take the channel beside them, ch1 and ch2 the
+# first 10 um of the centre.
+foreach channel {0 1 2 3} {
+  set box [[$block findInst u_channel$channel] getBBox]
+  dict set west $channel [expr {[$box xMin] / double($micron)}]
+  dict set east $channel [expr {[$box xMax] / double($micron)}]
+}
+set scan_spans [list \
+  0 [list [expr {[dict get $east 0] + 1}] [expr {[dict get $west 1] - 1}]] \
+  1 [list [expr {[dict get $east 1] + 1}] [expr {[dict get $east 1] + 11}]] \
+  2 [list [expr {[dict get $west 2] - 11}] [expr {[dict get $west 2] - 1}]] \
+  3 [list [expr {[dict get $east 2] + 1}] [expr {[dict get $west 3] - 1}]]]
+set scan_ports {}
+foreach {channel span} $scan_spans {
+  lassign $span from to
+  if {$to - $from < 4} {
+    utl::error FLW 7 "scan ports of ch$channel: span $from to $to um is too narrow"
+  }
+  set names [concat [lrange [bus scan_in 36] [expr {8 * $channel}] [expr {8 * $channel + 7}]] \
+    [lrange [bus scan_out 36] [expr {8 * $channel}] [expr {8 * $channel + 7}]]]
+  place_span north $names $edge_layers_vertical $from $to
+  lappend scan_ports {*}$names
+}
 
 # South, in the middle: core clock
 place_span south {core_clk} $edge_layers_vertical [expr {$middle - 1}] [expr {$middle + 1}]
@@ -103,7 +130,7 @@ place_span west [list ring_in_valid {*}[bus ring_in_data 32]] $edge_layers_horiz
 place_span east [list ring_out_valid {*}[bus ring_out_data 32]] $edge_layers_horizontal $ring_bottom $ring_top
 
 # Every port exactly once
-set planned [concat $placed $north core_clk ring_in_valid [bus ring_in_data 32] ring_out_valid [bus ring_out_data 32]]
+set planned [concat $placed $north $scan_ports core_clk ring_in_valid [bus ring_in_data 32] ring_out_valid [bus ring_out_data 32]]
 set ports {}
 foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] ni {POWER GROUND}} {

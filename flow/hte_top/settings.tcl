@@ -153,3 +153,7 @@ proc move_out_of_band {} {
   }
   return $moved
 }
+
+# Input slew budget of this level's timing views (flow/scripts/views.tcl): late paths are written at it, and
+# every data input carries it as max_transition for the level above (design plan, Partition port budgets)
+set view_input_slew_ps 80
