@@ -66,6 +66,16 @@ expect flat_unlinked_partition 'FAIL report_flat_timing: u_channel0 is linked as
   env REPORT_MODE=func FLOW_CORNER=SS TOP_NETLIST=$build/hte_top/results/1_2_yosys.v CHANNEL_NETLIST=$cases/empty_channel.v \
   sta -no_splash -exit scripts/report_flat_timing.tcl
 
+# Flat timing: a top netlist without the engine select registers that the pattern-steering multicycle starts from
+if sed 's/channel_engine/channel_enginX/g' $build/hte_top/results/1_2_yosys.v > $scratch/no_engine_selects.v; then
+  expect flat_no_engine_selects 'FAIL report_flat_timing: no engine select registers (0)' \
+    env REPORT_MODE=func FLOW_CORNER=SS TOP_NETLIST=$scratch/no_engine_selects.v CHANNEL_NETLIST=$build/hte_channel/results/1_2_yosys.v \
+    sta -no_splash -exit scripts/report_flat_timing.tcl
+else
+  echo "MISS  flat_no_engine_selects: no top netlist to edit"
+  failed=1
+fi
+
 # Views check: the top timed on a partition view of the wrong corner
 views=${VIEWS_DIR:-$build/views}
 settings=$(grep -v '^#' tests/cases/views/partition_wrong_corner.txt | sed "s|=views/|=$views/|")
