@@ -5,7 +5,7 @@ source flow/scripts/timing.tcl
 estimate_parasitics -placement
 
 repair_design {*}[repair_design_margins]
-repair_timing -setup -repair_tns 100 -max_utilization 80
+repair_timing -setup -repair_tns 100 -max_utilization $repair_utilization
 global_connect
 check_supplies
 
@@ -15,7 +15,7 @@ optimize_mirroring
 
 # Legalization costs a few ps on the tightest paths, so repair once more
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -max_utilization 80
+repair_timing -setup -repair_tns 100 -max_utilization $repair_utilization
 global_connect
 check_supplies
 detailed_placement
