@@ -26,6 +26,9 @@ set min_routing_layer M2
 set max_routing_layer M5
 set clock_routing_layers M4-M5
 set abstract_open_layers {M6}
+# Its M6 shapes are the supply straps, which the abstract gives as pins, so M6 carries no obstruction
+# (flow/scripts/abstract.tcl, drop_pin_obstructions)
+set abstract_pin_layers {M6}
 
 # Placement
 # Repair may fill the core up to 80%

@@ -26,6 +26,7 @@ set min_routing_layer M2
 set max_routing_layer M7
 set clock_routing_layers M4-M6
 set abstract_open_layers {}
+set abstract_pin_layers {}
 
 # Placement
 # Repair may fill the core up to 95%. The resizer counts the partitions and SRAMs as used area, which put

@@ -47,7 +47,7 @@ set out $::env(VIEW_OUT)
 switch $::env(VIEW_KIND) {
   lef {
     source flow/scripts/abstract.tcl
-    write_level_abstract $out $abstract_open_layers
+    write_level_abstract $out $abstract_open_layers $abstract_pin_layers
   }
   verilog {
     write_verilog $out

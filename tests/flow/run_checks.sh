@@ -43,5 +43,6 @@ expect FLW-0011 $cases/unmatched.sdc $cases/timing.tcl
 expect FLW-0012 $cases/unconstrained.sdc $cases/timing.tcl
 expect FLW-0016 constraints/hte_channel.func.sdc $cases/macro_outside.tcl
 expect FLW-0014 constraints/hte_channel.func.sdc $cases/floating_supply.tcl
+expect FLW-0094 constraints/hte_channel.func.sdc $cases/uncovered_obstruction.tcl
 floorplan_case
 exit $failed
