@@ -873,14 +873,15 @@ ranges. The flow prints the expected utilization of both levels at floorplan
 to 56% to 60%.
 
 A partition routes its signals on M2 to M5 and uses M6 only for its supply
-straps. Its abstract blocks M1 to M5 whole and, on M6, only the shapes that are
-drawn there, so the top routes east-west over a partition on M6 between the
-partition's straps (M7 is vertical, and M8 and M9 carry power). The global
-router halves M6 over a partition's M5 blockage and takes M7 at each of its
-M6 supply pin rows, so the top's global route keeps its layer adjustments
-low (0.15 on M2 to M5, none above) to leave the crossing wires their
-corridors (``runs/top_global_route.rst``). Wires to ch0
-and ch3 run over ch1 and ch2 or in the north strip and reach the inner edge
+straps. Its abstract blocks M1 to M5 whole and gives the M6 straps as its VDD
+and VSS pins with no obstruction on M6, so the top routes east-west over a
+partition on M6 between the partition's straps (M7 is vertical, and M8 and M9
+carry power). The global router merges a block's obstructions on one layer
+into a single rectangle: while the straps were also given as obstructions,
+M6 was blocked over the whole partition and the top's crossing wires went
+round it on M2 through the band and the strip, where no repeater may stand
+(``runs/structure_builds.rst``, seventh top). Wires to ch0 and ch3 run over
+ch1 and ch2 and reach the inner edge
 down the channel. The engines sit in the middle of the centre, which keeps
 both pattern fan-outs to about 250 um.
 

@@ -95,3 +95,6 @@ top_structure_6,hte_top,placement (ideal clocks; routed partition views; slew ma
 top_structure_6,hte_top,tree stage (repaired),0.0056,,0.0097,,,,
 top_structure_6,hte_top,global route (repaired),-0.0400,-0.0400,0.0081,0,,,
 top_structure_6,hte_top,detailed route,,,,,0,,
+top_structure_7,hte_top,placement (ideal clocks; partition inputs at 80 ps; scan ports by their partitions),0.0127,0,,,,,
+top_structure_7,hte_top,tree stage (repaired),0.0057,,0.0094,,,,
+top_structure_7,hte_top,global route (repaired; stopped before detailed routing),-0.2275,,0.0012,0,,,

@@ -439,3 +439,55 @@ remains is the wires that cross a partition: the pattern bus into ch3
 (-67.0 ps), and the repeaters of such wires, whose input slew reaches
 0.39 ns. Those need the partitions' pin transition limit and scan ports
 nearer ch0 and ch3.
+
+Seventh top: partition input slew budget and scan ports by their partitions
+---------------------------------------------------------------------------
+
+Changes: every data input of the partition's timing views carries a
+``max_transition`` of 80 ps (``flow/scripts/views.tcl``; design plan,
+Partition port budgets, Input slew), and each partition's scan ports stand on
+the north edge above its inner edge (``flow/hte_top/pins.tcl``). The sixth
+top's routed layout, timed with its sign-off extraction on the new views, had
+1,163 partition pins over 80 ps and 487 over the 0.32 ns limit, up to 1.11 ns
+at ``u_channel3/scan_in[7]``: no limit applied at a partition pin, so neither
+repair nor sign-off saw them. The first placement stopped on
+``[ERROR RSZ-0025] max utilization reached`` (placement repaired timing at
+80%, which counts the partitions and SRAMs); it now uses the top's 95%.
+Placement at 4 threads, the back end at 8::
+
+   placement:    worst slack max 12.71 (ps), 0 endpoints fail setup
+   tree stage:   worst slack max 5.7, worst slack min 9.4
+   global route: worst slack max -111.0 before repair
+                 [INFO RSZ-0034] Found 286 slew violations.
+                 [INFO RSZ-0038] Inserted 378 buffers in 285 nets.
+                 repair_timing from -510.275 to -236.748 (ps), 677 endpoints
+   [INFO FLW-0030] worst setup slack -227.5 ps, worst hold slack 1.2 ps
+   [ERROR FLW-0031] timing is not within -150.0 ps (setup) and -83.3 ps (hold), so detailed routing is not started
+
+ch0's chain ends now meet with room (``scan_out[0..3]`` +105.0 to +189.4 ps
+at global route, -40.0 ps on the sixth top). The slew repair after global
+routing, however, took the worst path from -111.0 ps to -510.3 ps. The
+worst paths cross ch2 between the centre and ch3 (``u_channel3/trn_cnt_valid``
+into ``u_sequencer.engine_channels[1]``, -227.5 ps, with 414.8 ps on one
+BUFx16f stage; ``core_rst_n`` into ch3, 633.4 ps on one stage). Their guides
+(``route.guide``) hold no M6: the crossing of ``net16162`` runs up the
+channel, along the strip on M2 and down again (bounding box up to y =
+137.4 um). Over ch2 the whole global route had 17 M6 or M7 guide boxes, and
+over ch1 15, of 10,337; the sixth top's routed layout had 272 and 80 wire
+segments there, its crossings going round through the band on M2.
+
+Cause: the global router merges a block's obstructions on one layer into a
+single rectangle (``findInstancesObstructions``), and the partition's
+abstract gave its M6 supply straps as obstructions, 24 pairs from 1.449 to
+126.321 um. M6 was therefore blocked over the whole of each partition, and
+the top's east-west wires went round it on M2 and M3, where no repeater may
+stand (the band and the strip over a partition hold only that partition's
+port paths). The sixth top's long crossings and its slew misses come from the
+same cause; the pin budget added new nets at the channels, and the
+incremental route took some of them round through the strip.
+
+Fix: the partition's abstract gives no obstruction on M6; its straps stand as
+the VDD and VSS pins that it already carries (``drop_pin_obstructions`` in
+``flow/scripts/abstract.tcl``, which stops the flow on an obstruction that the
+pins do not cover; ``tests/flow/run_checks.sh`` case
+``uncovered_obstruction``). The eighth top carries it.
