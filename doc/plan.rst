@@ -876,14 +876,17 @@ A partition routes its signals on M2 to M5 and uses M6 only for its supply
 straps. Its abstract blocks M1 to M5 whole and gives the M6 straps as its VDD
 and VSS pins with no obstruction on M6, so the top routes east-west over a
 partition on M6 between the partition's straps (M7 is vertical, and M8 and M9
-carry power). The global router merges a block's obstructions on one layer
-into a single rectangle: while the straps were also given as obstructions,
-M6 was blocked over the whole partition and the top's crossing wires went
-round it on M2 through the band and the strip, where no repeater may stand
-(``runs/structure_builds.rst``, seventh top). Wires to ch0 and ch3 run over
-ch1 and ch2 and reach the inner edge
+carry power). Wires to ch0 and ch3 are meant to run over ch1 and ch2 and
+reach the inner edge
 down the channel. The engines sit in the middle of the centre, which keeps
 both pattern fan-outs to about 250 um.
+
+The global route does not yet do so for every wire. On the seventh and
+eighth tops the M6 guides over ch1 and ch2 came to 26 to 30 mm each, yet the
+worst crossing nets into ch3 went round the partition on M2, through the band
+(eighth top) or up the channel and along the strip (seventh top), where no
+repeater may stand (``runs/structure_builds.rst``). Why the router prefers
+that path is open.
 
 Placement and orientation
 ~~~~~~~~~~~~~~~~~~~~~~~~~

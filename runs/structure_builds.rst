@@ -469,25 +469,23 @@ at global route, -40.0 ps on the sixth top). The slew repair after global
 routing, however, took the worst path from -111.0 ps to -510.3 ps. The
 worst paths cross ch2 between the centre and ch3 (``u_channel3/trn_cnt_valid``
 into ``u_sequencer.engine_channels[1]``, -227.5 ps, with 414.8 ps on one
-BUFx16f stage; ``core_rst_n`` into ch3, 633.4 ps on one stage). Their guides
-(``route.guide``) hold no M6: the crossing of ``net16162`` runs up the
-channel, along the strip on M2 and down again (bounding box up to y =
-137.4 um). Over ch2 the whole global route had 17 M6 or M7 guide boxes, and
-over ch1 15, of 10,337; the sixth top's routed layout had 272 and 80 wire
-segments there, its crossings going round through the band on M2.
+BUFx16f stage; ``core_rst_n`` into ch3, 633.4 ps on one stage). Their
+crossing nets, made by the repair and routed incrementally, hold no M6 in
+their guides (``route.guide``): ``net19876`` and ``net16162`` run up the
+channel, along the strip on M2 and M3 and down again (bounding box up to
+y = 137.4 um). On the sixth top the same crossing went round through the
+band on M2 (y 0 to 1.7 um). Over all nets the guides still hold 26.8 mm of
+M6 over ch1 and 26.1 mm over ch2, so M6 over a partition is open to the
+router; which crossings it takes round the partition on M2, where no repeater
+may stand, is not understood.
 
-Cause: the global router merges a block's obstructions on one layer into a
-single rectangle (``findInstancesObstructions``), and the partition's
-abstract gave its M6 supply straps as obstructions, 24 pairs from 1.449 to
-126.321 um. M6 was therefore blocked over the whole of each partition, and
-the top's east-west wires went round it on M2 and M3, where no repeater may
-stand (the band and the strip over a partition hold only that partition's
-port paths). The sixth top's long crossings and its slew misses come from the
-same cause; the pin budget added new nets at the channels, and the
-incremental route took some of them round through the strip.
-
-Fix: the partition's abstract gives no obstruction on M6; its straps stand as
-the VDD and VSS pins that it already carries (``drop_pin_obstructions`` in
-``flow/scripts/abstract.tcl``, which stops the flow on an obstruction that the
-pins do not cover; ``tests/flow/run_checks.sh`` case
-``uncovered_obstruction``). The eighth top carries it.
+Reading the global router's source suggested that it merges a block's
+obstructions on one layer into one rectangle, which would have blocked M6 over
+each partition. The source read was an older version: the resource counts of
+the eighth top show that the partition's M6 obstructions cost 14,130 of
+1,422,254 M6 resources, about their own rows. The partition's abstract now
+gives no obstruction on M6, its straps standing as the VDD and VSS pins that it
+already carries (``drop_pin_obstructions`` in ``flow/scripts/abstract.tcl``,
+which stops the flow on an obstruction that the pins do not cover;
+``tests/flow/run_checks.sh`` case ``uncovered_obstruction``). The eighth top
+carries it; the change is kept for the capacity, not as the cause's fix.
