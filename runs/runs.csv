@@ -98,3 +98,8 @@ top_structure_6,hte_top,detailed route,,,,,0,,
 top_structure_7,hte_top,placement (ideal clocks; partition inputs at 80 ps; scan ports by their partitions),0.0127,0,,,,,
 top_structure_7,hte_top,tree stage (repaired),0.0057,,0.0094,,,,
 top_structure_7,hte_top,global route (repaired; stopped before detailed routing),-0.2275,,0.0012,0,,,
+top_structure_8,hte_top,placement (ideal clocks; partition inputs at 80 ps; M6 straps as pins only),0.0090,0,,,,,
+top_structure_8,hte_top,tree stage (repaired),0.0054,,0.0098,,,,
+top_structure_8,hte_top,global route (repaired),0.0037,,-0.0013,0,,,
+top_structure_8,hte_top,detailed route,,,,,0,,
+top_structure_8,hte_top,sign-off (SS setup; FF hold),-0.0445,-0.2584,-0.0020,,,,

@@ -489,3 +489,72 @@ already carries (``drop_pin_obstructions`` in ``flow/scripts/abstract.tcl``,
 which stops the flow on an obstruction that the pins do not cover;
 ``tests/flow/run_checks.sh`` case ``uncovered_obstruction``). The eighth top
 carries it; the change is kept for the capacity, not as the cause's fix.
+
+Eighth top: the seventh's changes on the abstract without M6 obstructions
+-------------------------------------------------------------------------
+
+The partition's views are those of the seventh top (every data input at
+80 ps) with the abstract's M6 obstructions dropped; the partition's layout
+and timing are unchanged. Placement at 4 threads, the back end at 8::
+
+   placement:    [INFO RSZ-0034] Found 158 slew violations.  worst slack max 9.00 (ps), 0 endpoints fail setup
+   tree stage:   worst slack max 5.4, worst slack min 9.8
+   global route: 0 overflow, 1,422,254 M6 resources (1,408,124 on the seventh top)
+                 worst slack max -89.0 before repair
+                 [INFO RSZ-0034] Found 264 slew violations.
+                 [INFO RSZ-0038] Inserted 356 buffers in 263 nets.
+                 repair_timing from -157.150 to +15.154 (ps), 519 endpoints
+   [INFO FLW-0030] worst setup slack 3.7 ps, worst hold slack -1.3 ps
+
+The slew repair again costs the worst path (-89.0 ps to -157.2 ps, into
+ch0's pattern pins), but far less than on the seventh top, and timing repair
+then closes it. The crossing of ``u_channel3/trn_cnt_valid`` still goes round
+ch2 through the band on M2 (``net20234``: 132.2 um of M2, 16.5 um of M6,
+y from 0.57 um); it is repeated by BUFx16f cells at both channel edges. M6
+guides over ch1 and ch2: 30.2 mm and 30.4 mm (26.8 mm and 26.1 mm on the
+seventh top).
+
+Detailed routing (8 threads, 60 min) ended with ``[INFO DRT-0199] Number of
+violations = 0.`` The eighth top went to GDS from its detailed route, with
+no ECO. Routed, with extracted wires (SS, ``scripts/report_clocks.tcl``)::
+
+                                  with derates, ps                           without derates, ps
+   clock                       sinks    early     late     l-e  spread credited     l-e credited     late
+   core_clk top registers       4077    360.5    449.3    88.8    29.2     69.0    48.4     40.1    427.9   PASS
+   u_channel0/core_clk pin         -    159.4    184.1
+   u_channel3/core_clk pin         -    157.6    182.3
+   core_clk both levels            -    350.4    449.8    99.4       -     93.1    59.6     56.3    428.4   PASS
+
+``scripts/report_floorplan.py`` on the routed database: utilization 52.4%
+(20,096 of 38,376 um2), SLVT share 6.5%, channels 10.368 um, outline 5:1,
+all PASS.
+
+Its ``signoff`` run (12 threads), as far as it had come when this record was
+written::
+
+   PASS  lock, size, structure, crossings, design, equiv, parasitics, corners, placement,
+         grid, bench, power, macros, coverage, gatesim, rtl, ir, routing, lvs
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 71 pins over; worst u_channel3/trn_pattern[218] 0.3834 ns (at most 0.08)
+   OPEN  slack        36 of 39 items passed
+         fail setup/func/SS: -0.044504 ns, g_engine[0].u_engine.word[159]$_SDFFE_PP0P_/QN to u_channel0/trn_pattern[159]; 22 of 16465 endpoints miss
+         fail hold/func/FF: -0.002035 ns, g_channel[1].u_writeback.beats_a[52]$_DFFE_PP_/QN to g_channel[1].g_group[0].u_eyemap.u_macro/wd_in[52]; 2 of 16451 endpoints miss
+         fail hold/shift/FF: the same path
+
+Against the sixth top: output setup now passes (ch0's chain ends, -67.0 ps
+before), setup is -44.5 ps (-52.5 ps), and slew misses fall from 109 pins to
+71. Of the 71, 64 are repeater inputs over 0.32 ns on wires that go round a
+partition and 7 are partition inputs over their 80 ps budget: five of ch3's
+pattern pins (0.26 to 0.38 ns) and ``test_mode`` at ch0 and ch3. On the
+sixth top's layout 1,163 partition inputs had been over 80 ps. The worst
+setup path is the pattern bus from ``g_engine[0]`` across ch1 into ch0: 636
+ps from the engine's clock pin to the pin, against the 550 ps that the budget
+gives the top, 145.5 ps of it on one BUFx16f stage that drives 43.8 fF; the
+slew at ch0's pin is 27 ps. The two hold misses at FF are 2.0 ps at an eye
+map's write-data input.
+
+What is left for the scripted ECO on the routed database (not run for lack of
+time in this session): the 71 slew pins and the 22 setup endpoints, which are
+the classes that the functional ECO repairs, and the FF hold at the SRAM
+input. The wires that go round a partition on M2 remain the cause of most of
+them.
