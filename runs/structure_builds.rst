@@ -529,11 +529,14 @@ no ECO. Routed, with extracted wires (SS, ``scripts/report_clocks.tcl``)::
 (20,096 of 38,376 um2), SLVT share 6.5%, channels 10.368 um, outline 5:1,
 all PASS.
 
-Its ``signoff`` run (12 threads), as far as it had come when this record was
-written::
+Its ``signoff`` run (12 threads, 46 min, recorded in ``runs/signoff.csv``)::
 
+   SIGNOFF FAIL hte_top (not signed off): 26 passed; failed: clocks; open: slack, electrical
    PASS  lock, size, structure, crossings, design, equiv, parasitics, corners, placement,
-         grid, bench, power, macros, coverage, gatesim, rtl, ir, routing, lvs
+         grid, bench, power, macros, coverage, gatesim, rtl, ir, routing, lvs, mutants,
+         drc, exceptions, constrained, sdc, levels, goals
+   FAIL  clocks       13 of 14 items passed
+         fail pending/*: nothing fails under the pending row hte_top:clocks: remove the row
    OPEN  electrical   7 of 13 items passed
          fail slew/func/SS: 71 pins over; worst u_channel3/trn_pattern[218] 0.3834 ns (at most 0.08)
    OPEN  slack        36 of 39 items passed
@@ -541,6 +544,9 @@ written::
          fail hold/func/FF: -0.002035 ns, g_channel[1].u_writeback.beats_a[52]$_DFFE_PP_/QN to g_channel[1].g_group[0].u_eyemap.u_macro/wd_in[52]; 2 of 16451 endpoints miss
          fail hold/shift/FF: the same path
 
+The clocks check itself passed (the fourth top's clock-pin slew at TT is met),
+and its only failure is the pending row that no longer fails, which is now
+removed; with it the verdict is ``SIGNOFF OPEN`` on slack and electrical.
 Against the sixth top: output setup now passes (ch0's chain ends, -67.0 ps
 before), setup is -44.5 ps (-52.5 ps), and slew misses fall from 109 pins to
 71. Of the 71, 64 are repeater inputs over 0.32 ns on wires that go round a
