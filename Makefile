@@ -187,8 +187,12 @@ backend-channel: stitch-channel
 	$(BACKEND) LEVEL=hte_channel PLACED=$(CHANNEL_RESULTS)/3_stitch.odb OUT=$(BACKEND_OUT)/hte_channel \
 	  FINISH_FROM=eco-func ECO_REROUTE=nets finish views
 
+# The top too goes to GDS from its functional ECO, routing again only the nets that the ECO touched: the eighth
+# top's detailed route left setup, FF hold and slew misses of the classes that the ECO repairs
+# (runs/structure_builds.rst, eighth top).
 backend-top: stitch-top backend-channel
-	$(BACKEND) LEVEL=hte_top PLACED=$(TOP_RESULTS)/3_stitch.odb OUT=$(BACKEND_OUT)/hte_top CHANNEL_VIEWS=$(BACKEND_OUT)/hte_channel finish views
+	$(BACKEND) LEVEL=hte_top PLACED=$(TOP_RESULTS)/3_stitch.odb OUT=$(BACKEND_OUT)/hte_top CHANNEL_VIEWS=$(BACKEND_OUT)/hte_channel \
+	  FINISH_FROM=eco-func ECO_REROUTE=nets finish views
 
 # Hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, in build/views.
 # The SPEF comes from the sign-off runs' extraction, so make signoff must have run.

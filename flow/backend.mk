@@ -69,10 +69,10 @@ route: global-route
 
 # Timing ECO on the routed layout, one mode a session: functional setup and hold, then shift
 # hold, each routing again only the nets that it touched and those of the input's routing
-# violations. The partition goes to GDS from its functional ECO (FINISH_FROM=eco-func, set by the
-# Makefile), the top from its detailed route: the top's last ECO stalled at 1,972 violations
-# (runs/top_rebuild.rst). ECO_REROUTE=all takes every signal wire off after the repair and routes
-# again on the guides.
+# violations. Both levels go to GDS from their functional ECO (FINISH_FROM=eco-func ECO_REROUTE=nets, set by
+# the Makefile). An earlier top's ECO stalled at 1,972 violations (runs/top_rebuild.rst); since then the ECO
+# legalizes only the cells that it changed and frees the pins that the router cannot reach.
+# ECO_REROUTE=all takes every signal wire off after the repair and routes again on the guides.
 # $(call extract_stage,DATABASE): its SPEF, written in a session of its own
 extract_stage = $(STAGE) --out $(OUT)/$(1).spef --in flow/scripts/extract.tcl --in $(OUT)/$(1).odb \
 	--in flow/scripts/load.tcl --in flow/$(LEVEL)/settings.tcl \
