@@ -103,3 +103,12 @@ top_structure_8,hte_top,tree stage (repaired),0.0054,,0.0098,,,,
 top_structure_8,hte_top,global route (repaired),0.0037,,-0.0013,0,,,
 top_structure_8,hte_top,detailed route,,,,,0,,
 top_structure_8,hte_top,sign-off (SS setup; FF hold),-0.0445,-0.2584,-0.0020,,,,
+clean_rebuild,hte_channel,global route (repaired; empty build folder),0.0121,,0.0111,0,,,
+clean_rebuild,hte_channel,sign-off (SIGNOFF PASS),0.016178,,0.005859,,0,8230.8,
+top_structure_9,hte_top,placement (ideal clocks; eighth top rebuilt from an empty build folder),0.0090,0,,,,,
+top_structure_9,hte_top,tree stage (repaired),0.0054,,0.0098,,,,
+top_structure_9,hte_top,global route (repaired),0.0037,,-0.0013,0,,,
+top_structure_9,hte_top,detailed route,,,,,0,,
+top_structure_9_eco,hte_top,functional ECO repair (estimated wires),0.0052,,0.0051,,,,
+top_structure_9_eco,hte_top,functional ECO detailed route (extracted),-0.0478,,0.0036,,0,,
+top_structure_9_eco,hte_top,sign-off (SIGNOFF OPEN: slack electrical),-0.0478,-0.0872,0.0036,,0,5519.9,

@@ -564,3 +564,10 @@ time in this session): the 71 slew pins and the 22 setup endpoints, which are
 the classes that the functional ECO repairs, and the FF hold at the SRAM
 input. The wires that go round a partition on M2 remain the cause of most of
 them.
+
+Ninth top
+---------
+
+The eighth top rebuilt from an empty build folder, going to GDS from its
+functional ECO, with its sign-off and flat timing, is recorded in
+``runs/clean_rebuild.rst``.
