@@ -1,11 +1,10 @@
 Both levels from an empty build folder, with the top's functional ECO
 ======================================================================
 
-Every run below started from an empty ``build/``, from
-committed files only, at commit 4bb3d13 (the flow of commit 7474e1b, changed since
-only in comments and in the
-top now going to GDS from its functional ECO). It is the ninth top of
-``runs/structure_builds.rst``. Commands::
+Every run below started from an empty ``build/``, from committed files only,
+at commit 4bb3d13 (the flow of commit 7474e1b, changed since only in comments
+and in the top now going to GDS from its functional ECO). It is the ninth top
+of ``runs/structure_builds.rst``. Commands::
 
    make -j2 backend-channel      # stopped: make's jobserver ran views before finish
    make backend-channel          # partition to GDS and views (8 threads, ECO at 5)
