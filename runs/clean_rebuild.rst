@@ -235,3 +235,10 @@ the first one's extraction; sizing every driver of a crossing net to its
 routed length; a non-default rule of double width for the crossing nets (M6
 is at 11.9 ohm/um in the platform's figures, M3 at 36.3 and M2 at 46.2);
 finding what makes the router leave M6 over a partition.
+
+The project's other own checks on the routed levels, run one by one as
+``make own-checks`` lists them: scan shift through all 36 chains of the
+routed top and partitions over 1,874 cycles (``SCAN PASS``; the same run with
+chain 0 one flop too long fails, as it must), four-state reset (``XPROP
+PASS``), the partition's channel report (``PASS report_channel``), clocks and
+floorplan figures (above, PASS). Flat timing is the one that fails.
