@@ -189,10 +189,12 @@ backend-channel: stitch-channel
 
 # The top too goes to GDS from its functional ECO, routing again only the nets that the ECO touched: the eighth
 # top's detailed route left setup, FF hold and slew misses of the classes that the ECO repairs
-# (runs/structure_builds.rst, eighth top).
+# (runs/structure_builds.rst, eighth top). A second round sizes cells on the first round's extracted wires: the
+# ninth top's first round buffered a crossing wire against its estimate and lost the repair once it was routed
+# (runs/clean_rebuild.rst).
 backend-top: stitch-top backend-channel
 	$(BACKEND) LEVEL=hte_top PLACED=$(TOP_RESULTS)/3_stitch.odb OUT=$(BACKEND_OUT)/hte_top CHANNEL_VIEWS=$(BACKEND_OUT)/hte_channel \
-	  FINISH_FROM=eco-func ECO_REROUTE=nets finish views
+	  FINISH_FROM=eco-size ECO_REROUTE=nets finish views
 
 # Hand-off views of each level: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and SDC, in build/views.
 # The SPEF comes from the sign-off runs' extraction, so make signoff must have run.
@@ -210,23 +212,37 @@ report-channels:
 	scripts/report_channels.sh '$(BENCH_LOG)' $(BUILD)/views/hte_top_channels.rst $(BUILD)/signoff
 
 # Full sign-off of both levels in both modes, then the project's own checks. Both levels
-# are run whatever the first one's verdict; the target fails if either fails.
+# are run whatever the first one's verdict; the target fails if either fails. Parts that do not depend on each
+# other run side by side, each in a log of its own that is printed when it ends: the partition's sign-off beside
+# the top's back end, and the own checks on the routed layout beside the top's sign-off. The top's sign-off
+# starts only once the partition's has ended, since its levels check reads the partition's sign-off report,
+# which a running sign-off has emptied.
 signoff-channel: backend-channel
 	$(BACKEND) LEVEL=hte_channel OUT=$(BACKEND_OUT)/hte_channel SIGNOFF_OUT=$(BUILD)/signoff/hte_channel signoff
 
 signoff-top: backend-top
 	$(BACKEND) LEVEL=hte_top OUT=$(BACKEND_OUT)/hte_top SIGNOFF_OUT=$(BUILD)/signoff/hte_top CHANNEL_VIEWS=$(BACKEND_OUT)/hte_channel signoff
 
-signoff: backend-top
-	status=0; \
-	$(MAKE) --no-print-directory signoff-channel || status=1; \
+SIGNOFF_LOGS = $(BUILD)/logs
+signoff: backend-channel
+	mkdir -p $(SIGNOFF_LOGS); status=0; \
+	$(MAKE) --no-print-directory signoff-channel > $(SIGNOFF_LOGS)/signoff-channel.log 2>&1 & channel=$$!; \
+	$(MAKE) --no-print-directory backend-top || status=1; \
+	$(MAKE) --no-print-directory own-checks-layout > $(SIGNOFF_LOGS)/own-checks-layout.log 2>&1 & layout=$$!; \
+	wait $$channel || status=1; cat $(SIGNOFF_LOGS)/signoff-channel.log; \
 	$(MAKE) --no-print-directory signoff-top || status=1; \
-	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory flat-timing || status=1; \
+	wait $$layout || status=1; cat $(SIGNOFF_LOGS)/own-checks-layout.log; \
 	exit $$status
 
 # The project's own checks on the routed levels: scan shift through every chain, four-state reset,
-# per-channel spread and latency, clock trees, floorplan figures and flat timing across the hierarchy
-own-checks: backend-top
+# per-channel spread and latency, clock trees, floorplan figures, and flat timing across the hierarchy, which
+# reads both levels' sign-off netlists and SPEF
+.PHONY: own-checks-layout flat-timing
+own-checks: own-checks-layout
+	$(MAKE) --no-print-directory flat-timing
+
+own-checks-layout: backend-top
 	status=0; \
 	BUILD=$(BUILD) scripts/check_scan_shift.sh hte_top $(BACKEND_OUT)/hte_top/6_final.odb $(BACKEND_OUT)/hte_channel/6_final.odb || status=1; \
 	BUILD=$(BUILD) scripts/check_reset_x.sh || status=1; \
@@ -236,7 +252,9 @@ own-checks: backend-top
 	for level in hte_channel hte_top; do \
 	  $(OPENROAD) -python -no_splash -exit scripts/report_floorplan.py $$level $(BACKEND_OUT)/$$level/6_final.odb || status=1; \
 	done; \
+	exit $$status
+
+flat-timing:
 	TOP_NETLIST=$(BUILD)/signoff/hte_top/layout/final.v CHANNEL_NETLIST=$(BUILD)/signoff/hte_channel/layout/final.v \
 	  TOP_SPEF=$(BUILD)/signoff/hte_top/parasitics/SS.spef CHANNEL_SPEF=$(BUILD)/signoff/hte_channel/parasitics/SS.spef \
-	  scripts/report_flat_timing.sh || status=1; \
-	exit $$status
+	  scripts/report_flat_timing.sh

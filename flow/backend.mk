@@ -35,7 +35,7 @@ LEVEL_INPUTS = flow/scripts/load_corners.tcl flow/scripts/checks.tcl flow/script
 	flow/scripts/clock_structure.tcl \
 	flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/backend.tcl $(SDC) $(CAPTURE_SDC) $(LEVEL_VIEWS)
 
-.PHONY: start cts global-route route eco-func eco finish gds views capture-check signoff
+.PHONY: start cts global-route route eco-func eco-size eco finish gds views capture-check signoff
 
 # $(call openroad_stage,OUTPUT,SCRIPT,INPUTS[,SETTINGS[,THREADS]])
 openroad_stage = $(STAGE) --out $(OUT)/$(1) \
@@ -84,17 +84,29 @@ eco-func: route
 	$(call extract_stage,5_2_route)
 	$(call openroad_stage,5_3_eco_func.odb,flow/scripts/eco.tcl,$(OUT)/5_2_route.odb $(OUT)/5_2_route.spef $(OUT)/5_route_drc.rpt,ECO_MODE=func ECO_REROUTE=$(ECO_REROUTE) ECO_INPUT=$(OUT)/5_2_route.odb ECO_SPEF=$(OUT)/5_2_route.spef ECO_OUTPUT=$(OUT)/5_3_eco_func.odb ECO_DRC_REPORT=$(OUT)/5_route_drc.rpt,$(ECO_CORES))
 
+# Second functional round on the first round's routed and extracted wires, by sizing alone (ECO_MODE=size): the
+# top goes to GDS from it (FINISH_FROM=eco-size). The setup margin leaves room for the partition's own port path
+# behind its pin, which the flat run times and the hierarchical one does not (21 ps on the ninth top).
+ECO_SETUP_MARGIN ?= 25
+ECO_SLEW_MARGIN ?= 20
+eco-size: eco-func
+	$(call extract_stage,5_3_eco_func)
+	$(call openroad_stage,5_5_eco_size.odb,flow/scripts/eco.tcl,$(OUT)/5_3_eco_func.odb $(OUT)/5_3_eco_func.spef $(OUT)/5_eco_func_drc.rpt,ECO_MODE=size ECO_REROUTE=$(ECO_REROUTE) ECO_INPUT=$(OUT)/5_3_eco_func.odb ECO_SPEF=$(OUT)/5_3_eco_func.spef ECO_OUTPUT=$(OUT)/5_5_eco_size.odb ECO_DRC_REPORT=$(OUT)/5_eco_func_drc.rpt ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN),$(ECO_CORES))
+
 eco: eco-func
 	$(call extract_stage,5_3_eco_func)
 	$(call openroad_stage,5_4_eco_shift.odb,flow/scripts/eco.tcl,$(OUT)/5_3_eco_func.odb $(OUT)/5_3_eco_func.spef $(OUT)/5_eco_func_drc.rpt $(SHIFT_SDC),ECO_MODE=shift ECO_REROUTE=$(ECO_REROUTE) ECO_INPUT=$(OUT)/5_3_eco_func.odb ECO_SPEF=$(OUT)/5_3_eco_func.spef ECO_OUTPUT=$(OUT)/5_4_eco_shift.odb ECO_DRC_REPORT=$(OUT)/5_eco_func_drc.rpt SHIFT_SDC=$(SHIFT_SDC),$(ECO_CORES))
 
 # Fill, final database and DEF, then the GDS streamed by KLayout with the kit's cells
-# FINISH_FROM=eco-func takes the functional ECO's database instead of the detailed route's, and FINISH_FROM=eco
-# the shift ECO's after it.
+# FINISH_FROM=eco-func takes the functional ECO's database instead of the detailed route's, FINISH_FROM=eco-size
+# that of its second round, and FINISH_FROM=eco the shift ECO's after the first.
 FINISH_FROM ?= route
-FINISH_SOURCE = $(OUT)/$(if $(filter eco-func,$(FINISH_FROM)),5_3_eco_func,$(if $(filter eco,$(FINISH_FROM)),5_4_eco_shift,5_2_route)).odb
+FINISH_SOURCE = $(OUT)/$(or $(FINISH_DB_$(FINISH_FROM)),5_2_route).odb
+FINISH_DB_eco-func = 5_3_eco_func
+FINISH_DB_eco-size = 5_5_eco_size
+FINISH_DB_eco = 5_4_eco_shift
 finish: $(FINISH_FROM)
-	$(call openroad_stage,6_final.odb,flow/scripts/finish.tcl,$(FINISH_SOURCE),$(if $(filter eco-func eco,$(FINISH_FROM)),FINISH_SOURCE=$(FINISH_SOURCE)))
+	$(call openroad_stage,6_final.odb,flow/scripts/finish.tcl,$(FINISH_SOURCE),$(if $(filter eco-func eco-size eco,$(FINISH_FROM)),FINISH_SOURCE=$(FINISH_SOURCE)))
 	$(MAKE) -f flow/backend.mk --no-print-directory gds
 
 # The .lyt names its LEFs relative to the DEF's folder, so it is written beside the DEF.

@@ -1,5 +1,6 @@
 # Timing ECO on the detail-routed level, one mode a session (ECO_MODE): in the functional mode setup and hold,
-# in shift mode hold alone. Only the nets whose cells changed or moved are routed again.
+# in shift mode hold alone, and in size mode, a second functional round on the first round's extracted wires,
+# cells sized and nothing buffered. Only the nets whose cells changed or moved are routed again.
 # OpenSTA cannot replace an input delay that has a reference pin, so the two modes' constraints cannot be
 # read one after the other in one session.
 source flow/scripts/load_corners.tcl
@@ -16,8 +17,8 @@ foreach corner {ss ff} {
   read_spef -corner $corner $::env(ECO_SPEF)
 }
 set ::clock_tree_built 1
-read_sdc_checked [expr {$mode eq "func" ? $::env(SDC_FILE) : $::env(SHIFT_SDC)}]
-if {$mode eq "func"} {
+read_sdc_checked [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(SDC_FILE)}]
+if {$mode ne "shift"} {
   source flow/scripts/scan_controls.tcl
   free_scan_controls
 }
@@ -100,6 +101,78 @@ if {$mode eq "func"} {
   }
   utl::info FLW 92 "$mended delay cells at hold endpoints that repair left"
   repair_timing -setup -repair_tns 100 -max_utilization 85
+} elseif {$mode eq "size"} {
+  # The first round buffers against estimated wires, and a new net that the router then takes round a
+  # partition is longer than its estimate: the ninth top's round ended at -47.8 ps on a crossing wire whose
+  # BUFx2 drove 32.5 fF at 162.7 ps of slew, and 26 repeater inputs over the slew limit (runs/clean_rebuild.rst).
+  # This round sees every wire as extracted. It sizes cells and adds none on the data paths, so every net keeps
+  # its pins, and a net whose driver changes is routed again between the same pins; the delays that it repairs
+  # on are therefore those of the routed wires, not of an estimate.
+  # Slew: each driver whose load pin is within ECO_SLEW_MARGIN ps of the kit's 320 ps limit is sized up within
+  # its function and threshold voltage, one drive strength at a time, until the pin is clear or the largest is
+  # in. The tighter limit holds for this session only.
+  set size_slew_margin_ps $::env(ECO_SLEW_MARGIN)
+  set size_setup_margin_ps $::env(ECO_SETUP_MARGIN)
+  set_max_transition [expr {[sta::time_sta_ui 320e-12] - $size_slew_margin_ps}] [current_design]
+  set sized 0
+  for {set round 0} {$round < 3} {incr round} {
+    utl::teeStringBegin
+    report_check_types -max_slew -violators
+    set report [utl::teeStringEnd]
+    set drivers [dict create]
+    foreach line [split $report \n] {
+      if {![regexp {^(\S+)\s+(-?[0-9.]+)\s+(-?[0-9.]+)\s+(-?[0-9.]+) \(VIOLATED\)} $line - name limit]} {
+        continue
+      }
+      # A port's load or a net driven from a port or a partition pin has no driver to size here
+      set pin [get_pins -quiet $name]
+      if {![llength $pin]} {
+        continue
+      }
+      set driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == output"]
+      if {[llength $driver] != 1} {
+        continue
+      }
+      dict set drivers [get_full_name $driver] [list $name $limit]
+    }
+    if {![dict size $drivers]} {
+      break
+    }
+    dict for {driver_name load} $drivers {
+      lassign $load load_name limit
+      set inst [get_cells -of_objects [get_pins $driver_name]]
+      set master [get_property $inst ref_name]
+      if {![regexp {^(.+)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $master - function suffix]} {
+        continue
+      }
+      set area [get_property [lindex [get_lib_cells */$master] 0] area]
+      set sizes {}
+      foreach cell [get_lib_cells */${function}x*$suffix] {
+        set name [get_name $cell]
+        if {[regexp {^(.+)x[0-9p]+f?(_ASAP7_75t_[A-Z]+)$} $name - other_function other_suffix]
+            && $other_function eq $function && $other_suffix eq $suffix && [get_property $cell area] > $area
+            && ![llength [lmap pattern $dont_use_cells {expr {[string match $pattern $name] ? 1 : [continue]}}]]
+            && [lsearch -exact -index 0 $sizes $name] < 0} {
+          lappend sizes [list $name [get_property $cell area]]
+        }
+      }
+      foreach size [lsort -real -index 1 $sizes] {
+        replace_cell $inst [lindex [get_lib_cells */[lindex $size 0]] 0]
+        incr sized
+        if {[get_property [get_pins $load_name] slew_max] <= $limit} {
+          break
+        }
+      }
+    }
+  }
+  utl::info FLW 88 "$sized sizing steps on the drivers of pins within $size_slew_margin_ps ps of the slew limit"
+  # Setup by sizing, threshold swap and pin swap alone, to a margin that leaves room for the partition's own
+  # port path, which the flat run times past the partition's pin (runs/clean_rebuild.rst, Flat timing)
+  repair_timing -setup -setup_margin $size_setup_margin_ps -skip_buffering -skip_gate_cloning -skip_buffer_removal \
+    -repair_tns 100 -max_utilization 85
+  # Hold with the kit's hold buffers before the endpoints that sizing made too fast
+  unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_SL}]
+  repair_timing -hold -hold_margin 5 -max_utilization 85
 } else {
   # Shift mode holds test_mode high, so every register is on scan_clk: hold alone
   unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R */HB*xp67_ASAP7_75t_SL}]
