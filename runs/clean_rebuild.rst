@@ -78,7 +78,7 @@ layout's SPEF and found the eighth top's sign-off misses::
    worst slack min 5.1
    [INFO FLW-0090] 87 cells new, resized or moved; 201 nets to route again
 
-Its detailed route converged: 641 violations at the end of the first pass
+Its detailed route converged: 2,470 violations at the end of the first pass
 (22 min, which re-checks the whole top), then 274, 222, 1, 1 and 0, with no
 pin left without access. The layout's extraction after that route gave::
 

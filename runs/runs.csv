@@ -112,3 +112,8 @@ top_structure_9,hte_top,detailed route,,,,,0,,
 top_structure_9_eco,hte_top,functional ECO repair (estimated wires),0.0052,,0.0051,,,,
 top_structure_9_eco,hte_top,functional ECO detailed route (extracted),-0.0478,,0.0036,,0,,
 top_structure_9_eco,hte_top,sign-off (SIGNOFF OPEN: slack electrical),-0.0478,-0.0872,0.0036,,0,5519.9,
+top_structure_10,hte_channel,sign-off again (SIGNOFF PASS; ECO stage ran again and wrote an identical database),0.016178,,0.005859,,0,8230.8,
+top_structure_10,hte_top,first ECO round again (the ninth top's lines),-0.0478,,0.0036,,0,,
+top_structure_10,hte_top,size ECO repair (extracted wires),0.0252,,0.0058,,,,
+top_structure_10,hte_top,size ECO detailed route (extracted),0.0147,,0.0059,,0,,
+top_structure_10,hte_top,sign-off (SIGNOFF FAIL: pending slack row to remove; electrical open),0.014748,0,0.005901,,0,5523.4,
