@@ -193,3 +193,39 @@ repeater, which this round does not add by design. What the next round needs:
 a repeater on a net that no size clears, and a margin that covers the length
 that routing again adds (14% on ``net20764``), or keeping the wire of a net
 whose driver changes only in size.
+
+The flat miss and the worst slew pin are one net: the hierarchical path into
+``u_channel3/trn_pattern[258]`` (tenth top's database with its extraction,
+SS, +15.0 ps) runs through ``wire20765`` (BUFx3 driving 34.2 fF) into
+``place10736``, whose 0.352 ns input slew gives it 177.9 ps of delay; the
+partition's view times its pin at ideal input slew, while the flat run carries
+that slew on into the partition (-10.7 ps at the queue's register).
+
+Experiment: a third round that also adds repeaters
+--------------------------------------------------
+
+On a copy of the flow (not kept), the size round ran a third time on the
+tenth top's database and its extraction, with a 40 ps slew margin and
+``repair_design`` after the sizing loop, so that a net that no size clears
+gets a repeater::
+
+   [INFO FLW-0088] 191 sizing steps on the drivers of pins within 40 ps of the slew limit
+   [INFO RSZ-0034] Found 22 slew violations.
+   [INFO RSZ-0038] Inserted 12 buffers in 22 nets.
+   [INFO RSZ-0094] Found 9 endpoints with setup violations.
+   [INFO RSZ-0051] Resized 6 instances: 0 up, 0 up match, 0 down, 6 VT
+   [INFO FLW-0090] 111 cells new, resized or moved; 228 nets to route again
+   detailed route: 3,417, 107, 90, 1, 1, 0 violations
+   after the ECO's route
+   worst slack max 1.2
+   worst slack min 6.5
+
+The slew check on its extraction (``report_check_types -max_slew``, SS)
+found 39 pins over 0.32 ns. The worst, ``wire20801/A`` at 0.394 ns, is now
+driven by a BUFx2 that ``repair_design`` added behind ch3's ``reg_rdata[107]``
+pin; 35 others, up to 0.391 ns, are gate inputs on ``net12876`` (66 pins),
+whose driver the slew loop took from BUFx10 to BUFx16f and whose wires were
+then laid again. Repeaters placed against estimated wires fail on this top as
+they did in the first round, and a net of many pins laid again can come out
+worse than before its driver grew, so the third round did not go into the
+flow.
