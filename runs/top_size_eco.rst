@@ -229,3 +229,13 @@ then laid again. Repeaters placed against estimated wires fail on this top as
 they did in the first round, and a net of many pins laid again can come out
 worse than before its driver grew, so the third round did not go into the
 flow.
+
+A second experiment, also on a copy (not kept): the size round as committed,
+with a 40 ps slew margin, run a third time on the tenth top. It sized 191
+steps, resized 6 cells, routed 204 nets again (2,596, 94, 84, 1, 1, 0
+violations) and kept +18.5 ps of setup and +5.7 ps of hold, but its
+extraction still had 4 pins over 0.32 ns at SS: ``place15340/A`` 0.337 ns,
+``place12720/A`` 0.328 ns, ``wire20053/A`` 0.326 ns and ``wire20222/A`` 0.325
+ns. The three pins of the tenth top other than ``wire20222/A`` cleared and
+three others rose past the limit, so another round of sizing alone moves the
+misses and does not remove them.
