@@ -25,16 +25,18 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 set_load 4 [all_outputs]
 
 # rclk_a: PHY read data
+# The PHY launches read data from the rclk edge at the partition pin, so the window counts from the pin
+# and the capture flops see that edge one tree insertion later. Hold repair puts that delay on each input.
 set phy_read_min 45
 set phy_read_max 395
-set rclk_a_edge [at_mean_arrival rclk_a]
-set_input_delay {*}$rclk_a_edge -max $phy_read_max [get_ports {phy_rd_data_a* phy_rd_valid_a}]
-set_input_delay {*}$rclk_a_edge -min $phy_read_min [get_ports {phy_rd_data_a* phy_rd_valid_a}]
+set phy_read_a [get_ports {phy_rd_data_a* phy_rd_valid_a}]
+set_input_delay -clock rclk_a -max $phy_read_max $phy_read_a
+set_input_delay -clock rclk_a -min $phy_read_min $phy_read_a
 
 # rclk_b: PHY read data
-set rclk_b_edge [at_mean_arrival rclk_b]
-set_input_delay {*}$rclk_b_edge -max $phy_read_max [get_ports {phy_rd_data_b* phy_rd_valid_b}]
-set_input_delay {*}$rclk_b_edge -min $phy_read_min [get_ports {phy_rd_data_b* phy_rd_valid_b}]
+set phy_read_b [get_ports {phy_rd_data_b* phy_rd_valid_b}]
+set_input_delay -clock rclk_b -max $phy_read_max $phy_read_b
+set_input_delay -clock rclk_b -min $phy_read_min $phy_read_b
 
 # core_clk: PHY writes and controls
 set core_edge [at_mean_arrival core_clk]

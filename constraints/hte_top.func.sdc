@@ -35,12 +35,12 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R [all_inputs]
 set_load 4 [all_outputs]
 
 # rclk: PHY read data
+# The window counts from the rclk pin edge, as the PHY launches it.
 foreach channel $channels {
     foreach group $groups {
-        set rclk_edge [at_mean_arrival ch${channel}_rclk_${group}]
         set read_inputs [get_ports "ch${channel}_phy_rd_data_${group}* ch${channel}_phy_rd_valid_${group}"]
-        set_input_delay {*}$rclk_edge -max 380 $read_inputs
-        set_input_delay {*}$rclk_edge -min 60 $read_inputs
+        set_input_delay -clock ch${channel}_rclk_${group} -max 380 $read_inputs
+        set_input_delay -clock ch${channel}_rclk_${group} -min 60 $read_inputs
     }
 }
 
@@ -68,7 +68,7 @@ set_output_delay {*}$ring_edge -max 2000 $ring_outputs
 set_output_delay {*}$ring_edge -min 0 $ring_outputs
 
 # Ring node
-# Bound ring_clk to core_clk at 700 ps and drop hold: the request meets a two-stage synchronizer in
+# Bound ring_clk to core_clk at 700 ps and drop hold: the request meets a three-stage synchronizer in
 # core_clk, and the address and write data that it qualifies are held while it is up.
 set_max_delay 700 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]

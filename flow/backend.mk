@@ -15,8 +15,6 @@ SYNTH ?= $(dir $(PLACED))1_2_yosys.v
 OUT ?= build/backend/$(LEVEL)
 SDC = constraints/$(LEVEL).func.sdc
 SHIFT_SDC = constraints/$(LEVEL).shift.sdc
-# The partition's read inputs are also repaired against the rclk pin edge (flow only)
-CAPTURE_SDC = $(if $(filter hte_channel,$(LEVEL)),constraints/hte_channel.capture.sdc)
 # The routed partition's views, which the top's back end reads
 CHANNEL_VIEWS ?= build/backend/hte_channel
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
@@ -33,14 +31,14 @@ export NUM_CORES
 LEVEL_VIEWS = $(if $(filter hte_top,$(LEVEL)),$(foreach view,hte_channel.lef hte_channel_SS.lib hte_channel_TT.lib hte_channel_FF.lib,$(CHANNEL_VIEWS)/$(view)))
 LEVEL_INPUTS = flow/scripts/load_corners.tcl flow/scripts/checks.tcl flow/scripts/scan_controls.tcl flow/scripts/sram_clocks.tcl \
 	flow/scripts/clock_structure.tcl \
-	flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/backend.tcl $(SDC) $(CAPTURE_SDC) $(LEVEL_VIEWS)
+	flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/backend.tcl $(SDC) $(LEVEL_VIEWS)
 
-.PHONY: start cts global-route route eco-func eco-size eco finish gds views capture-check signoff
+.PHONY: start cts global-route route eco-func eco-size eco finish gds views signoff
 
 # $(call openroad_stage,OUTPUT,SCRIPT,INPUTS[,SETTINGS[,THREADS]])
 openroad_stage = $(STAGE) --out $(OUT)/$(1) \
 	$(addprefix --in ,$(2) $(3) $(LEVEL_INPUTS)) $(addprefix --set ,$(4)) \
-	--set FLOW_LEVEL=$(LEVEL) --set RESULTS_DIR=$(OUT) --set SDC_FILE=$(SDC) --set CAPTURE_SDC=$(CAPTURE_SDC) \
+	--set FLOW_LEVEL=$(LEVEL) --set RESULTS_DIR=$(OUT) --set SDC_FILE=$(SDC) \
 	$(if $(LEVEL_VIEWS),--set CHANNEL_VIEWS=$(CHANNEL_VIEWS)) \
 	--env FLOW_HOME=$(FLOW_HOME) --env NUM_CORES=$(or $(5),$(NUM_CORES)) \
 	--log $(OUT)/logs/$(basename $(1)).log -- $(OPENROAD) -no_splash -exit $(2)
@@ -145,11 +143,6 @@ views:
 	$(call view_stage,$(LEVEL).lef,lef)
 	$(call view_stage,$(LEVEL).v,verilog)
 	$(foreach corner,$(VIEW_CORNERS),$(call view_stage,$(LEVEL)_$(corner).lib,lib,$(corner)) && ) true
-
-# PHY read capture in both views, on the latest database here
-capture-check:
-	RCLK_CAPTURE_DB=$(firstword $(wildcard $(OUT)/6_final.odb $(OUT)/5_2_route.odb $(OUT)/4_cts.odb) $(OUT)/3_place.odb) \
-	  FLOW_HOME=$(FLOW_HOME) $(OPENROAD) -no_init -exit scripts/check_rclk_capture.tcl
 
 signoff:
 	signoff run signoff/$(LEVEL).toml --record -j $(NUM_CORES) -D results=$(OUT) $(if $(LEVEL_VIEWS),-D channel_views=$(CHANNEL_VIEWS)) --out $(SIGNOFF_OUT)

@@ -504,6 +504,7 @@ module hte_channel #(
   logic compare_enable;
   logic compare_shift;
   logic level_start;
+  logic level_abort;
   logic level_run;
 
   hte_channel_training u_training (
@@ -541,6 +542,7 @@ module hte_channel #(
     .phy_dly_tap_a   (phy_dly_tap_a),
     .phy_dly_tap_b   (phy_dly_tap_b),
     .level_start     (level_start),
+    .level_abort     (level_abort),
     .level_run       (level_run),
     .level_running_a (level_running_a),
     .level_running_b (level_running_b),
@@ -581,6 +583,7 @@ module hte_channel #(
     .clk         (training_clock),
     .rst_n       (core_reset_n),
     .start       (level_start),
+    .abort       (level_abort),
     .run         (level_run),
     .word_valid  (buffer_valid_a),
     .first_bits  (first_bits_a),
@@ -596,6 +599,7 @@ module hte_channel #(
     .clk         (training_clock),
     .rst_n       (core_reset_n),
     .start       (level_start),
+    .abort       (level_abort),
     .run         (level_run),
     .word_valid  (buffer_valid_b),
     .first_bits  (first_bits_b),

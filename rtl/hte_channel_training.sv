@@ -53,6 +53,7 @@ module hte_channel_training (
 
   // Write leveling
   output logic       level_start,
+  output logic       level_abort,
   output logic       level_run,
   input  logic       level_running_a,
   input  logic       level_running_b,
@@ -160,6 +161,10 @@ module hte_channel_training (
   // Write leveling runs from the first cycle the channel is handed over
   assign level_start = mc_trn_busy && !busy_end && phase == PHASE_LEVEL && ack_seen && !level_started;
   assign level_run = mc_trn_busy;
+
+  // A leveling phase that ends before its search starts still reports, with DONE and ERROR
+  assign level_abort = (take && fail && trn_phase == PHASE_LEVEL)
+                    || (busy_end && phase == PHASE_LEVEL && !level_started);
 
   always_ff @(posedge clk) begin
     if (take) begin

@@ -8,6 +8,7 @@ module hte_write_level (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
+  input  logic        abort,
   input  logic        run,
   input  logic        word_valid,
   input  logic [31:0] first_bits,
@@ -94,6 +95,11 @@ module hte_write_level (
         steps <= 7'd0;
         done <= 1'b0;
         error <= 1'b0;
+        offset <= 8'd0;
+      end else if (abort) begin
+        state <= IDLE;
+        done <= 1'b1;
+        error <= 1'b1;
         offset <= 8'd0;
       end else if (state != IDLE && !run) begin
         state <= IDLE;

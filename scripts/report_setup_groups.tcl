@@ -1,5 +1,5 @@
 # Setup misses of a globally routed level grouped by endpoint and by startpoint, bit indices folded
-#   FLOW_LEVEL=hte_top RESULTS_DIR=build/backend/hte_top SDC_FILE=constraints/hte_top.func.sdc CAPTURE_SDC= \
+#   FLOW_LEVEL=hte_top RESULTS_DIR=build/backend/hte_top SDC_FILE=constraints/hte_top.func.sdc \
 #   CHANNEL_VIEWS=build/backend/hte_channel FLOW_HOME=/opt/orfs/flow REPORT_DB=build/backend/hte_top/5_1_grt.odb \
 #     openroad -no_splash -exit scripts/report_setup_groups.tcl
 # Parasitics come from a new global route of the database (the stage's own route is not kept in it), at SS.

@@ -36,3 +36,10 @@ top_supply_layer = "M6"
 figure = "die_area_um2"
 min = 12800
 max = 14800
+
+# PHY read inputs: valid 60 to 380 ps after the rclk edge, on a divided clock, so timed from its pin
+[[timing.port]]
+name = ["phy_rd_data_*", "phy_rd_valid_*"]
+modes = ["func"]
+input_ns = [0.06, 0.38]
+against = "pin"

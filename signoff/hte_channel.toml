@@ -23,6 +23,7 @@ sdc = ["constraints/hte_channel.shift.sdc"]
 name = ["phy_rd_data_*", "phy_rd_valid_*"]
 modes = ["func"]
 input_ns = [0.045, 0.395]
+against = "pin"
 
 [[timing.port]]
 name = ["phy_wr_data_*", "phy_wr_valid_*", "phy_dly_tap_*", "phy_wl_step_*", "phy_wl_up_*"]
@@ -68,7 +69,7 @@ reason = "entries are read through read_select, which follows the synchronized w
 scheme = "reset"
 from = ["core_rst_n", "rclk_a_rst_n", "rclk_b_rst_n"]
 modes = ["func"]
-reason = "asynchronous resets, released through hte_reset_sync in each domain and, for the group resets, an hte_sync into core_clk"
+reason = "asynchronous resets, released through hte_reset_sync in each domain, and the group resets through a further hte_reset_sync in core_clk"
 
 [[crossing]]
 scheme = "static"

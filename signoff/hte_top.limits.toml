@@ -30,6 +30,13 @@ modes = ["shift"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.025]
 
+# PHY read data and valid on their rclk, a divided clock, so timed from its pin
+[[timing.port]]
+name = "ch*_phy_rd_*"
+modes = ["func"]
+input_ns = [0.06, 0.38]
+against = "pin"
+
 # PHY edge: read data and valid on their rclk, writes and controls on core_clk
 [[timing.port]]
 name = "ch*_phy_*"

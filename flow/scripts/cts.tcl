@@ -98,13 +98,9 @@ proc report_trees {} {
 report_trees
 
 # Constraints with the tree built
-# Port budgets now count from the mean arrival at the registers, and the read inputs are also
-# timed from the rclk pin edge for repair.
+# Port budgets now count from the mean arrival at the registers, and the PHY read inputs from the rclk pin.
 set ::clock_tree_built 1
 read_sdc_checked $::env(SDC_FILE)
-if {$::env(CAPTURE_SDC) ne ""} {
-  read_sdc_checked $::env(CAPTURE_SDC)
-}
 free_scan_controls
 estimate_parasitics -placement
 

@@ -11,9 +11,6 @@ set_thread_count $::env(NUM_CORES)
 set ::clock_tree_built 1
 source flow/scripts/checks.tcl
 read_sdc_checked $::env(SDC_FILE)
-if {$::env(CAPTURE_SDC) ne ""} {
-  read_sdc_checked $::env(CAPTURE_SDC)
-}
 source flow/scripts/scan_controls.tcl
 free_scan_controls
 source $platform/setRC.tcl
