@@ -121,7 +121,8 @@ Clocks
      - 0.833 ns
      - south edge, middle of the group's lanes
      - PHY, divided from the read strobe, same frequency as ``core_clk`` with
-       a phase that drifts against it and against the other rclks
+       a phase that drifts against it and against the other rclks (limits
+       below and under PHY)
    * - ``ring_clk``
      - 4.0 ns
      - north edge, middle
@@ -137,7 +138,8 @@ mux. The targets across both levels are 100 ps of skew and 600 ps of insertion
 from the pin. The last routed top measured 161.2 ps and 681.9 ps at SS, both
 over their targets (``runs/top_grt_balance.rst``), and the tree is being
 designed again with the new floorplan. All port budgets below count from the
-mean arrival of the clock at the block's registers. The chip's tree must
+mean arrival of the clock at the block's registers, except the PHY read
+window, which counts from the rclk pin. The chip's tree must
 therefore clock the controller's and the PHY's ``core_clk`` registers at that
 mean arrival, which means that the block's pin sees each edge one block
 insertion earlier than they do.
@@ -147,9 +149,11 @@ of insertion from the partition pin). The top gives each rclk the same buffer
 as its read data, so that both see the same delay from the block pin. The chip
 routes each rclk together with its group's read data, because the read budget
 is a relation between the two at the block's pins. A group's phase may wander
-by up to one core cycle either way between idle words without loss. Beyond that
-the block flags an overrun or underrun and recentres (the interface
-specification, Read path).
+by up to one core cycle either way (half a cycle at ``DEPTH`` 4, where wander
+past it can return a wrong word before the overrun is seen) between idle words
+without loss. Wander that the buffer can no longer absorb is flagged as an
+overrun or underrun, and the block recentres (the interface specification,
+Read path).
 
 Resets
 ------
@@ -167,8 +171,9 @@ clocks start, and they may then be released in any order.
    * - ``core_rst_n``
      - all ``core_clk`` logic of the block
      - Held low for at least two ``ring_clk`` cycles, so that the ring node
-       sees it. ``mc_wr_ready`` and ``mc_rd_valid`` rise no earlier than the
-       third ``core_clk`` edge after release.
+       sees it. ``mc_wr_ready`` rises at the third or fourth ``core_clk``
+       edge after release, unless training owns the write path, and
+       ``mc_rd_valid`` no earlier than the third.
    * - ``ring_rst_n``
      - ring side of the ring node
      - Common to the whole ring. The ring master sends nothing in the first
@@ -177,16 +182,17 @@ clocks start, and they may then be released in any order.
      - write side of one strobe group
      - Asserted by the PHY while it relocks that group's strobe divider.
 
-During a relock ``chC_rclk_g`` may stop or glitch. The block clears the
-group's capture register and write pointer. On the core side both groups of
-that channel stop, the word already on ``mc_rd_data`` is the last one offered,
+During a relock ``chC_rclk_g`` may stop or glitch. The block clears the group's
+capture register and write pointer. On the core side both groups of that
+channel stop, the word already on ``mc_rd_data`` is the last one offered,
 ``STATUS.GRP_RESET_g`` is set, and a sweep or write leveling on the channel
-ends with an error. The write path and the other three channels carry on.
-After the release both readers start again a few core cycles after the rclk
-runs, and deskew resumes pairing once neither group has delivered a word for
-four cycles in a row. Reads outstanding at the relock, or issued before the
-readers restart, are lost. The controller reissues them, and a read stream
-without a gap is not delivered until it pauses.
+ends with an error. The write path and the other three channels carry on. With
+both rclks of the channel running, both readers start again at most 10 core
+cycles after the last group reset of the channel is released, and deskew
+resumes pairing once neither group has delivered a word for four cycles in a
+row. Reads outstanding at the relock, or issued before the readers restart, are
+lost. The controller reissues them, and a read stream without a gap is not
+delivered until it pauses.
 
 Port budgets
 ------------
@@ -250,13 +256,15 @@ top's budget plus what the top spends on its port buffer and wire.
 PHY
 ---
 
-The PHY delivers at most one word per ``rclk_g`` cycle on each group, and
-each read returns a word on both groups of the channel, because deskew pairs
-the *n*-th word of group a with the *n*-th of group b. The PHY must take each
-word that ``phy_wr_valid_g`` marks, because the write port has no ready. The
-block raises the valids of both groups together. The PHY applies a new
-``phy_dly_tap_g`` within 8 core cycles and moves the write strobe one step on
-each ``phy_wl_step_g`` pulse, in the direction of ``phy_wl_up_g``.
+The PHY delivers at most one word per ``rclk_g`` cycle on each group, and each
+read returns a word on both groups of the channel, because deskew pairs the
+*n*-th word of group a with the *n*-th of group b. The PHY captures the two
+halves of a beat less than two core cycles apart. A larger skew overflows the
+deskew queue, and words are lost. The PHY must take each word that
+``phy_wr_valid_g`` marks, because the write port has no ready. The block raises
+the valids of both groups together. The PHY applies a new ``phy_dly_tap_g``
+within 8 core cycles and moves the write strobe one step on each
+``phy_wl_step_g`` pulse, in the direction of ``phy_wl_up_g``.
 
 Memory controller
 -----------------

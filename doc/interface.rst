@@ -47,8 +47,8 @@ Clocks and resets
      - all registers while ``test_mode`` is high
 
 ``rclk_a`` and ``rclk_b`` have the frequency of ``core_clk`` and a phase that
-drifts slowly against it and against each other. ``ring_clk`` is asynchronous
-to all other clocks.
+drifts slowly against it and against each other, within the limits given in
+Read path. ``ring_clk`` is asynchronous to all other clocks.
 
 Each reset is asserted asynchronously and released through a two-stage
 synchronizer in each clock domain that uses it.
@@ -89,9 +89,11 @@ side of the ring node sees a core reset that lasts at least two ``ring_clk``
 cycles. A shorter one can pass unseen (Requests that meet).
 
 No port accepts or offers a transfer while the logic behind it is in reset.
-``mc_wr_ready`` and ``mc_rd_valid`` rise no earlier than the third
-``core_clk`` edge after ``core_rst_n`` rises. A write offered in the first
-cycle after release is not accepted, because ``mc_wr_ready`` is still low.
+``mc_rd_valid`` rises no earlier than the third ``core_clk`` edge after
+``core_rst_n`` rises. ``mc_wr_ready`` rises at the third or fourth
+``core_clk`` edge after ``core_rst_n`` rises, unless training owns the write
+path. A write offered in the first cycle after release is therefore not
+accepted.
 
 Partition ports
 ---------------
@@ -260,11 +262,13 @@ Inner short edge
      - 1
      - the requested phase has finished its work, which is *N* words
        accepted in the write phase and both groups finished in write
-       leveling. Not used in the read phase.
+       leveling. Not used in the read phase. Held until ``trn_phase``
+       returns to 0.
    * - ``trn_error``
      - out
      - 1
-     - a group reset ended the phase. Held until ``trn_phase`` returns to 0.
+     - a group reset, or a realignment in the read phase, ended the phase.
+       Held until ``trn_phase`` returns to 0.
    * - ``trn_pattern``
      - in
      - 304
@@ -291,7 +295,8 @@ Inner short edge
      - 1
      - one-cycle pulse that clears the counters and starts a compare of the
        next ``trn_cmp_pairs`` valid pairs, counted from the second edge after
-       the pulse (the partition registers it at the pin)
+       the pulse (the partition registers it at the pin). A pulse during the
+       count beats takes effect after the last beat.
    * - ``trn_cnt_valid``
      - out
      - 1
@@ -356,33 +361,38 @@ Read path
 ---------
 
 Each group writes one entry of 304 data bits and the valid bit into its elastic
-buffer in each ``rclk_g`` cycle. The read side runs in ``core_clk``. Once both
-groups' write pointers have been seen, both readers start in the same core
-cycle at a distance that puts the true residency of an entry at two to three
-cycles. Each reader then reads one entry per cycle. When phase wander moves the
-residency out of that band, the reader slips one entry (skips or repeats) at
-the next entry whose valid bit is 0, to avoid cutting a burst. Wander of up to
-one core cycle either way between idle entries is absorbed without loss. Beyond
-that the reader sets ``STATUS.OVERRUN_g`` (the writer has come too close from
-behind) or ``STATUS.UNDERRUN_g`` (the reader has caught up with the writer),
-and recentres at the next invalid entry. Words in between can be lost or
-repeated.
+buffer in each ``rclk_g`` cycle. The buffer holds ``DEPTH`` entries, a
+partition parameter of 4 or 6 that is 6 in the block. The read side runs in
+``core_clk``. Once both groups' write pointers have been seen, both readers
+start in the same core cycle at a distance that puts the true residency of an
+entry at two to three cycles. Each reader then reads one entry per cycle. When
+phase wander moves the residency out of that band, the reader slips one entry
+(skips or repeats) at the next entry whose valid bit is 0, to avoid cutting a
+burst. Wander of up to one core cycle either way (half a cycle at ``DEPTH`` 4,
+where wander past it can return a wrong word before the overrun is seen)
+between idle entries is absorbed without loss. Once the residency leaves about
+1.15 to 4.15 cycles, which takes between one and two cycles of wander, the
+reader sets ``STATUS.OVERRUN_g`` (the writer has come too close from behind) or
+``STATUS.UNDERRUN_g`` (the reader has caught up with the writer), and recentres
+at the next invalid entry. Words in between can be lost or repeated.
 
 Deskew pairs the *n*-th valid word of group a with the *n*-th valid word of
 group b. The group that arrives first waits in a queue of two words. A pair
-leaves when both halves are present. After a restart of the readers, an
-overrun or underrun, or a queue overflow, deskew drops all words and clears
-both queues until both groups have shown an invalid entry in the same cycle
-for four consecutive cycles, and then resumes pairing. The count starts in the
-cycle after the event and starts again at any valid entry. A queue overflows
-when a word of one group arrives while two words of that group already wait
-and the other group offers none in that cycle. ``STATUS.REALIGN`` is set when
-deskew enters realignment for any reason but the first start of the readers
-after ``core_rst_n``. Both halves of each pair therefore come from the same
-beat once a realignment has completed. A realignment during the read phase of
-a sweep ends the sweep with an error, because the engine steps only on pairs.
-Note that a single word lost without any buffer event keeps the pairs one beat
-apart until a queue overflows or an overrun or underrun is seen.
+leaves when both halves are present. The PHY captures the two halves of a beat
+less than two core cycles apart. A larger skew overflows the deskew queue, and
+words are lost. After a restart of the readers, an overrun or underrun, or a
+queue overflow, deskew drops all words and clears both queues until both groups
+have shown an invalid entry in the same cycle for four consecutive cycles, and
+then resumes pairing. The count starts in the cycle after the event and starts
+again at any valid entry. A queue overflows when a word of one group arrives
+while two words of that group already wait and the other group offers none in
+that cycle. ``STATUS.REALIGN`` is set when deskew enters realignment for any
+reason but the first start of the readers after ``core_rst_n``. Both halves of
+each pair therefore come from the same beat once a realignment has completed. A
+realignment during the read phase of a sweep ends the sweep with an error,
+because the engine steps only on pairs. Note that a single word lost without
+any buffer event keeps the pairs one beat apart until a queue overflows or an
+overrun or underrun is seen.
 
 Read lane repair maps the 38 physical lanes of each group onto its 36 logical
 lanes. Logical lane *i* is the *i*-th physical lane, counting from 0, that is
@@ -527,14 +537,17 @@ data. The samples come back for reads that the controller keeps issuing while
    at which the sample is 1 after a 0.
 #. After each ``phy_wl_step_g`` pulse, wait 16 cycles and drop the words that
    arrived in that time before sampling again.
-#. Give up with ``WL_STATUS_g.ERROR`` after 64 steps without finding the edge.
+#. Give up with ``WL_STATUS_g.ERROR`` when the sample after the 64th step
+   still has not found the edge.
 
-``WL_STATUS_g.OFFSET`` gives the final position as the signed number of steps
-from the position at the start. ``WL_STATUS_g.DONE`` is set when the group
-finds its edge or gives up, and ``WL_STATUS_g.ERROR`` with it when it gave up
-or a group reset ended the phase. ``trn_done`` rises when both groups have
+``WL_STATUS_g.OFFSET`` gives the position as the signed number of steps from
+the position at the start. ``WL_STATUS_g.DONE`` is set when the group finds
+its edge or gives up, and ``WL_STATUS_g.ERROR`` with it when it gave up, or
+when a group reset ended the phase before it found its edge. A group that had
+found its edge keeps its result. ``trn_done`` rises when both groups have
 finished or failed. A group that gives up does not set
-``SWEEP_STATUS.ERROR_C``, which only a group reset sets.
+``SWEEP_STATUS.ERROR_C``, which is set only when a group reset, or a
+realignment in the read phase, ended the phase.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -797,9 +810,10 @@ A sweep takes its settings from ``SWEEP_CFG`` and ``SWEEP_TAPS`` when its
 ``SWEEP_START`` write is accepted (Requests that meet). A length *N* of 0 or
 above 64 runs as 64, and pairs per tap of 0 or above 256 run as 256. ``BUSY_C``
 is set from the accepted start of a channel's sweep or write leveling until its
-work has ended and, unless a group reset ended it, the controller has let go of
-the channel. The channel then sets its ``DONE_C`` bit, one cycle after
-``BUSY_C`` clears, and also its ``ERROR_C`` bit when a group reset ended it.
+work has ended and the controller has let go of the channel, or until a group
+reset, or a realignment in the read phase, has ended it with an error. The
+channel then sets its ``DONE_C`` bit, one cycle after ``BUSY_C`` clears, and
+after such an error also its ``ERROR_C`` bit.
 Engine busy bit *e* is set while engine *e* serves a sweep. In all registers,
 bits that the tables do not name read 0 and are ignored on write.
 
@@ -842,13 +856,13 @@ Partition registers
      - ``WL_STATUS_A``, ``WL_STATUS_B``
      - RO
      - [0] DONE, [1] ERROR, [15:8] OFFSET (signed), all 0. Cleared when
-       write leveling starts.
+       write leveling starts. OFFSET follows the position during the search.
 
 Other addresses read 0, and writes to them are ignored inside the partition.
 The top answers them with status ERROR. A ``REPAIR_g`` write applies to both
-paths within a few cycles, and a word on its way through at that moment may
-be steered by either map. ``REPAIR_g`` is therefore changed only while the
-channel carries no traffic.
+paths before its ring response is sent, and a word on its way through
+meanwhile may be steered by either map. ``REPAIR_g`` is therefore changed only
+while the channel carries no traffic.
 
 Sweep time
 ----------
