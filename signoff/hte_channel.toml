@@ -23,7 +23,6 @@ sdc = ["constraints/hte_channel.shift.sdc"]
 name = ["phy_rd_data_*", "phy_rd_valid_*"]
 modes = ["func"]
 input_ns = [0.045, 0.395]
-against = "pin"
 
 [[timing.port]]
 name = ["phy_wr_data_*", "phy_wr_valid_*", "phy_dly_tap_*", "phy_wl_step_*", "phy_wl_up_*"]
