@@ -102,7 +102,7 @@ reason = "scan flops and chains are put in after synthesis, and test_mode bypass
 [[extra_bench]]
 top = "hte_channel_tb"
 files = ["tb/hte_tb_pkg.sv", "tb/hte_channel_tb.sv"]
-plusargs = ["+test=counts", "+test=abandoned", "+test=queue", "+test=handshake"]
+plusargs = ["+test=counts", "+test=abandoned", "+test=queue", "+test=handshake", "+test=level_abort"]
 
 # Power: fed over the M6 supply pins that the top's grid lands on
 [power]

@@ -5,6 +5,7 @@ module hte_channel_tb;
   localparam longint ORIGIN_PS = 2000;
   localparam logic [1:0] PHASE_WRITE = 2'd1;
   localparam logic [1:0] PHASE_READ = 2'd2;
+  localparam logic [1:0] PHASE_LEVEL = 2'd3;
 
   // Clocks and resets
   real         period_ns = 0.833;
@@ -1103,6 +1104,202 @@ module hte_channel_tb;
     read_burst(12);
   endtask
 
+  // Write-leveling feedback. Bit 0 of every DQ lane carries the strobe sample, which is 1 from step
+  // level_edge up, and the position counts from the start of each leveling.
+  int          level_edge [2];
+  int          level_position [2];
+  lane_word_t  level_noise [2];
+
+  function automatic lane_word_t level_word(int g);
+    lane_word_t word;
+    word = level_noise[g];
+    for (int lane = 0; lane < DQ_LANES; lane++)
+      word[8*lane] = level_position[g] >= level_edge[g];
+    return word;
+  endfunction
+
+  always @(posedge core_clk)
+    for (int g = 0; g < 2; g++)
+      if (phy_wl_step[g]) begin
+        level_position[g] += phy_wl_up[g] ? 1 : -1;
+        stream_word[g] = level_word(g);
+      end
+
+  task automatic reg_store(input int address, input logic [31:0] data);
+    mid_core();
+    reg_req = 1'b1;
+    reg_write = 1'b1;
+    reg_addr = 6'(address);
+    reg_wdata = data;
+    for (int waited = 1; waited <= 5; waited++) begin
+      wait_core(1);
+      reg_req = 1'b0;
+      reg_write = 1'b0;
+      if (reg_ack)
+        return;
+    end
+    fail($sformatf("no reg_ack within 4 cycles of a write of %02h", address));
+  endtask
+
+  task automatic check_register(input int address, input logic [31:0] value, input logic [31:0] mask,
+                                input string name, input string when);
+    logic [31:0] data;
+    reg_read(address, data);
+    if ((data & mask) != (value & mask))
+      fail($sformatf("%s %04h %s, expected %04h under mask %04h", name, data, when, value, mask));
+  endtask
+
+  task automatic check_level_status(input logic [15:0] value_a, input logic [15:0] value_b, input string when);
+    check_register(R_WL_STATUS_A, 32'(value_a), 32'hffff_ffff, "WL_STATUS_A", when);
+    check_register(R_WL_STATUS_A + 1, 32'(value_b), 32'hffff_ffff, "WL_STATUS_B", when);
+  endtask
+
+  // A whole leveling, which leaves DONE and the edge of each group as OFFSET
+  task automatic level_clean(input int edge_a, input int edge_b);
+    longint start;
+    level_edge = '{edge_a, edge_b};
+    for (int g = 0; g < 2; g++) begin
+      level_position[g] = 0;
+      for (int i = 0; i < 5; i++)
+        level_noise[g][64*i +: 64] = next_random(test_random);
+      stream_word[g] = level_word(g);
+    end
+
+    request_phase(PHASE_LEVEL, 1);
+    wait_core(3);
+    set_ack(1'b1);
+    stream_start();
+    start = core_cycle;
+    while (!trn_done && !trn_error && core_cycle - start < 2000)
+      wait_core(1);
+    if (!trn_done || trn_error)
+      fail($sformatf("write leveling to steps %0d and %0d: trn_done %b, trn_error %b", edge_a, edge_b, trn_done,
+                     trn_error));
+    mid_core();
+    trn_phase = 2'd0;
+    stream_stop();
+    wait_core(30);
+    if (mc_trn_busy)
+      fail("mc_trn_busy high after write leveling");
+    set_ack(1'b0);
+    wait_core(8);
+
+    for (int g = 0; g < 2; g++)
+      if (level_position[g] != level_edge[g])
+        fail($sformatf("group %s strobe left at step %0d, edge at %0d", pick(g, "b", "a"), level_position[g],
+                       level_edge[g]));
+    check_level_status({8'(edge_a), 8'h01}, {8'(edge_b), 8'h01}, "after a whole write leveling");
+  endtask
+
+  // Wait for the phase to end with trn_error, which then holds until trn_phase returns to 0
+  task automatic level_error_end(input string when);
+    longint start;
+    start = core_cycle;
+    while ((!trn_error || mc_trn_busy) && core_cycle - start < 12)
+      wait_core(1);
+    if (!trn_error || mc_trn_busy)
+      fail($sformatf("write leveling %s: trn_error %b, mc_trn_busy %b 12 edges on", when, trn_error, mc_trn_busy));
+    wait_core(4);
+    if (!trn_error)
+      fail($sformatf("write leveling %s: trn_error fell with trn_phase still 3", when));
+    mid_core();
+    trn_phase = 2'd0;
+    wait_core(3);
+    if (trn_error)
+      fail($sformatf("write leveling %s: trn_error high after trn_phase returned to 0", when));
+  endtask
+
+  // The group's reset ended the phase: both groups DONE and ERROR with OFFSET 0, and TRN_ERROR set
+  task automatic level_check_ended(input int g, input string when);
+    mid_core();
+    rclk_rst_n[g] = 1'b1;
+    wait_core(40);
+    while (beat_run != 0)
+      wait_core(1);
+    check_level_status(16'h0003, 16'h0003, when);
+    check_register(R_STATUS, 32'(1 << STATUS_TRN_ERROR | 1 << (STATUS_GRP_RESET_A + g)),
+                   32'(1 << STATUS_TRN_ERROR | 1 << (STATUS_GRP_RESET_A + g)), "STATUS", when);
+    reg_store(R_STATUS, 32'h1ff);
+  endtask
+
+  // Request taken while the group is in reset, so the controller is never asked for the channel
+  task automatic level_refused(input int g);
+    string when;
+    when = $sformatf("asked for with group %s in reset", pick(g, "b", "a"));
+    mid_core();
+    rclk_rst_n[g] = 1'b0;
+    wait_core(8);
+    check_live(5'(1 << g), 5'h03, "with the group held in reset");
+    mid_core();
+    trn_phase = PHASE_LEVEL;
+    for (int i = 0; i < 12; i++) begin
+      wait_core(1);
+      if (mc_trn_busy) begin
+        fail($sformatf("write leveling %s: mc_trn_busy high", when));
+        break;
+      end
+    end
+    level_error_end(when);
+    level_check_ended(g, when);
+  endtask
+
+  // Group reset once mc_trn_busy is high and before the acknowledge is seen. With ack_after at 0 or
+  // more, the controller raises mc_trn_ack that many edges after the reset if busy is still high,
+  // which the partition can see before the reset has passed its synchronizer.
+  task automatic level_reset_early(input int g, input int ack_after);
+    string when;
+    when = $sformatf("with group %s reset before the acknowledge%s", pick(g, "b", "a"),
+                     ack_after < 0 ? "" : $sformatf(" (acknowledge %0d edges after it)", ack_after));
+    request_phase(PHASE_LEVEL, 1);
+    mid_core();
+    rclk_rst_n[g] = 1'b0;
+    if (ack_after >= 0) begin
+      wait_core(ack_after);
+      mid_core();
+      if (mc_trn_busy)
+        mc_trn_ack = 1'b1;
+    end
+    level_error_end(when);
+    set_ack(1'b0);
+    wait_core(4);
+    level_check_ended(g, when);
+  endtask
+
+  // Write leveling that ends before its search starts still reports DONE and ERROR in both groups.
+  // A whole leveling before each case leaves a result that would show if it were kept.
+  task automatic test_level_abort();
+    watchdog_ns = 16000.0;
+
+    level_clean(-6, 3);
+    level_refused(0);
+    level_clean(5, -4);
+    level_refused(1);
+
+    level_clean(-6, 3);
+    level_reset_early(1, -1);
+    level_clean(5, -4);
+    level_reset_early(0, -1);
+    level_clean(-6, 3);
+    level_reset_early(0, 0);
+    level_clean(5, -4);
+    level_reset_early(1, 2);
+
+    // A core reset before the acknowledge returns WL_STATUS to its reset value
+    level_clean(-6, 3);
+    request_phase(PHASE_LEVEL, 1);
+    mid_core();
+    core_rst_n = 1'b0;
+    trn_phase = 2'd0;
+    wait_core(4);
+    mid_core();
+    core_rst_n = 1'b1;
+    wait_core(40);
+    check_level_status(16'h0000, 16'h0000, "after a core reset in write leveling");
+
+    level_clean(2, 2);
+    read_burst(12);
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     start_up();
@@ -1111,6 +1308,7 @@ module hte_channel_tb;
       "abandoned": test_abandoned();
       "queue": test_queue();
       "handshake": test_handshake();
+      "level_abort": test_level_abort();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     wait_core(32);
