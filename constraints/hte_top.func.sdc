@@ -72,7 +72,7 @@ set_output_delay {*}$ring_edge -min 0 $ring_outputs
 # core_clk, and the address and write data that it qualifies are held while it is up.
 set_max_delay 700 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
-# Bound core_clk to ring_clk at 700 ps and drop hold: the acknowledge and the core reset state each meet
+# Bound core_clk to ring_clk at 700 ps and drop hold: the acknowledge and the core side's ready each meet
 # a two-stage synchronizer in ring_clk, and the read data and status are held while the acknowledge is up.
 set_max_delay 700 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]

@@ -735,7 +735,8 @@ Status BUSY means that nothing was changed and the request may be sent again.
 Status ERROR means an address outside the map, a write to a read-only
 register or an eye map, or a request while the core side is in reset as the
 ring side sees it, which lasts up to about three ``ring_clk`` cycles after
-``core_rst_n`` rises. Any address that the register map does not name is
+``core_rst_n`` rises, and up to about five when a request was up across the
+release, since the core side then waits for the ring side to drop it. Any address that the register map does not name is
 outside the map, among them top offsets ``0x07`` to ``0xff``, partition
 offsets ``0x03`` and ``0x0a`` to ``0xff``, ``0x0100`` to ``0x0fff``,
 ``0x1400`` to ``0x1fff``, ``0x2200`` to ``0x3fff``, and ``0x6000`` and

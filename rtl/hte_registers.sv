@@ -2,7 +2,9 @@
 // captured once its request is seen, decoded, carried out on the top
 // registers, a partition's register bus, the pattern stores or an eye map,
 // and answered with a status and read data that stay still while the
-// acknowledge is up.
+// acknowledge is up. After reset we report ready, and take requests, only
+// once the request has been seen low, and an access whose request falls
+// before it is answered is dropped without an acknowledge.
 
 module hte_registers (
   input  logic              clk,
@@ -16,6 +18,7 @@ module hte_registers (
   output logic              acknowledge,
   output logic [1:0]        acknowledge_status,
   output logic [31:0]       acknowledge_data,
+  output logic              ready,
 
   // Sequencer
   output logic              sweep_start,
@@ -73,6 +76,7 @@ module hte_registers (
   } access_state_t;
 
   logic             request_seen;
+  logic [1:0]       settle;
   access_state_t    state;
   access_state_t    next_state;
   logic             respond;
@@ -117,9 +121,24 @@ module hte_registers (
     .q     (request_seen)
   );
 
+  // Ready for the ring side. The synchronizer reads 0 for its three stages
+  // after reset, so we wait that long before trusting a low request. A
+  // request raised before the reset ended keeps ready low until the ring
+  // side drops it and answers ERROR.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      settle <= 2'd0;
+      ready <= 1'b0;
+    end else if (settle != 2'd3) begin
+      settle <= settle + 2'd1;
+    end else if (!request_seen) begin
+      ready <= 1'b1;
+    end
+  end
+
   // Captured access. The ring side holds these still while its request is up.
   always_ff @(posedge clk) begin
-    if (state == IDLE && request_seen) begin
+    if (state == IDLE && request_seen && ready) begin
       access_write <= request_write;
       access_address <= request_address[12:0];
       access_data <= request_data;
@@ -283,7 +302,7 @@ module hte_registers (
 
     case (state)
       IDLE: begin
-        if (request_seen) begin
+        if (request_seen && ready) begin
           next_state = EXECUTE;
         end
       end
@@ -343,7 +362,11 @@ module hte_registers (
       end
     endcase
 
-    if (respond) begin
+    // Only a ring reset drops the request before the acknowledge, and it
+    // loses the response, so the access ends here without one
+    if (!request_seen && (respond || wait_turn)) begin
+      next_state = IDLE;
+    end else if (respond) begin
       next_state = RESPOND;
     end
   end

@@ -2,7 +2,10 @@
 // output register, so forwarded beats leave exactly three cycles after they
 // enter. A request with hop count 0 is taken off the ring and handed to the
 // core side over a four-phase request/acknowledge handshake, and its response
-// goes out as a new packet once no forwarded beat is in flight.
+// goes out as a new packet once no forwarded beat is in flight. An access that
+// meets the core side not ready before its acknowledge is seen is answered
+// ERROR, and it is handed over only if the core side was seen ready
+// throughout from its header on.
 
 module hte_ring_node (
   input  logic        clk,
@@ -25,6 +28,7 @@ module hte_ring_node (
   input  logic        core_ready
 );
 
+  localparam logic [1:0] STATUS_OK = 2'd0;
   localparam logic [1:0] STATUS_BUSY = 2'd2;
   localparam logic [1:0] STATUS_ERROR = 2'd3;
 
@@ -159,7 +163,9 @@ module hte_ring_node (
 
       case (state)
         HELD: begin
-          if (!acknowledge_seen) begin
+          if (response_status == STATUS_ERROR || !core_ready_seen) begin
+            state <= RESPOND;
+          end else if (!acknowledge_seen) begin
             request <= 1'b1;
             state <= REQUESTED;
           end
@@ -203,14 +209,16 @@ module hte_ring_node (
       held_tag <= a_data[27:24];
     end
 
-    if (state == REQUESTED) begin
-      if (acknowledge_seen) begin
-        response_status <= acknowledge_status;
-        response_data <= acknowledge_data;
-      end else if (!core_ready_seen) begin
-        response_status <= STATUS_ERROR;
-        response_data <= 32'd0;
-      end
+    // Response. Before the request, the status also records whether the
+    // core side has been seen not ready since the header.
+    if (state == REQUESTED && acknowledge_seen) begin
+      response_status <= acknowledge_status;
+      response_data <= acknowledge_data;
+    end else if (state != RESPOND && !core_ready_seen) begin
+      response_status <= STATUS_ERROR;
+      response_data <= 32'd0;
+    end else if (state == IDLE) begin
+      response_status <= STATUS_OK;
     end
   end
 

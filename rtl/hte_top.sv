@@ -206,6 +206,7 @@ module hte_top (
   logic                ring_acknowledge;
   logic [1:0]          ring_acknowledge_status;
   logic [31:0]         ring_acknowledge_data;
+  logic                ring_core_ready;
 
   // Pattern stores
   logic [1:0]          ring_store_enable;
@@ -400,7 +401,7 @@ module hte_top (
     .acknowledge        (ring_acknowledge),
     .acknowledge_status (ring_acknowledge_status),
     .acknowledge_data   (ring_acknowledge_data),
-    .core_ready         (core_reset_n)
+    .core_ready         (ring_core_ready)
   );
 
   hte_registers u_registers (
@@ -413,6 +414,7 @@ module hte_top (
     .acknowledge        (ring_acknowledge),
     .acknowledge_status (ring_acknowledge_status),
     .acknowledge_data   (ring_acknowledge_data),
+    .ready              (ring_core_ready),
     .sweep_start        (sweep_start),
     .level_start        (level_start),
     .start_channels     (start_channels),
