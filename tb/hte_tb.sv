@@ -1495,6 +1495,139 @@ module hte_tb;
     wait_job(2, 1000);
   endtask
 
+  // A write to our node met by core_rst_n, which falls fall_ns after the ring_clk edge that puts the
+  // header on ring_in and is held for hold_ns. The node takes the header, address and data beats at
+  // the next three edges. A write whose data beat had not arrived when the reset fell cannot have
+  // been carried out before it, so it must be answered ERROR and leave the register at its reset
+  // value. Otherwise OK is allowed too, and the reset has cleared whatever the write did.
+  task automatic write_across_core_reset(input string name, input logic [31:0] address, input logic [31:0] data,
+                                         input logic [31:0] reset_value, input logic [31:0] mask, input real fall_ns,
+                                         input real hold_ns, input string where);
+    logic [3:0]  tag;
+    logic [31:0] value;
+    logic        error_only;
+    int          status_code;
+    string       what;
+    what = $sformatf("%s write of %08h met by core_rst_n low for %0.1f ns from %s", name, data, hold_ns, where);
+    error_only = fall_ns < 12.0;
+
+    @(posedge ring_clk);
+    #1.0;
+    tag = u_ring_master.spare_tag();
+    u_ring_master.send_request(1'b1, address, data, tag);
+    fork
+      begin
+        @(posedge ring_clk);
+        #(fall_ns);
+        core_rst_n = 1'b0;
+        #(hold_ns);
+        core_rst_n = 1'b1;
+      end
+      u_ring_master.wait_response(tag, value, status_code);
+    join
+    if (status_code != RING_ERROR && (error_only || status_code != RING_OK))
+      fail($sformatf("ring: %s: status %0d, expected ERROR%s", what, status_code, pick(error_only, "", " or OK")));
+    else if (!error_only)
+      note($sformatf("%s: status %0d", what, status_code));
+
+    // The ring side may answer ERROR for about three cycles after the release
+    repeat (6) @(posedge ring_clk);
+    ring_read(address, value);
+    if ((value & mask) != (reset_value & mask))
+      fail($sformatf("%s reads %08h after a %s, expected its reset value %08h", name, value & mask, what,
+                     reset_value & mask));
+    if (address == REG_SWEEP_START || address == REG_WL_START) begin
+      for (int c = 0; c < CHANNELS; c++)
+        if (mc_trn_busy[c])
+          fail($sformatf("channel %0d: mc_trn_busy high after a %s", c, what));
+    end
+
+    // Ordinary access afterwards
+    ring_write(REG_SCRATCH, data ^ 32'h5a5a_0000);
+    ring_check(REG_SCRATCH, data ^ 32'h5a5a_0000, '1, $sformatf("SCRATCH after a %s", what));
+  endtask
+
+  // core_rst_n against ring writes, from before the header to the wait for the response, held two
+  // to five ring_clk cycles
+  task automatic test_ring_core_reset();
+    watchdog_ns = 40000.0;
+
+    // Before the header
+    write_across_core_reset("SWEEP_CFG", REG_SWEEP_CFG, 32'h0487_b9ed, 32'h0100_1040, 32'h01ff_ff7f, 2.2, 18.8,
+                            "before its header");
+    write_across_core_reset("SCRATCH", REG_SCRATCH, 32'h0bad_0001, 32'h0, '1, 2.2, 8.5, "before its header");
+    write_across_core_reset("SCRATCH", REG_SCRATCH, 32'h0bad_0002, 32'h0, '1, 3.5, 8.1, "before its header");
+
+    // During the address and data beats
+    write_across_core_reset("SCRATCH", REG_SCRATCH, 32'h0bad_0003, 32'h0, '1, 6.2, 12.0, "before its address beat");
+    write_across_core_reset("SWEEP_TAPS", REG_SWEEP_TAPS, 32'h0000_2a15, 32'h0000_3f00, 32'h0000_3f3f, 10.2, 10.0,
+                            "before its data beat");
+
+    // While the response is awaited
+    write_across_core_reset("SCRATCH", REG_SCRATCH, 32'h0bad_0004, 32'h0, '1, 14.2, 8.5, "after its data beat");
+    write_across_core_reset("SCRATCH", REG_SCRATCH, 32'h0bad_0005, 32'h0, '1, 22.2, 18.8,
+                            "two cycles after its data beat");
+    write_across_core_reset("SWEEP_CFG", REG_SWEEP_CFG, 32'h0040_0820, 32'h0100_1040, 32'h01ff_ff7f, 30.2, 8.5,
+                            "four cycles after its data beat");
+
+    // Training starts, which must not begin after the reset
+    write_across_core_reset("SWEEP_START", REG_SWEEP_START, 32'h0000_0001, 32'h0, '1, 2.2, 18.8, "before its header");
+    ring_check(REG_SWEEP_STATUS, 32'h0, 32'h3fff, "SWEEP_STATUS after a SWEEP_START write met by a core reset");
+    write_across_core_reset("WL_START", REG_WL_START, 32'h0000_0002, 32'h0, '1, 2.2, 8.5, "before its header");
+    ring_check(REG_SWEEP_STATUS, 32'h0, 32'h3fff, "SWEEP_STATUS after a WL_START write met by a core reset");
+  endtask
+
+  // A pattern read that waits for an engine is lost to ring_rst_n, and the next request, a SCRATCH
+  // write, must be answered for itself
+  task automatic test_ring_reset_lost();
+    logic [255:0] entry;
+    logic [31:0]  value;
+    int           status_code;
+    watchdog_ns = 40000.0;
+
+    for (int s = 0; s < 8; s++)
+      entry[32*s +: 32] = 32'(next_random(test_random));
+    write_pattern_entry(2, entry);
+
+    // User-pattern sweeps hold both engines and stores
+    for (int c = 0; c < 2; c++)
+      for (int g = 0; g < 2; g++)
+        random_eyes(c, g, 0, 1, 2, 3);
+    configure_sweep(8, 16, 64, 0, 3);
+    start_sweep(4'h3, 1'b1);
+    ring_check(REG_SWEEP_STATUS, 32'h3000, 32'h3000, "engine busy bits before the pattern read");
+
+    u_ring_master.send_request(1'b0, pattern_address(2, 1), 32'h0, 4'd7);
+    repeat (40) @(posedge ring_clk);
+    if (u_ring_master.requests[7].answered)
+      fail("ring: the pattern read was answered before the ring reset, so it was not waiting for an engine");
+
+    // Two cycles of ring reset lose the read, and the write goes out in the fourth cycle after it
+    #1.6;
+    ring_rst_n = 1'b0;
+    @(posedge ring_clk);
+    mid_ring();
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
+    #1.0;
+    u_ring_master.send_request(1'b1, REG_SCRATCH, 32'h3c3c_0077, 4'd3);
+    u_ring_master.wait_response(4'd3, value, status_code);
+    if (!(status_code == RING_OK || status_code == RING_BUSY) || value != 32'h0)
+      fail($sformatf("ring: SCRATCH write after a ring reset answered with status %0d data %08h, expected OK or BUSY",
+                     status_code, value));
+
+    // The ring master fails any later answer with tag 7
+    expect_sweep_end(4'h3, 4'h0, 8000);
+    repeat (20) @(posedge ring_clk);
+    if (status_code == RING_OK)
+      ring_check(REG_SCRATCH, 32'h3c3c_0077, '1, "SCRATCH after its write was answered OK");
+    else if (status_code == RING_BUSY)
+      ring_check(REG_SCRATCH, 32'h0, '1, "SCRATCH after its write was answered BUSY");
+    ring_write(REG_SCRATCH, 32'h3c3c_0078);
+    ring_check(REG_SCRATCH, 32'h3c3c_0078, '1, "SCRATCH");
+    check_pattern_entry(2);
+  endtask
+
   // Every group of every channel drifts past the tolerance within gap-free bursts, once each way.
   // From anywhere in the start band a drift of 2.2 cycles leaves the band by more than the tolerance.
   // Both groups of a channel go the same way by different amounts at different rates, so that they
@@ -2313,6 +2446,8 @@ module hte_tb;
       "trn_abort": test_trn_abort();
       "trn_resets": test_trn_resets();
       "trn_handshake": test_trn_handshake();
+      "ring_core_reset": test_ring_core_reset();
+      "ring_reset_lost": test_ring_reset_lost();
       default: fail($sformatf("no test named %s", test_name));
     endcase
     wait_core(64);
