@@ -185,15 +185,11 @@ failed as described, and all are fixed.
        the pin edge, and a capture flop clocked 350 ps after that edge misses
        hold by about 290 ps while the mean-arrival view of sign-off passes.
      - serious
-     - A project script also times the inputs from the rclk port with the
-       propagated tree at SS and FF, and capture must pass in both views,
-       with a data delay that tracks the tree. For this the flow also repairs
-       the read inputs against a clock referenced to the pin (constraints
-       used by the flow only). On the routed partition both views pass at SS
-       and FF, with 18.0 ps of setup and 1.1 ps of hold left at worst
-       (``runs/channel_routed.rst``).
-     - ``scripts/check_rclk_capture.tcl`` (PHY inputs from the rclk pin with
-       the propagated tree, SS and FF)
+     - The inputs are timed from the rclk pin with the propagated tree at
+       both levels, in the functional constraints that every repair stage
+       and sign-off read, and hold repair puts a delay on each input that
+       tracks the tree (design plan, Capture timing).
+     - sign-off's ``slack`` check of both levels at SS, TT and FF (DR-26)
    * - R-3
      - The controller cannot tell when the training reads have finished,
        because ``mc_rd_valid`` is masked during training.
@@ -300,3 +296,55 @@ buffers, clock distribution and power grid) was reviewed in the same way.
        add only start-up cycles per phase.
      - ``sweep`` (``FIGURE sweep_cycles`` and ``FIGURE sweep_all_cycles``
        against the sign-off goals)
+
+Cases found in the laid-out design
+----------------------------------
+
+These cases were found in the design after its first layouts. Each was
+mended in the RTL or the constraints, and the levels were laid out again.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-23
+     - A ring write met by ``core_rst_n`` held two ring cycles or more was
+       answered ERROR and still carried out after the reset (a request raised
+       during the reset stayed up across the release), or was handed over and
+       answered OK when its beats arrived while the ring side saw the reset.
+     - serious
+     - The core side reports ready only once it has seen the request low
+       after its reset, and takes requests only while ready. The ring node
+       answers ERROR for any access that saw the core side not ready from
+       its header on, without raising the request.
+     - ``ring_core_reset`` (ten placements of the reset against a write,
+       among them ``SWEEP_START`` and ``WL_START``)
+   * - DR-24
+     - After a ring reset, a new request got the answer of an access that
+       the core side was still working on (a pattern-store read waiting for
+       an engine), and the new write was lost.
+     - serious
+     - The core side drops an access whose request falls before it is
+       answered, without raising the acknowledge.
+     - ``ring_reset_lost``
+   * - DR-25
+     - A write leveling that ended before its search started (taken during
+       a group reset, or a group reset before the acknowledge) left
+       ``WL_STATUS_g`` with the previous run's result.
+     - serious
+     - Such a phase aborts both groups' leveling, which clears the offset
+       and sets DONE and ERROR.
+     - partition testbench ``level_abort``
+   * - DR-26
+     - The PHY read inputs were signed off from the mean register clock,
+       and the functional ECO, which read only those constraints, could
+       remove the data delay that hold needs against the rclk pin.
+     - serious
+     - Both functional SDCs time the read inputs from the rclk pin, so the
+       ECO rounds and sign-off see the same hold as the tree stage.
+     - sign-off's ``slack`` check of both levels at SS, TT and FF

@@ -10,7 +10,9 @@ north strip.
 
 Both levels drive each input with a ``BUFx2_ASAP7_75t_R``, load each output
 with 4 fF and count budgets from the mean clock arrival at the registers. The
-driving cell therefore cancels between the levels.
+PHY read inputs are the exception, since the PHY launches them from the
+``rclk_g`` edge at the pin, and both levels count their window from that pin.
+The driving cell cancels between the levels.
 
 Clock alignment
 ---------------
@@ -147,41 +149,13 @@ left.
 Read capture against the pin edge
 ---------------------------------
 
-Sign-off counts the PHY read window from the mean arrival at the capture
-flops. The PHY launches against the ``rclk_g`` edge at the pin, though, and the
-capture flops see that edge one tree insertion later. With the planned 350 ps
-rclk insertion, the earliest data (45 ps after the pin edge) reaches a capture
-flop about 300 ps before the flop sees the edge that launched it, and the flop
-can take the new word a cycle early. The mean-arrival view cannot show this
-hold miss.
-
-``scripts/check_rclk_capture.tcl`` times the read inputs in both views at SS
-and FF. It reads the latest ``hte_channel`` database (final, routed, clock
-tree, placed or synthesized), uses the propagated tree once one is built and
-the planned insertion before that, and fails when either view misses or when
-no database exists.
-
-.. code-block:: sh
-
-   openroad -no_init -exit scripts/check_rclk_capture.tcl
-   RCLK_CAPTURE_DB=build/hte_channel/results/3_place.odb openroad -no_init -exit scripts/check_rclk_capture.tcl
-
-On the first synthesized netlist of the flow, with the planned insertion, the
-pin view missed hold in both groups (at ``u_capture_g.data[0]``) while the
-mean view passed. On the routed partition of ``runs/channel_routed.rst``,
-with extracted wires, both views pass at both corners, with 18.0 ps of setup
-(mean view, group a, SS) and 1.1 ps of hold (pin view, group a, FF) as the
-smallest margins.
-
-.. list-table::
-   :header-rows: 1
-
-   * - View
-     - Hold slack at SS (ps)
-     - Hold slack at FF (ps)
-   * - pin
-     - -317
-     - -320
-   * - mean
-     - 33
-     - 30
+The capture flops see the ``rclk_g`` pin edge one tree insertion later, about
+170 ps at SS. The earliest data, 45 ps after the pin edge, would therefore
+reach a capture flop well before the edge that launched it, and the flop
+would take the new word a cycle early. Both functional SDCs time the read
+inputs on ``rclk_g`` itself, without the mean-arrival reference, so the tree's
+insertion counts against hold in the flow's repair after the tree, at global
+route and in both ECO rounds, and in sign-off at SS, TT and FF. Hold repair
+puts a delay on each of the 305 inputs of a group. Setup has the insertion in
+hand, because the data must arrive by 395 ps plus that delay within one period
+after the edge that the flop sees late.

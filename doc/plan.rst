@@ -346,21 +346,20 @@ as a group to the mean arrival of its tree.
 Capture timing
 ~~~~~~~~~~~~~~
 
-The PHY read budget counts the data window from the mean register clock, and in
-that view the capture passes. Timed from the ``rclk_g`` pin with the propagated
-tree, it does not. The data changes 60 to 380 ps after the pin edge and is next
-captured one period (833 ps) later. It is therefore stable from 380 ps to 893
-ps. A capture flop clocked 350 ps after the pin edge samples at 1,183 ps and
-misses hold by about 290 ps. For hold, the capture clock may arrive no later
-than the data path from the pin plus about 50 ps (60 ps less the 8 ps hold
-uncertainty and the flop's hold time).
+The PHY read window counts from the ``rclk_g`` pin with the propagated tree,
+at SS, TT and FF, in every repair stage of the flow and in sign-off. The data
+changes 60 to 380 ps after the pin edge and is next captured one period
+(833 ps) later. It is therefore stable from 380 ps to 893 ps. A capture flop
+clocked 350 ps after the pin edge samples at 1,183 ps and, without delay on
+its input, misses hold by about 290 ps. For hold, the capture clock may arrive
+no later than the data path from the pin plus about 50 ps (60 ps less the 8 ps
+hold uncertainty and the flop's hold time).
 
-The inputs are therefore also timed from the ``rclk_g`` port with the
-propagated tree at SS and FF, by a project script, and capture must pass in
-both views. Two ways are open: a data delay on the 305 inputs of a group that
-tracks the tree across corners, or a tree short enough for the capture flops.
-A short tree must still keep the capture flops within 30 ps of the tree's mean
-arrival. This choice is open.
+We put a delay on each of the 305 inputs of a group rather than shorten the
+tree, because a short tree must still keep the capture flops within 30 ps of
+its mean arrival. Hold repair after the tree places the delay against the real
+insertion at SS and FF, and the later repairs keep it, because they read the
+same constraints. Setup keeps the insertion in hand.
 
 Elastic buffer
 --------------

@@ -20,9 +20,8 @@ CHANNEL_VIEWS ?= build/backend/hte_channel
 SIGNOFF_OUT ?= build/signoff/$(LEVEL)
 # ECO reroute: all (every signal wire, on the guides) or nets (only the touched nets)
 ECO_REROUTE ?= all
-# Threads of the ECO stages. The router's result depends on the thread count, and the partition's ECO of
-# record ran at 5.
-ECO_CORES ?= 5
+# Threads of the ECO stages. The router's result depends on the thread count.
+ECO_CORES ?= 8
 
 STAGE := $(PYTHON) flow/scripts/stage.py
 PLATFORM = $(FLOW_HOME)/platforms/asap7
