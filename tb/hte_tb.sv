@@ -1497,19 +1497,29 @@ module hte_tb;
 
   // A write to our node met by core_rst_n, which falls fall_ns after the ring_clk edge that puts the
   // header on ring_in and is held for hold_ns. The node takes the header, address and data beats at
-  // the next three edges. A write whose data beat had not arrived when the reset fell cannot have
-  // been carried out before it, so it must be answered ERROR and leave the register at its reset
-  // value. Otherwise OK is allowed too, and the reset has cleared whatever the write did.
+  // the next three edges and raises its request at the fifth (REQUEST_RISE_NS). A write whose data
+  // beat had not arrived when the reset fell cannot have been carried out before it, so it must be
+  // answered ERROR and leave the register at its reset value. So must a write whose request was
+  // still up as the reset rose. Otherwise OK is allowed too, and the reset has cleared whatever the
+  // write did.
+  localparam real REQUEST_RISE_NS = 20.0;
+  localparam real RING_PERIOD_PS = 4000.0;
+
+  int requests_held = 0;
+
   task automatic write_across_core_reset(input string name, input logic [31:0] address, input logic [31:0] data,
                                          input logic [31:0] reset_value, input logic [31:0] mask, input real fall_ns,
                                          input real hold_ns, input string where);
     logic [3:0]  tag;
     logic [31:0] value;
     logic        error_only;
+    logic        held;
+    logic        response_seen;
+    real         release_ps;
+    real         response_ps;
     int          status_code;
     string       what;
     what = $sformatf("%s write of %08h met by core_rst_n low for %0.1f ns from %s", name, data, hold_ns, where);
-    error_only = fall_ns < 12.0;
 
     @(posedge ring_clk);
     #1.0;
@@ -1522,9 +1532,25 @@ module hte_tb;
         core_rst_n = 1'b0;
         #(hold_ns);
         core_rst_n = 1'b1;
+        release_ps = now_ps();
+      end
+      begin
+        while (!ring_out_valid && !u_ring_master.requests[tag].answered)
+          @(ring_out_valid or posedge ring_clk);
+        response_seen = ring_out_valid;
+        response_ps = now_ps();
       end
       u_ring_master.wait_response(tag, value, status_code);
     join
+
+    // Nothing else is on the ring, so the response starts on ring_out one ring_clk cycle after the
+    // node drops its request
+    held = response_seen && fall_ns > REQUEST_RISE_NS && release_ps < response_ps - RING_PERIOD_PS;
+    if (held) begin
+      requests_held++;
+      what = {what, ", its request still up as core_rst_n rose"};
+    end
+    error_only = fall_ns < 12.0 || held;
     if (status_code != RING_ERROR && (error_only || status_code != RING_OK))
       fail($sformatf("ring: %s: status %0d, expected ERROR%s", what, status_code, pick(error_only, "", " or OK")));
     else if (!error_only)
@@ -1569,6 +1595,22 @@ module hte_tb;
                             "two cycles after its data beat");
     write_across_core_reset("SWEEP_CFG", REG_SWEEP_CFG, 32'h0040_0820, 32'h0100_1040, 32'h01ff_ff7f, 30.2, 8.5,
                             "four cycles after its data beat");
+
+    // Request up across the release. The node drops its request two to three ring_clk cycles after
+    // core_rst_n falls, so only a reset just over two cycles long that falls just after the request
+    // rises still meets it as core_rst_n rises. Which placements do so depends on the core_clk phase,
+    // so we sweep the fall and the length. The core side must not take the request, which it would
+    // if it trusted its request synchronizer before the synchronizer had refilled.
+    requests_held = 0;
+    for (int fall = 0; fall < 6; fall++)
+      for (int length = 0; length < 3; length++)
+        write_across_core_reset("SCRATCH", REG_SCRATCH, 32'h0bad_0100 + 32'(4 * fall + length), 32'h0, '1,
+                                REQUEST_RISE_NS + 0.2 + 1.1 * fall, 8.0 + 0.9 * length,
+                                $sformatf("%0.1f ns after its request rose", 0.2 + 1.1 * fall));
+    if (requests_held == 0)
+      fail("ring: no core reset met a write request that was still up as core_rst_n rose");
+    else
+      note($sformatf("%0d core resets met a write request that was still up as core_rst_n rose", requests_held));
 
     // Training starts, which must not begin after the reset
     write_across_core_reset("SWEEP_START", REG_SWEEP_START, 32'h0000_0001, 32'h0, '1, 2.2, 18.8, "before its header");
