@@ -183,9 +183,11 @@ BACKEND_OUT = $(BUILD)/backend
 
 # The partition goes to GDS from its functional ECO, which buffers the nets that detailed routing took past
 # the slew limit (runs/structure_builds.rst)
+# The partition too goes to GDS from the second ECO round: on the pin-timed read inputs, the first round's
+# hold repair on the pattern queue left trn_pattern at -9.2 ps of setup once routed (runs/pin_capture_layout.rst).
 backend-channel: stitch-channel
 	$(BACKEND) LEVEL=hte_channel PLACED=$(CHANNEL_RESULTS)/3_stitch.odb OUT=$(BACKEND_OUT)/hte_channel \
-	  FINISH_FROM=eco-func ECO_REROUTE=nets finish views
+	  FINISH_FROM=eco-size ECO_REROUTE=nets finish views
 
 # The top too goes to GDS from its functional ECO, routing again only the nets that the ECO touched: the eighth
 # top's detailed route left setup, FF hold and slew misses of the classes that the ECO repairs
