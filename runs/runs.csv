@@ -117,3 +117,10 @@ top_structure_10,hte_top,first ECO round again (the ninth top's lines),-0.0478,,
 top_structure_10,hte_top,size ECO repair (extracted wires),0.0252,,0.0058,,,,
 top_structure_10,hte_top,size ECO detailed route (extracted),0.0147,,0.0059,,0,,
 top_structure_10,hte_top,sign-off (SIGNOFF FAIL: pending slack row to remove; electrical open),0.014748,0,0.005901,,0,5523.4,
+pin_capture,hte_channel,tree (repair after the tree; pin-timed read inputs),0.0042,,0.0020,,,,
+pin_capture,hte_channel,global route (after repair),0.0134,0,0.0112,0,,,
+pin_capture,hte_channel,detailed route,,,,,0,8272,
+pin_capture,hte_channel,first ECO round detailed route (extracted),-0.0090,,0.0051,,88,,
+pin_capture,hte_channel,sign-off of the first round (SIGNOFF FAIL: setup only),-0.00917,-0.02217,0.005175,,0,8218.7,
+pin_capture,hte_channel,second ECO round detailed route (extracted),0.0045,,0.0037,,0,,
+pin_capture,hte_channel,sign-off (SIGNOFF PASS),0.004368,0,0.003659,,0,8219.2,46422

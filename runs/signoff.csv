@@ -3,19 +3,19 @@ hte_channel,bench_read_dq_bits_per_cycle,2048
 hte_channel,bench_read_latency_cycles,5.72
 hte_channel,bench_sweep_all_cycles,35604
 hte_channel,bench_sweep_cycles,17798
-hte_channel,cell_area_um2,8230.79
+hte_channel,cell_area_um2,8219.18
 hte_channel,core_area_um2,14259
 hte_channel,die_area_um2,14780.6
 hte_channel,excepted_endpoints,1274
 hte_channel,exceptions,14
-hte_channel,hold_slack_ns,0.005859
+hte_channel,hold_slack_ns,0.003659
 hte_channel,max_delays_ns,0.7
 hte_channel,period_ns,0.833
-hte_channel,power_mw,41.3802
-hte_channel,setup_slack_ns,0.016178
-hte_channel,synth_cells,46573
+hte_channel,power_mw,41.5519
+hte_channel,setup_slack_ns,0.004368
+hte_channel,synth_cells,46422
 hte_channel,timed_endpoints,35535
-hte_channel,wire_length_um,400863
+hte_channel,wire_length_um,400740
 hte_top,bench_read_dq_bits_per_cycle,2048
 hte_top,bench_read_latency_cycles,5.72
 hte_top,bench_sweep_all_cycles,35604
