@@ -146,10 +146,12 @@ Not done in this record
 -----------------------
 
 The top is not laid out again here. Its back end (``make backend-top``)
-started from this partition's views and reached detailed route: global
-route with no overflow, +15.1 ps of setup and -0.8 ps of hold after repair,
-and the PHY read inputs at +235.5 ps of setup at the top's pins after the
-tree. Its ECO rounds, sign-off, the own checks that need it (scan shift,
+started from this partition's views. Its tree stage added 4,027 hold buffers
+(the worst endpoints on the SRAMs' write-data pins) and met the PHY read
+inputs at +235.5 ps of setup at the top's pins, and global route ended with
+no overflow, +15.1 ps of setup and -0.8 ps of hold after repair. Detailed
+route was stopped after its first pass (17,824 violations, 50 min), so the
+next run starts again from the global-route database. Its ECO rounds, sign-off, the own checks that need it (scan shift,
 four-state reset, clocks across both levels, flat timing) and the hand-off
 views wait for the next run of ``make backend-top``, which continues from the
 last finished stage.
