@@ -347,4 +347,6 @@ mended in the RTL or the constraints, and the levels were laid out again.
      - serious
      - Both functional SDCs time the read inputs from the rclk pin, so the
        ECO rounds and sign-off see the same hold as the tree stage.
-     - sign-off's ``slack`` check of both levels at SS, TT and FF
+     - sign-off's ``slack`` check of both levels at SS, TT and FF: hold
+       met on the read inputs at both (runs/pin_capture_layout.rst,
+       runs/top_pin_capture.rst)

@@ -133,3 +133,5 @@ top_pin_capture,hte_top,size round after repair (estimated),0.0042,,0.0059,,,,
 top_pin_capture,hte_top,size round detailed route (extracted),-0.0284,-0.0369,0.0059,,0,,
 top_pin_capture,hte_top,sign-off slack and electrical on the size round (SIGNOFF FAIL: setup; slew open),-0.028362,-0.03685,0.002192,,,,
 top_pin_capture,hte_top,threshold-voltage round (same wires),-0.0158,-0.0158,0.0059,,,,
+top_pin_capture,hte_top,sign-off on the threshold-voltage round (SIGNOFF FAIL: setup; slew open on 29 pins),-0.015847,-0.01585,0.002192,,0,5581.3,
+top_pin_capture,hte_top,flat timing func SS (setup) and shift FF (hold),-0.0419,-0.1444,-0.0473,,,,

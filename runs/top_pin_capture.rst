@@ -133,7 +133,70 @@ It took setup from -28.4 to -15.8 ps with hold unchanged and the wires as
 they were, and the pins over the slew limit at SS from 33 to 29. The misses
 left are set by their wires: ``wire21245/A`` stays at 0.505 ns with its
 driver at SLVT. ``make backend-top`` then ran ``finish``, the GDS and the views from this
-round; sign-off was not run on it.
+round.
+
+Sign-off
+--------
+
+The full run on the layout finished from the threshold-voltage round, at
+commit fbe68e1 (``make -f flow/backend.mk LEVEL=hte_top ... NUM_CORES=10
+signoff``, recorded into ``runs/signoff.csv``; 90 min beside the next ECO
+run), ended::
+
+   FAIL  slack        38 of 39 items passed, 432 s
+           fail setup/func/SS: -0.015847 ns (at least 0), g_engine[1].u_engine.word[8]$_SDFFE_PP0P_/QN to u_channel3/trn_pattern[8]; 1 of 16471 endpoints miss, by 0.01585 ns in all
+   OPEN  electrical   7 of 13 items passed, 433 s
+           fail slew/func/SS: 29 pins over; worst place12273/A 0.52 ns (at most 0.32), wire21245/A 0.505 ns (at most 0.32)
+   ...
+   PASS  ir           2 of 2 items passed, 1655 s
+   PASS  lvs          7 of 7 items passed, 1686 s
+   PASS  mutants      2 of 2 items passed, 3730 s
+   PASS  drc          3 of 3 items passed, 4058 s
+   PASS  clocks       13 of 13 items passed, 5361 s
+   ...
+   SIGNOFF FAIL hte_top (not signed off): 27 passed; failed: slack; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+So setup misses by 15.8 ps at SS on one bit of the pattern bus into ch3 (TT
++139.1 ps, FF +222.4 ps), and slew is over the 0.32 ns limit on 29 pins at
+SS, 28 at TT and 26 at FF, in both modes. Every other item passed: hold at
+every corner in both modes (worst +2.2 ps, shift at FF, ``scan_in[34]``;
++5.9 ps in the functional mode at FF), the PHY read inputs timed from the
+rclk pin among them (DR-26), and static IR drop 1.14% (VDD) and 1.31% (VSS)
+against 2%. The bench, coverage and mutant figures are those of the present
+RTL (read latency 6.40 cycles, four-channel sweep 35,605 cycles).
+
+Own checks, views and per-channel table
+---------------------------------------
+
+Run on this layout and the sign-off run above, from the commands of ``make
+own-checks`` and ``make views`` (the make targets would first have run the
+partition's ECO stages again, whose key the next commit changed):
+
+- flat timing (``make flat-timing``, both levels' sign-off netlists and
+  SPEF): functional mode at SS setup -41.9 ps on 9 endpoints (TNS -144.4 ps)
+  into ``u_channel3/u_pattern_queue.word[2][8]``, the same bus whose pin
+  misses 15.8 ps in hierarchical sign-off; hold +18.9 ps at SS; functional
+  FF setup +193.5 ps and hold +5.6 ps; shift mode setup met, hold -11.1 ps
+  at SS on 3 endpoints and -47.3 ps at FF on 8 (TNS -259.6 ps), all scan
+  inputs of ch3's flops (``u_channel3/phy_wr_data_b[91]``,
+  ``u_channel3/u_capture_a.data[105]``), where hierarchical sign-off meets
+  hold; the tenth top had met hold in both modes flat;
+- scan shift through all 36 chains over 1,874 cycles, and the four-state
+  reset run: pass;
+- clocks (``scripts/report_clocks.tcl``, SS, extracted): ``core_clk`` across
+  both levels 97.4 ps of skew with derates and credit (63.2 ps without
+  derates), 457.5 ps of insertion, against 100 ps and 600 ps; the top's own
+  registers 78.6 ps;
+- floorplan figures (``scripts/report_floorplan.py``): utilization 52.5%
+  (20,162 of 38,376 um2), SLVT 8.2% of cells, channels 10.368 um, outline
+  5:1; all pass;
+- hand-off views (``scripts/collect_views.sh``) and their check
+  (``scripts/check_views.sh``): every worst slack within the record
+  tolerance of sign-off;
+- per-channel table (``make report-channels``, ``runs/hte_top_channels.rst``):
+  Gray spread 26.7 ps at SS and 11.3 ps at FF worst of the eight groups,
+  buffer paths 287.6 ps at SS against 700 ps, netlist latency 8.15 cycles and
+  bench latency 4.97 to 6.40 cycles, every group passing.
 
 Picture
 -------
@@ -149,17 +212,37 @@ the west edge of ch2 and ``wire21245`` in the channel between ch2 and ch3, so
    :alt: eleventh top routed, finished from the threshold-voltage round
    :width: 640
 
+Why the crossing wires are long
+-------------------------------
+
+Read with ``openroad`` on this top's databases (looks, not checks of the
+project). After the detailed route, 133 pins were over their slew limit on
+the extracted wires, 50 of them on nets with a route guide inside a
+partition's outline. The worst were ch3's own pattern pins, whose limit is
+the 80 ps of the partition's view: ``u_channel3/trn_pattern[19]`` at 612 ps,
+driven by a BUFx16f at ch2's west edge. Its net ran 60 um of M2, 103 um of
+M3, 22 um of M4, 45 um of M6 and 73 um of M7 for 129 um of distance: its
+global-route guides go down at the driver to the strip under the partitions
+(y below 4.32 um), east along it on M2 and M4, up over ch2 on M6 and M7 in a
+staircase, back into the strip, and up the 10 um channel between ch2 and ch3
+on M3 to the pin at y = 59 um. Over a partition only M6 carries a horizontal
+wire (its obstructions cover M1 to M5), against M2, M4 and M6 in the strip,
+and the bus leaves a few microns of height at ch2's west edge. In the global
+route of ``4_cts.odb`` M6 has 1.42 million track-gcells of room and M7 2.24
+million, though both have a 64 nm pitch and so the same room on an empty die (2.7 million).
+
+Of the 29 pins over the slew limit at sign-off, 21 were over it after the
+detailed route already (16 of those on nets across ch2) and 6 are inputs of
+repeaters that the first ECO round added on the pattern bus into ch3.
+
+Routing four of those nets again alone, after a buffer at ch3's pin, gave
+straight guides across ch2 on M6 (117 to 124 um of M6); routed again among
+the first ECO round's 342 nets, they wander as above.
+
 Not done in this record
 -----------------------
 
-The top's full ``signoff`` run (only its slack and electrical checks ran,
-on the size round), its own checks, flat timing, the hand-off views and the
-per-channel table were not run on this top. The README's top
-figures stay those of the tenth top.
-
-What the next run needs, from this record: the first round must not add
-repeaters on a net that crosses a partition unless the new nets are held to
-the layers above the partition (or to the route they had), since a wire
-that routing again triples is past what sizing or a threshold swap recovers; and the detailed
-route of the top, now 1 h 46 min, needs its cause found before the next
-full rebuild.
+The make targets of the own checks and views were not used, since they
+would first have run the partition's ECO stages again; the commands were
+run as the targets give them, on this layout. The shift-mode hold misses of
+flat timing were not traced further than their endpoints.
