@@ -242,7 +242,14 @@ the first ECO round's 342 nets, they wander as above.
 Not done in this record
 -----------------------
 
+The worst flat shift-mode hold path at FF (``REPORT_PATHS=1``, a look) runs
+from ``scan_in[30]``, whose input delay the shift SDC takes from the clock
+arrival of a register in ch1 (333.4 ps), through the top's port buffer into
+ch3's first chain flop (data at 462.1 ps). That flop's ``scan_clk``
+arrives at 506.0 ps, 172.6 ps after the reference, because the top's wire to ch3's ``scan_clk`` pin crosses ch2 and
+its stage ``wire20871`` alone takes 144.0 ps: the same crossing wiring as the
+setup and slew misses.
+
 The make targets of the own checks and views were not used, since they
 would first have run the partition's ECO stages again; the commands were
-run as the targets give them, on this layout. The shift-mode hold misses of
-flat timing were not traced further than their endpoints.
+run as the targets give them, on this layout. 
