@@ -37,47 +37,6 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
 }
 
-# Wires that cross a partition: above it only the layers over its obstructions are free (M6 and M7 at the top),
-# one horizontal layer against three in the strip under it and the band over it. The global router then takes a
-# crossing net down into the strip or the band and along it on M2 and M4: in the eleventh top, ch3's pattern
-# bits from the buffers at ch2's west edge ran 60 um of M2 and 103 um of M3 for 129 um of distance, and reached
-# ch3's pins at up to 612 ps of slew from a BUFx16f (runs/top_pin_capture.rst). For the nets that the ECO
-# routes again, the horizontal layers under the partition's obstructions lose most of their room in its strip
-# and its band, so a crossing net crosses on the layer over the partition. The nets of the port buffers there
-# are few and short, and the detailed router resolves the congestion that the global router reports. The
-# adjustments take effect when the incremental route starts. A level without partitions has none.
-set steered {}
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![$master isBlock] || [$master getName] ne "hte_channel"} {
-    continue
-  }
-  set blocked {}
-  foreach box [$master getObstructions] {
-    set layer [$box getTechLayer]
-    if {$layer ne "NULL" && [$layer getType] eq "ROUTING" && [$layer getDirection] eq "HORIZONTAL"
-        && [$layer getRoutingLevel] >= [[[ord::get_db_tech] findLayer $min_routing_layer] getRoutingLevel]
-        && [lsearch -exact $blocked [$layer getName]] < 0} {
-      lappend blocked [$layer getName]
-    }
-  }
-  set micron [$block getDbUnitsPerMicron]
-  set part [$inst getBBox]
-  set die [$block getDieArea]
-  foreach {y0 y1} [list [$die yMin] [$part yMin] [$part yMax] [$die yMax]] {
-    if {$y1 <= $y0} {
-      continue
-    }
-    set region [lmap value [list [$part xMin] $y0 [$part xMax] $y1] {expr {double($value) / $micron}}]
-    foreach layer $blocked {
-      set_global_routing_region_adjustment $region -layer $layer -adjustment 0.8
-      lappend steered "[$inst getName] $layer"
-    }
-  }
-}
-if {[llength $steered]} {
-  utl::info FLW 87 "[llength $steered] strip and band regions of partitions held to 20% of their room for the ECO's route"
-}
 global_route -start_incremental
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
