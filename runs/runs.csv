@@ -135,3 +135,6 @@ top_pin_capture,hte_top,sign-off slack and electrical on the size round (SIGNOFF
 top_pin_capture,hte_top,threshold-voltage round (same wires),-0.0158,-0.0158,0.0059,,,,
 top_pin_capture,hte_top,sign-off on the threshold-voltage round (SIGNOFF FAIL: setup; slew open on 29 pins),-0.015847,-0.01585,0.002192,,0,5581.3,
 top_pin_capture,hte_top,flat timing func SS (setup) and shift FF (hold),-0.0419,-0.1444,-0.0473,,,,
+top_strip_steering,hte_top,first ECO round again with strip and band held (extracted),-0.2191,,0.0059,,0,,
+top_strip_steering,hte_top,size round (extracted),-0.0316,,0.0059,,0,,
+top_strip_steering,hte_top,threshold-voltage round (same wires; 25 slew pins at SS),-0.0191,,0.0059,,,,

@@ -239,6 +239,30 @@ Routing four of those nets again alone, after a buffer at ch3's pin, gave
 straight guides across ch2 on M6 (117 to 124 um of M6); routed again among
 the first ECO round's 342 nets, they wander as above.
 
+ECO rounds again with the strip and band held
+---------------------------------------------
+
+One fix was tried from the detailed route, as a change to
+``flow/scripts/eco.tcl`` (commit 1f2f365, taken out again at commit 0a47c86): before each round's incremental global route, the
+horizontal layers under a partition's obstructions (M2 and M4) kept 20% of
+their room in its strip and its band (``set_global_routing_region_adjustment``),
+so that the nets that a round routes again would cross on M6. The three
+rounds ran again from ``5_2_route.odb`` beside the sign-off above (8
+threads), with the same repair (89 buffers, 57 cells resized, 11 hold
+buffers in the first round)::
+
+   round             after repair    after its route    slew pins at SS
+   first (func)      +5.4 ps          -219.1 ps          -
+   size              +10.2 ps         -31.6 ps           -
+   threshold (vt)    -                -19.1 ps           25
+
+against -224.8, -28.4 and -15.8 ps and 29 pins without it. ``net16182``
+left the strip (9 um of M2 and 3 um of M3) but crossed ch2 with 248 um of
+M7 and 102 um of M6, from x = 460.6 um to x = 581.0 um: held out of the strip, the
+crossing nets wander up and down over the partition instead. There was no
+gain, so the change was taken out; its run was stopped in ``views`` and the
+build folder holds the eleventh top as signed off above.
+
 Not done in this record
 -----------------------
 
