@@ -135,8 +135,8 @@ Clocks
 Inside the block ``core_clk`` runs from its south pin to two branch points and
 on to the four partitions, and each level has a separate tree behind a test
 mux. The targets across both levels are 100 ps of skew and 600 ps of insertion
-from the pin. The last routed top measured 93.6 ps and 450.1 ps at SS
-(``runs/top_size_eco.rst``). All port budgets below count from the
+from the pin. The last routed top measured 97.4 ps and 457.5 ps at SS
+(``runs/top_pin_capture.rst``). All port budgets below count from the
 mean arrival of the clock at the block's registers, except the PHY read
 window, which counts from the rclk pin. The chip's tree must
 therefore clock the controller's and the PHY's ``core_clk`` registers at that
