@@ -123,28 +123,55 @@ the hold delay. Before this change the first placed top spent 621.5 ps on the
 ``trn_pattern`` pins of ch3 and 582 ps from the ch0 ``trn_advance`` pin, and
 the signed-off top missed setup by 150.7 ps on the advance.
 
-Input slew
+Input slew and internal variation
+---------------------------------
+
+The top's sign-off times each partition through its Liberty view, which holds
+one setup and one hold margin for each data input against its clock pin.
+``write_timing_model`` takes that margin at zero input slew and without the
+SDC's derates, so the view left out the slew that the top delivers at the pin
+and the 5% of on-chip variation on the partition's own data path and clock
+tree. On the eleventh top's worst pattern bit into ch3, 175 ps of data path
+and 203 ps of tree behind the pin, that made the view 26 ps better than flat
+timing: 19 ps of variation and 8 ps of slew at 30 ps.
+
+Each check of the view is therefore a table over the input pin's slew, at 5,
+20, 40, 80, 160 and 320 ps (``flow/scripts/views.tcl``, ``write_check_offsets``,
+and ``flow/scripts/merge_views.py``). Each input is timed from its clock at the
+pin with the derates and at each slew, and again as the model sees it, and the
+difference is added to the model's margin. The top's timing then reads the
+margin at the slew that its own wire gives the pin. With these views the
+eleventh top's pattern bit reads -42.7 ps in the hierarchical timing against
+-41.9 ps flat.
+
+Every data input still carries a ``max_transition`` of 80 ps
+(``view_input_slew_ps`` in the partition's settings; clock inputs keep their
+trees' slew), which the top's repair holds each pin to and its sign-off checks
+with the other slew limits. The sixth top's sign-off had 0.50 ns at ch3's
+``trn_pattern[7]``, where the wire from the last repeater crosses ch2.
+
+Shift mode
 ----------
 
-The partition's timing views give each data input one setup and one hold
-figure, taken at ideal input slew: ``write_timing_model`` sets the input
-arrivals and slews aside while it times the paths behind a pin. The cells
-behind the pin slow down with the slew that the top delivers, and the top's
-view of the pin does not show it. The sixth top's sign-off had 0.50 ns of slew
-at ch3's ``trn_pattern[7]`` (the wire from the last repeater crosses ch2),
-because no limit applied at a partition pin and the top's repair stopped at
-its driver, and flat timing on the fourth top missed setup by 268.4 ps into
-ch3's pattern queue where the hierarchical figure was -58.2 ps.
+The functional SDC holds ``scan_en`` and the scan inputs at 0, so a view
+written from it has no check on ``scan_in`` and no clock on ``scan_clk``. The
+top's shift-mode sign-off then timed nothing from the top's chain feed into a
+partition's first scan flop: on the eleventh top flat timing missed hold there
+by 47.3 ps at FF (ch3's ``scan_clk`` came 172.6 ps late over a stage that
+crossed ch2), while the hierarchical timing found no such path.
 
-Every data input of the partition's views therefore carries a
-``max_transition`` of 80 ps (``view_input_slew_ps`` in the partition's
-settings; clock inputs keep their trees' slew). The top's repair holds each
-pin to it, and the top's sign-off checks it with the other slew limits. On the
-sixth top's routed layout, with its sign-off extraction, 1,163 partition pins
-were over it, up to 1.11 ns (``u_channel3/scan_in[7]``). At
-80 ps the first cell behind a pin is slower than in the view by a few ps; the
-flat timing over both levels (``scripts/report_flat_timing.sh``) shows what is
-left.
+Each corner's view is therefore written in both modes, each in a session of
+its own, and merged: the shift model's arcs, on ``scan_clk``, carry the
+condition ``test_mode`` and the functional arcs ``!test_mode``, so that the
+top's case analysis picks the arcs of its mode. ``scan_clk`` is a clock pin of
+the view, with its tree's insertion.
+
+The port budgets of the top's scan inputs count from the mean clock arrival at
+the registers. Sign-off takes that mean over the top's own registers and flat
+timing over all of them, the partitions' too, so at FF in shift the flat
+reference on the eleventh top came 23.2 ps earlier (333.4 ps against
+356.6 ps). That difference is in the constraint, not in the views: flat timing
+holds the scan inputs to the earlier edge, and both must pass.
 
 Read capture against the pin edge
 ---------------------------------

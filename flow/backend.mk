@@ -151,10 +151,24 @@ view_stage = $(STAGE) --out $(VIEW_DIR)/$(1) --in flow/scripts/views.tcl --in $(
 	--env FLOW_HOME=$(FLOW_HOME) --env NUM_CORES=$(NUM_CORES) \
 	--log $(VIEW_DIR)/logs/$(basename $(1)).log -- $(OPENROAD) -no_splash -exit flow/scripts/views.tcl
 
+# A corner's Liberty view: the functional and the shift model, each in a session of its own, merged with their
+# check tables (flow/scripts/merge_views.py)
+lib_part = VIEW_MODE=$(2) SDC_FILE=$(3) VIEW_OUT=$(VIEW_DIR)/view_parts/$(LEVEL)_$(1)_$(2).lib \
+	$(OPENROAD) -no_splash -exit flow/scripts/views.tcl
+lib_view_stage = $(STAGE) --out $(VIEW_DIR)/$(LEVEL)_$(1).lib --in flow/scripts/views.tcl --in flow/scripts/merge_views.py \
+	--in $(OUT)/$(VIEW_FROM).odb --in flow/scripts/load.tcl --in flow/$(LEVEL)/settings.tcl --in $(SDC) --in $(SHIFT_SDC) \
+	--set FLOW_LEVEL=$(LEVEL) --set RESULTS_DIR=$(OUT) --set VIEW_SOURCE=$(OUT)/$(VIEW_FROM).odb --set VIEW_KIND=lib \
+	--set FLOW_CORNER=$(1) $(addprefix --in ,$(LEVEL_VIEWS)) $(if $(LEVEL_VIEWS),--set CHANNEL_VIEWS=$(CHANNEL_VIEWS)) \
+	--env FLOW_HOME=$(FLOW_HOME) --env NUM_CORES=$(NUM_CORES) \
+	--log $(VIEW_DIR)/logs/$(LEVEL)_$(1).log -- sh -c 'mkdir -p $(VIEW_DIR)/view_parts && \
+	$(call lib_part,$(1),func,$(SDC)) && $(call lib_part,$(1),shift,$(SHIFT_SDC)) && \
+	$(PYTHON) flow/scripts/merge_views.py $(foreach mode,func shift,$(VIEW_DIR)/view_parts/$(LEVEL)_$(1)_$(mode).lib \
+	$(VIEW_DIR)/view_parts/$(LEVEL)_$(1)_$(mode).lib.checks) $(VIEW_DIR)/$(LEVEL)_$(1).lib'
+
 views:
 	$(call view_stage,$(LEVEL).lef,lef)
 	$(call view_stage,$(LEVEL).v,verilog)
-	$(foreach corner,$(VIEW_CORNERS),$(call view_stage,$(LEVEL)_$(corner).lib,lib,$(corner)) && ) true
+	$(foreach corner,$(VIEW_CORNERS),$(call lib_view_stage,$(corner)) && ) true
 
 signoff:
 	signoff run signoff/$(LEVEL).toml --record -j $(NUM_CORES) -D results=$(OUT) $(if $(LEVEL_VIEWS),-D channel_views=$(CHANNEL_VIEWS)) --out $(SIGNOFF_OUT)

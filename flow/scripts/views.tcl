@@ -1,5 +1,6 @@
 # Views of a level with its clock tree, one view a session: abstract LEF, netlist, or Liberty at one corner
-# VIEW_SOURCE names the database, VIEW_KIND the view (lef, verilog, lib), VIEW_OUT the file, FLOW_CORNER the corner.
+# VIEW_SOURCE names the database, VIEW_KIND the view (lef, verilog, lib), VIEW_OUT the file, FLOW_CORNER the corner,
+# VIEW_MODE the mode of a Liberty view (func or shift, whose SDC is SDC_FILE).
 source flow/scripts/load.tcl
 read_db $::env(VIEW_SOURCE)
 
@@ -42,6 +43,71 @@ proc add_input_slew_limits {path names limit} {
   close $file
   utl::info FLW 85 "$added inputs limited to $limit ps of slew"
 }
+# Input slews of the views' check tables (ps)
+set view_check_slews {5 20 40 80 160 320}
+
+# Setup and hold offsets of each input's checks for flow/scripts/merge_views.py: for each port, data edge and
+# slew of view_check_slews, the worst margin with the SDC's derates at that slew, less the margin without
+# derates at zero slew, which is what write_timing_model gives. Each port is timed from its own clock with no
+# input delay, so that a margin is the period less the port's slack (setup) or less its hold slack (hold),
+# and the difference of two margins is that of the slacks. It leaves the derates off and the inputs at zero slew.
+proc write_check_offsets {path ports} {
+  set slews $::view_check_slews
+  set columns {}
+  foreach side {max min} {
+    foreach edge {rise fall} {
+      lappend columns slack_${side}_$edge
+    }
+  }
+  proc port_slacks {ports columns} {
+    # A port's slack property is current only once the required times are found
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set found {}
+    foreach port $ports {
+      lappend found [lmap column $columns {get_property $port $column}]
+    }
+    return $found
+  }
+  set derated {}
+  foreach slew $slews {
+    set_input_transition $slew $ports
+    lappend derated [port_slacks $ports $columns]
+  }
+  unset_timing_derate
+  set_input_transition 0 $ports
+  set plain [port_slacks $ports $columns]
+
+  set handle [open $path w]
+  puts $handle "# port\tcheck\tedge\toffset (ps) at input slews $slews, from flow/scripts/views.tcl"
+  set written 0
+  set unconstrained 0
+  foreach port $ports plain_row $plain index [lsearch -all $ports *] {
+    foreach column $columns plain_slack $plain_row column_index [lsearch -all $columns *] {
+      # An edge with no path to a check reads INF, but 0 right after the derates change (reg_wdata[15], an
+      # unused bit, read 0 at zero slew without derates and at the first slew with them, INF at the others)
+      set slacks [lmap row $derated {lindex $row $index $column_index}]
+      set finite [lmap slack [concat [list $plain_slack] $slacks] {
+        expr {[string is double -strict $slack] && abs($slack) < 1e6}
+      }]
+      set timed [lmap slack [concat [list $plain_slack] $slacks] is_finite $finite {expr {$is_finite && $slack != 0}}]
+      if {[lsearch $finite 0] >= 0 && [lsearch $timed 1] < 0} {
+        incr unconstrained
+        continue
+      }
+      if {[lsearch $finite 0] >= 0} {
+        utl::error FLW 152 "[get_full_name $port]: $column is timed at some slews only (without derates at zero slew $plain_slack, with them at each slew $slacks)"
+      }
+      regexp {slack_(max|min)_(rise|fall)} $column -> side edge
+      set offsets [lmap slack $slacks {format %.3f [expr {$plain_slack - $slack}]}]
+      puts $handle [join [list [get_full_name $port] [expr {$side eq "max" ? "setup" : "hold"}] $edge {*}$offsets] \t]
+      incr written
+    }
+  }
+  close $handle
+  utl::info FLW 153 "$written check offsets of [llength $ports] inputs written, $unconstrained edges without a check"
+}
+
 set out $::env(VIEW_OUT)
 
 switch $::env(VIEW_KIND) {
@@ -53,11 +119,29 @@ switch $::env(VIEW_KIND) {
     write_verilog $out
   }
   lib {
-    # The SDC is read without its driving cells. write_timing_model counts a port's driver into every
-    # arc from that port, and the clock port's into every arc of the view, while the level above drives
-    # each pin with its own cells.
+    # One mode a session (VIEW_MODE, func or shift, from SDC_FILE): its timing model, and beside it
+    # (VIEW_OUT.checks) the internal on-chip variation and input slew that the model leaves out of each input
+    # check, which flow/scripts/merge_views.py folds into the corner's view with the other mode's.
+    # The SDC is read without its driving cells: write_timing_model counts a port's driver into every arc from
+    # that port, and the clock port's into every arc of the view, while the level above drives each pin with its
+    # own cells. Its port budgets are set aside too, and each input is timed from its clock at the pin
+    # (write_check_offsets).
     rename set_driving_cell {}
     proc set_driving_cell {args} {}
+    set ::input_clocks [dict create]
+    rename set_input_delay sdc_set_input_delay
+    proc set_input_delay {args} {
+      set at [lsearch -exact $args -clock]
+      if {$at < 0} {
+        utl::error FLW 154 "an input delay without a clock: $args"
+      }
+      set clock [lindex $args [expr {$at + 1}]]
+      foreach port [get_ports [lindex $args end]] {
+        dict set ::input_clocks [get_full_name $port] $clock
+      }
+    }
+    rename set_output_delay {}
+    proc set_output_delay {args} {}
     set ::clock_tree_built 1
     read_sdc $::env(SDC_FILE)
     set_propagated_clock [all_clocks]
@@ -77,21 +161,32 @@ switch $::env(VIEW_KIND) {
       estimate_parasitics -placement
       utl::info FLW 81 "view from placement parasitics"
     }
-
-    # The top derates the view's arcs itself, and source latency stays out of them.
-    # The clock tree path arcs carry the tree's insertion, which the top's tree builder balances against.
-    unset_timing_derate
     set_clock_latency -source 0 [all_clocks]
-
-    # Input slew budget. write_timing_model gives each data input a scalar setup and hold figure taken at
-    # ideal input slew (it sets its own input arrivals and slews aside, so set_input_transition does not reach
-    # it), while the cells behind the pin slow down with the slew that the level above delivers. Each data
-    # input therefore carries the budget (view_input_slew_ps in the level's settings) as its max_transition,
-    # which the level above repairs to and its sign-off checks; the flat timing shows what is left between.
-    # Clock inputs keep their trees' own slew.
     set data_inputs [all_inputs -no_clocks]
+    dict for {name clock} $::input_clocks {
+      sdc_set_input_delay 0 -clock $clock [get_ports $name]
+    }
+
+    # Internal variation and input slew of the input checks
+    # write_timing_model sets the SDC's derates aside and times every input at zero slew, so its setup and hold
+    # margins leave out the 5% of on-chip variation on the paths inside the level and the slew that the level
+    # above delivers: on the eleventh top's worst pattern bit into ch3 that made the view 26 ps better than flat
+    # timing (19 ps of variation on 175 ps of data path and 203 ps of clock tree, 8 ps of slew at 30 ps).
+    # Each input is therefore timed from its clock at the pin, with the derates and at each slew of the check
+    # tables, and again as the model sees it; the differences go into the view's check tables.
+    set timed_inputs [lmap port $data_inputs {expr {[dict exists $::input_clocks [get_full_name $port]] ? $port : [continue]}}]
+    write_check_offsets $out.checks $timed_inputs
+
+    # The top derates the view's delay arcs itself, and source latency stays out of them.
+    # The clock tree path arcs carry the tree's insertion, which the top's tree builder balances against.
     write_timing_model -library_name ${level}_$corner $out
-    add_input_slew_limits $out [lmap port $data_inputs {get_full_name $port}] $view_input_slew_ps
+
+    # Input slew budget. Each data input of the functional view carries the budget (view_input_slew_ps in the
+    # level's settings) as its max_transition, which the level above repairs to and its sign-off checks.
+    # Clock inputs keep their trees' own slew.
+    if {$::env(VIEW_MODE) eq "func"} {
+      add_input_slew_limits $out [lmap port $data_inputs {get_full_name $port}] $view_input_slew_ps
+    }
   }
   default {
     utl::error FLW 82 "unknown view kind $::env(VIEW_KIND)"
