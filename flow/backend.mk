@@ -84,11 +84,18 @@ eco-func: route
 # Second functional round on the first round's routed and extracted wires, by sizing alone (ECO_MODE=size): the
 # top goes to GDS from it (FINISH_FROM=eco-size). The setup margin leaves room for the partition's own port path
 # behind its pin, which the flat run times and the hierarchical one does not (21 ps on the ninth top).
+# At the top the size round follows the shift round (target eco), which repairs hold in shift mode on the first
+# round's wires: the partitions' views carry their scan inputs' checks on scan_clk, and the hop from the top's
+# chain feed into a partition's first scan flop is timed in shift mode only. The partition's size round follows
+# its functional round, as before.
 ECO_SETUP_MARGIN ?= 25
 ECO_SLEW_MARGIN ?= 20
-eco-size: eco-func
-	$(call extract_stage,5_3_eco_func)
-	$(call openroad_stage,5_5_eco_size.odb,flow/scripts/eco.tcl,$(OUT)/5_3_eco_func.odb $(OUT)/5_3_eco_func.spef $(OUT)/5_eco_func_drc.rpt,ECO_MODE=size ECO_REROUTE=$(ECO_REROUTE) ECO_INPUT=$(OUT)/5_3_eco_func.odb ECO_SPEF=$(OUT)/5_3_eco_func.spef ECO_OUTPUT=$(OUT)/5_5_eco_size.odb ECO_DRC_REPORT=$(OUT)/5_eco_func_drc.rpt ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN),$(ECO_CORES))
+SIZE_ROUND_AFTER = $(if $(filter hte_top,$(LEVEL)),eco,eco-func)
+SIZE_FROM = $(if $(filter hte_top,$(LEVEL)),5_4_eco_shift,5_3_eco_func)
+SIZE_DRC = $(if $(filter hte_top,$(LEVEL)),5_eco_shift_drc.rpt,5_eco_func_drc.rpt)
+eco-size: $(SIZE_ROUND_AFTER)
+	$(call extract_stage,$(SIZE_FROM))
+	$(call openroad_stage,5_5_eco_size.odb,flow/scripts/eco.tcl,$(OUT)/$(SIZE_FROM).odb $(OUT)/$(SIZE_FROM).spef $(OUT)/$(SIZE_DRC),ECO_MODE=size ECO_REROUTE=$(ECO_REROUTE) ECO_INPUT=$(OUT)/$(SIZE_FROM).odb ECO_SPEF=$(OUT)/$(SIZE_FROM).spef ECO_OUTPUT=$(OUT)/5_5_eco_size.odb ECO_DRC_REPORT=$(OUT)/$(SIZE_DRC) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN),$(ECO_CORES))
 
 # Third round on the size round's routed and extracted wires, by threshold-voltage swap alone
 # (flow/scripts/eco_vt.tcl): no cell moves and no wire is laid again, so the slew and setup that it judges on are

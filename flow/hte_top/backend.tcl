@@ -13,6 +13,34 @@ set sram_masters {fakeram_256x128 fakeram7_64x256}
 # those places; with 0.15 and 0 it had none after 10.
 set global_route_adjustments {M2-M5 0.15 M6-M7 0.0}
 
+# M6 over the partitions
+# The global router takes M6 for a transition layer (the default M5-M6 via is wider than 0.8 of M6's pitch) and
+# halves M6's capacity in every gcell over a macro's M5 obstruction, which is the whole of each partition. No
+# M5-M6 via can land there, so the halving only hides tracks: on the eleventh top about 510 nets cross ch1 and
+# as many ch2, 35 to 50 in every 10 um of height against 67 tracks left of about 134, and 126 of the ch2 ones and
+# 121 of the ch1 ones were routed 1.3 to 2.7 times their span through M2 and M3 in the gaps beside the
+# partitions, with 21 of the 29 slew misses among them (runs/top_pin_capture.rst). A negative adjustment gives M6
+# back the halved share: with M6 at -1.0 the same placement routed globally with no overflow, every crossing net
+# within 1.32 times its span and 4% less wire. Outside the partitions M6 is then counted at twice its tracks: the
+# router moved 84,000 track-gcells of demand onto M6 (30% to 18% of the doubled layer), which detailed routing
+# has to find there. A region adjustment to halve M6 back outside the partitions was tried and raised the
+# capacity instead (M6 at 3.7 million track-gcells from 1.4 with one region of 0.5), so none is set.
+# Every layer adjustment that a stage sets on a range with M6 (the global route and each ECO round) therefore
+# sets M6 itself to 2a - 1, which keeps a share of 1 - a of its tracks over the partitions.
+if {[info commands level_set_global_routing_layer_adjustment] eq ""} {
+  rename set_global_routing_layer_adjustment level_set_global_routing_layer_adjustment
+  proc set_global_routing_layer_adjustment {layers adjustment} {
+    level_set_global_routing_layer_adjustment $layers $adjustment
+    set tech [ord::get_db_tech]
+    set ends [lmap name [split $layers -] {[$tech findLayer $name] getRoutingLevel}]
+    set m6 [[$tech findLayer M6] getRoutingLevel]
+    if {$m6 >= [lindex $ends 0] && $m6 <= [lindex $ends end] && $adjustment >= 0} {
+      level_set_global_routing_layer_adjustment M6 [expr {2 * $adjustment - 1}]
+      utl::info FLW 151 [format "M6 counted at %.2f of its tracks over the partitions" [expr {1 - $adjustment}]]
+    }
+  }
+}
+
 # Partition views: the placement stages read the placed partition's; the back end
 # reads those of the routed partition, from the folder that CHANNEL_VIEWS names.
 if {[info exists ::env(CHANNEL_VIEWS)]} {
