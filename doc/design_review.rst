@@ -301,7 +301,9 @@ Cases found in the laid-out design
 ----------------------------------
 
 These cases were found in the design after its first layouts. Each was
-mended in the RTL or the constraints, and the levels were laid out again.
+mended in the RTL, the constraints, the partition's views or the flow; the
+last column names the test or run that covers it, and says where that run is
+still open.
 
 .. list-table::
    :header-rows: 1
@@ -350,3 +352,30 @@ mended in the RTL or the constraints, and the levels were laid out again.
      - sign-off's ``slack`` check of both levels at SS, TT and FF: hold
        met on the read inputs at both (runs/pin_capture_layout.rst,
        runs/top_pin_capture.rst)
+   * - DR-27
+     - The partition's timing views took each input check at zero slew and
+       without the partition's own 5% variation, and were written from the
+       functional SDC alone, so the top's sign-off read the pattern bus into
+       ch3 26 ps better than flat timing and timed nothing from the top's
+       scan feed into a partition's first scan flop (flat: -47.3 ps of hold
+       at FF on the eleventh top).
+     - serious
+     - Each view is written in both modes and merged, the arcs of each mode
+       under its ``test_mode`` value, and each check is a table over the
+       pin's slew with the internal variation measured in the partition.
+     - ``tests/test_merge_views.py``; sign-off of the eleventh top with the
+       new views: -42.7 ps setup against -41.9 ps flat, -46.5 ps shift hold
+       at FF against -47.3 ps (runs/top_crossing_views.rst)
+   * - DR-28
+     - The top's global route counted M6 over each partition at half its
+       tracks, so a quarter of the nets that cross a partition were routed
+       1.3 to 2.7 times their span through M2 and M3 beside it, and their
+       slew and delay made the eleventh top's setup, slew and shift hold
+       misses.
+     - serious
+     - The top sets M6's adjustment to 2a - 1 wherever a stage adjusts a
+       range with M6, which gives M6 back the halved share.
+     - global route of the eleventh top's placement with it: no overflow,
+       every crossing net within 1.32 times its span
+       (runs/top_crossing_views.rst); the next top's sign-off ``slack`` and
+       ``electrical`` checks and flat timing (open)

@@ -442,10 +442,11 @@ The lengths are those of the stitched chains recorded in
 pattern queue puts about 920 more ``core_clk`` flops in each partition, and the
 partition's ``core_clk`` chains grow to about 1,670 flops (estimate) once they
 are stitched again. The longest chain shifts in 7.2 us at 200 MHz today and
-will take about 8.4 us. Two shift-mode items are open on the last routed top.
-``scan_clk`` reaches the port registers with 400 ps of skew against a limit of
-250 ps, and output hold at ``scan_out[35]`` misses by 262.8 ps at SS
-(``runs/top_grt_balance.rst``).
+will take about 8.4 us. One shift-mode item is open on the last routed top
+(the eleventh): hold from the top's scan inputs into ch3's first scan flops
+misses by up to 46.5 ps at FF, because ch3's ``scan_clk`` comes late over a
+wire routed around ch2 (``runs/top_crossing_views.rst``). Its port registers'
+spread on ``scan_clk`` and its output hold pass sign-off.
 
 The SRAMs have no built-in self-test and are outside the chains. The pattern
 stores can be written and read over the ring, and the eye maps can be read.
@@ -467,3 +468,12 @@ estimates:
 
 The port budgets do not rest on these views, because no path of a port budget
 passes through an SRAM.
+
+Timing views
+------------
+
+The Liberty views that ``make views`` hands off for each level hold the arcs
+of both modes, each under its ``test_mode`` value, so that case analysis on
+``test_mode`` picks the functional or the shift arcs. Each input check is a
+table over the input pin's slew, and includes the 5% variation of the level's
+own paths; clock-to-output arcs do not, and the chip's derates apply to them.

@@ -166,12 +166,12 @@ condition ``test_mode`` and the functional arcs ``!test_mode``, so that the
 top's case analysis picks the arcs of its mode. ``scan_clk`` is a clock pin of
 the view, with its tree's insertion.
 
-The port budgets of the top's scan inputs count from the mean clock arrival at
-the registers. Sign-off takes that mean over the top's own registers and flat
-timing over all of them, the partitions' too, so at FF in shift the flat
-reference on the eleventh top came 23.2 ps earlier (333.4 ps against
-356.6 ps). That difference is in the constraint, not in the views: flat timing
-holds the scan inputs to the earlier edge, and both must pass.
+With these views the eleventh top's sign-off finds the hold misses at ch3's
+scan inputs that flat timing shows: -46.5 ps at FF against -47.3 ps flat. The
+scan inputs' budgets count from a register near the mean clock arrival, which
+sign-off picks among the top's own registers and flat timing among all of
+them; at SS the flat one came 4.5 ps earlier on the eleventh top, and flat
+timing holds the scan inputs to it. Both must pass.
 
 Read capture against the pin edge
 ---------------------------------

@@ -1,0 +1,203 @@
+Crossing wires and partition views: why the top missed, and the mend
+=====================================================================
+
+The eleventh top (``runs/top_pin_capture.rst``) missed setup by 15.8 ps in
+its sign-off, had 29 slew misses, and flat timing missed functional setup by
+41.9 ps and shift hold by 47.3 ps at FF. This record traces both the layout
+misses and the gap between hierarchical sign-off and flat timing, and shows
+the mend of each on the eleventh top's own databases. A new top laid out with
+both mends follows at the end.
+
+Hierarchical sign-off against flat timing
+-----------------------------------------
+
+Read on the eleventh top's sign-off netlists, SPEF and SDC (the sign-off run
+of commit fbe68e1 and ``scripts/report_flat_timing.tcl``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Sign-off (old views)
+     - Flat
+     - Cause
+   * - ``g_engine[1].u_engine.word[8]`` to ch3 ``trn_pattern[8]``, func SS
+       setup
+     - -15.8 ps at the pin
+     - -41.9 ps at ``u_pattern_queue.word[2][8]``
+     - the view's margin at the pin was -35.3 ps, flat -8.3 ps: 19.0 ps of
+       internal variation (5% on 175.1 ps of data path and 203.1 ps of tree
+       behind the pin) and about 8 ps of slew (29.6 ps at the pin)
+   * - top scan feed to ch3 ``scan_in[6]``, shift FF hold
+     - no path: the view had no check on ``scan_in``
+     - -47.3 ps at ``phy_wr_data_b[91]`` (8 endpoints)
+     - the views were written from the functional SDC, which holds
+       ``scan_en`` and ``scan_in`` at 0, so ``scan_clk`` was no clock of
+       the view
+
+On the partition's routed database at SS, ``write_timing_model`` gave the same
+margins with and without the SDC's derates (``trn_pattern[8]`` setup on the
+falling edge -35.26 ps either way), so it sets derates aside. Input slew does
+reach it: over all inputs the setup margins grew by 8.1 ps on average at
+30 ps and by 23.6 ps at 80 ps, and the hold margins fell by 10.0 ps and
+27.3 ps.
+
+The views now carry each check as a table over the pin's slew with the
+internal variation, and both modes' arcs under ``test_mode`` conditions
+(``doc/partition_budgets.rst``, Input slew and internal variation, Shift
+mode). For each corner: 6,168 check edges of 1,559 inputs in the functional
+model and 32 (the eight scan inputs) in the shift model became tables, 1,242
+shift arcs were added, and the three reset inputs, which have no input delay
+in the SDC, kept their scalar margins.
+
+Sign-off of the eleventh top with the new views
+-----------------------------------------------
+
+``signoff run signoff/hte_top.toml --only slack,electrical`` on the eleventh
+top's databases with the new partition views (no new layout; 6 min a check at
+3 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Old views (sign-off of record)
+     - New views
+     - Flat
+   * - setup func SS
+     - -15.8 ps, 1 endpoint
+     - -42.7 ps, 7 endpoints, same path
+     - -41.9 ps, 9 endpoints
+   * - hold shift SS
+     - met
+     - -3.1 ps, 2 endpoints (``scan_in[24]`` to ch3 ``scan_in[0]``)
+     - -11.1 ps, 3 endpoints
+   * - hold shift TT
+     - met
+     - -33.3 ps, 7 endpoints
+     - not run (flat timing runs SS and FF)
+   * - hold shift FF
+     - met (+2.2 ps worst in both modes)
+     - -46.5 ps, 8 endpoints (``scan_in[30]`` to ch3 ``scan_in[6]``)
+     - -47.3 ps, 8 endpoints
+   * - hold func, every corner
+     - met
+     - met (+5.9 ps at FF)
+     - met
+   * - slew over 0.32 ns
+     - 29 pins at SS
+     - 29 pins at SS, the same; no partition pin over its 80 ps limit
+     - (not a flat check)
+
+The func arcs are off in shift and the shift arcs in func: on the same
+databases, a path search to ch3's ``trn_pattern[8]`` and ``mc_wr_data[3]``
+finds one path in func and none in shift, and to ``scan_in[0]`` none in func
+and one in shift.
+
+The scan inputs' budgets count from a register near the mean clock arrival,
+which sign-off picks among the top's own registers and flat timing among all
+of them. At FF the two arrive together (sign-off
+``g_engine[0].u_engine.slot[0][113]`` at 332.3 ps, flat
+``u_channel1/write_data[247]`` at 333.4 ps); at SS the flat one
+(``u_channel1/u_deskew.tail_b[135]``, 549.6 ps) comes 4.5 ps before sign-off's
+(``g_engine[0].u_engine.word[90]``, 554.1 ps), most of the 8.0 ps between the
+two figures there.
+
+Global route: M6 over the partitions
+------------------------------------
+
+The global router's resource table on the eleventh top gave M6 1,422,254
+track-gcells against M7's 2,240,710, with the same 64 nm pitch. The router
+treats M6 as a transition layer (the default M5-M6 via is wider than 0.8 of
+M6's pitch) and halves its capacity in every gcell over a macro's M5
+obstruction, which covers each partition whole. No M5-M6 via can land there.
+About 134 M6 tracks per 10 um of height are free over a partition between its
+supply straps; the router counted 67.
+
+Wire over span of every net with pins on both sides of ch2 (509 nets) or ch1
+(509), from the eleventh top's detailed route (``5_2_route.odb``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wire / span
+     - ch2
+     - ch1
+   * - under 1.1
+     - 230
+     - 234
+   * - 1.1 to 1.3
+     - 153
+     - 154
+   * - 1.3 to 1.6
+     - 82
+     - 114
+   * - over 1.6 (worst 2.70)
+     - 44
+     - 7
+
+The long ones start at repeaters at ch2's west edge (x 461 um) and end at
+ch3's pins or at cells in the ch2-ch3 gap, and run through M2 and M3 beside
+the partitions: ``net16181`` 342 um for 127 um (49 um M2, 51 um M3, 138 um
+M7), ``net4113`` (ch3's ``scan_clk``, stage ``wire20871``) 243 um for 120 um
+with 90 um of M2 and 71 um of M3. Their west ends spread evenly over the
+height (35 to 50 nets in each 10 um, 70 at 110 to 120 um).
+
+Global route alone (pin access, then ``global_route`` with 50 congestion
+iterations), on the eleventh top's ``4_cts.odb``, guide length over span of
+the same nets:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - M6 track-gcells
+     - Overflow
+     - Wire
+     - ch2 nets over 1.3 / over 1.6
+   * - stock (M2-M5 0.15, M6-M7 0)
+     - 1,422,254
+     - resolved after 9 extra iterations
+     - 900,691 um
+     - (route above: 126 / 44)
+   * - M6 at -1.0
+     - 2,844,508
+     - none
+     - 863,996 um
+     - 0 / 0 (worst 1.32, the rest vertical M5 in the gaps)
+   * - region adjustment 0.5 on M6 over the centre, no negative one
+     - 3,660,569
+     - (not routed)
+     -
+     -
+   * - M6 at -1.0 and 0.5 on the seven regions outside the partitions
+     - 8,188,501
+     - (stopped)
+     -
+     -
+   * - partition abstract with M5 drawn (8,265 shapes), top M5 blockage
+       over the partitions (from DEF, without pin access)
+     - 1,718,521
+     - 10 extra iterations
+     - 946,890 um
+     - 336 / 234 (stock from the same DEF: 202 / 85)
+   * - ``-use_cugr``
+     - (not reported)
+     - 10,738 (9,730 nets)
+     - 928,283 um
+     - 18 / 0
+
+A top-level M5 obstruction over the centre left M6 at 1,422,254: only a
+macro's obstruction halves the layer above. With M6 at -1.0 the router moved
+84,000 track-gcells of demand onto M6 (426,993 to 510,878; M2 239,927 to
+195,928, M4 233,201 to 193,438), counted against twice M6's tracks outside
+the partitions as well. The top's settings now set M6's adjustment to 2a - 1
+wherever a stage adjusts a range with M6 (``flow/hte_top/backend.tcl``).
+
+Trial: detailed route on the eleventh top's placement
+-----------------------------------------------------
+
+Global route with repair and detailed route with M6 at -1.0, on the eleventh
+top's ``4_cts.odb`` and the old partition views (8 threads, outside the
+build): +8.9 ps setup and -2.5 ps hold after repair at global route (the
+eleventh top: +15.1 ps and -0.8 ps), 863,996 um.
