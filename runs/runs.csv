@@ -138,3 +138,7 @@ top_pin_capture,hte_top,flat timing func SS (setup) and shift FF (hold),-0.0419,
 top_strip_steering,hte_top,first ECO round again with strip and band held (extracted),-0.2191,,0.0059,,0,,
 top_strip_steering,hte_top,size round (extracted),-0.0316,,0.0059,,0,,
 top_strip_steering,hte_top,threshold-voltage round (same wires; 25 slew pins at SS),-0.0191,,0.0059,,,,
+top_crossing_views,hte_top,sign-off slack and electrical of the eleventh top with the partition views of 71e0113 (shift hold -0.0465 at FF; slew open on 29 pins),-0.042709,-0.0581,-0.046484,,,,
+top_crossing_views,hte_top,global route of the eleventh top's placement with M6 at -1.0 (no repair),,,,0,,,
+top_crossing_views,hte_top,twelfth top tree stage after repair (estimated),0.0046,0.0,0.0095,,,,
+top_crossing_views,hte_top,twelfth top global route after repair (estimated),0.0157,,0.0115,0,,,

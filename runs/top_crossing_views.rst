@@ -194,10 +194,31 @@ macro's obstruction halves the layer above. With M6 at -1.0 the router moved
 the partitions as well. The top's settings now set M6's adjustment to 2a - 1
 wherever a stage adjusts a range with M6 (``flow/hte_top/backend.tcl``).
 
-Trial: detailed route on the eleventh top's placement
------------------------------------------------------
+Twelfth top
+-----------
 
-Global route with repair and detailed route with M6 at -1.0, on the eleventh
-top's ``4_cts.odb`` and the old partition views (8 threads, outside the
-build): +8.9 ps setup and -2.5 ps hold after repair at global route (the
-eleventh top: +15.1 ps and -0.8 ps), 863,996 um.
+``make backend-top`` at commit c6c0bd5: both mends, the present RTL and
+partition layout, the partition's views rewritten (``make -f flow/backend.mk
+LEVEL=hte_channel views``, the same LEF), placement at 4 threads and the back
+end at 8.
+
+- placement: +13.1 ps of setup after detailed placement;
+- tree stage: -48.2 ps setup and -40.2 ps hold before repair, +4.6 ps and
+  +9.5 ps after;
+- global route: M6 counted at 1.00 of its tracks over the partitions, no
+  overflow, 866,062 um; +15.7 ps setup and +11.5 ps hold after repair.
+  Every net across ch2 (509) and ch1 (509) is within 1.3 times its span in
+  its guides (304 and 283 under 1.1).
+
+Two nets that the functional repair buffers with small cells cross a partition
+and reach a partition's ``scan_clk`` in shift: ch3's from a ``BUFx2`` at
+(429.5, 16.5) um over about 125 um of M6, and ch0's from a ``BUFx2`` at
+(336.2, 16.5) um over 214 um of M6. ``scan_clk`` is no clock in the functional
+SDC that the flow repairs to, so the shift ECO round times and repairs what
+follows from them.
+
+A trial of the global route with repair and the detailed route on the
+eleventh top's ``4_cts.odb`` with the old views (8 threads, outside the
+build) gave +8.9 ps setup and -2.5 ps hold at global route and 17,344
+violations after the router's first pass (the eleventh top: 17,824); it was
+stopped there when the twelfth top's own detailed route started.
