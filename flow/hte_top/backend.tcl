@@ -19,14 +19,45 @@ set global_route_adjustments {M2-M5 0.15 M6-M7 0.0}
 # M5-M6 via can land there, so the halving only hides tracks: on the eleventh top about 510 nets cross ch1 and
 # as many ch2, 35 to 50 in every 10 um of height against 67 tracks left of about 134, and 126 of the ch2 ones and
 # 121 of the ch1 ones were routed 1.3 to 2.7 times their span through M2 and M3 in the gaps beside the
-# partitions, with 21 of the 29 slew misses among them (runs/top_pin_capture.rst). A negative adjustment gives M6
-# back the halved share: with M6 at -1.0 the same placement routed globally with no overflow, every crossing net
-# within 1.32 times its span and 4% less wire. Outside the partitions M6 is then counted at twice its tracks: the
-# router moved 84,000 track-gcells of demand onto M6 (30% to 18% of the doubled layer), which detailed routing
-# has to find there. A region adjustment to halve M6 back outside the partitions was tried and raised the
-# capacity instead (M6 at 3.7 million track-gcells from 1.4 with one region of 0.5), so none is set.
-# Every layer adjustment that a stage sets on a range with M6 (the global route and each ECO round) therefore
-# sets M6 itself to 2a - 1, which keeps a share of 1 - a of its tracks over the partitions.
+# partitions, with 21 of the 29 slew misses among them (runs/top_pin_capture.rst). Every layer adjustment that a
+# stage sets on a range with M6 (the global route and each ECO round) therefore sets M6 itself to 2a - 1, which
+# doubles its share, and halves it again by region everywhere outside the partitions: the strips under and over
+# them and the gaps between them. M6 then keeps a share of 1 - a of its tracks everywhere. With the doubling
+# alone the twelfth top's global route put 36% more M6 beside the pattern stores' pins than their tracks hold,
+# and its detailed route still had 912 violations there, 567 of them on M6, after six passes; with the regions
+# that M6 came back to the stock route's, and 476 of the 509 nets across ch2 and all across ch1 stayed within
+# 1.3 times their span (runs/top_crossing_views.rst). The router's resource table counts a region adjustment
+# wrongly (M6 at 8.2 million track-gcells), but the routes follow it.
+proc partition_free_regions {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set parts {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "hte_channel"} {
+      lappend parts [$inst getBBox]
+    }
+  }
+  if {[llength $parts] != 4} {
+    utl::error FLW 150 "[llength $parts] partitions found, not 4"
+  }
+  set parts [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $parts]
+  set low [tcl::mathfunc::max {*}[lmap part $parts {$part yMin}]]
+  set high [tcl::mathfunc::min {*}[lmap part $parts {$part yMax}]]
+  set regions [list [list [$die xMin] [$die yMin] [$die xMax] $low] [list [$die xMin] $high [$die xMax] [$die yMax]]]
+  set x [$die xMin]
+  foreach part $parts {
+    if {[$part xMin] > $x} {
+      lappend regions [list $x $low [$part xMin] $high]
+    }
+    set x [$part xMax]
+  }
+  if {$x < [$die xMax]} {
+    lappend regions [list $x $low [$die xMax] $high]
+  }
+  return [lmap region $regions {lmap value $region {expr {$value / double($micron)}}}]
+}
+
 if {[info commands level_set_global_routing_layer_adjustment] eq ""} {
   rename set_global_routing_layer_adjustment level_set_global_routing_layer_adjustment
   proc set_global_routing_layer_adjustment {layers adjustment} {
@@ -36,7 +67,12 @@ if {[info commands level_set_global_routing_layer_adjustment] eq ""} {
     set m6 [[$tech findLayer M6] getRoutingLevel]
     if {$m6 >= [lindex $ends 0] && $m6 <= [lindex $ends end] && $adjustment >= 0} {
       level_set_global_routing_layer_adjustment M6 [expr {2 * $adjustment - 1}]
-      utl::info FLW 151 [format "M6 counted at %.2f of its tracks over the partitions" [expr {1 - $adjustment}]]
+      set regions [partition_free_regions]
+      foreach region $regions {
+        set_global_routing_region_adjustment $region -layer M6 -adjustment 0.5
+      }
+      utl::info FLW 151 [format "M6 kept at %.2f of its tracks, doubled and halved again in %d regions outside the partitions" \
+        [expr {1 - $adjustment}] [llength $regions]]
     }
   }
 }
