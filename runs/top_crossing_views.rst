@@ -205,20 +205,95 @@ end at 8.
 - placement: +13.1 ps of setup after detailed placement;
 - tree stage: -48.2 ps setup and -40.2 ps hold before repair, +4.6 ps and
   +9.5 ps after;
-- global route: M6 counted at 1.00 of its tracks over the partitions, no
-  overflow, 866,062 um; +15.7 ps setup and +11.5 ps hold after repair.
-  Every net across ch2 (509) and ch1 (509) is within 1.3 times its span in
-  its guides (304 and 283 under 1.1).
+- global route with M6 at -1.0: no overflow, 866,062 um; +15.7 ps setup and
+  +11.5 ps hold after repair. Every net across ch2 (509) and ch1 (509) is
+  within 1.3 times its span in its guides (304 and 283 under 1.1).
 
 Two nets that the functional repair buffers with small cells cross a partition
 and reach a partition's ``scan_clk`` in shift: ch3's from a ``BUFx2`` at
-(429.5, 16.5) um over about 125 um of M6, and ch0's from a ``BUFx2`` at
-(336.2, 16.5) um over 214 um of M6. ``scan_clk`` is no clock in the functional
-SDC that the flow repairs to, so the shift ECO round times and repairs what
-follows from them.
+(429.5, 16.5) um over about 125 um of M6 and 36 um of M2, and ch0's from a
+``BUFx2`` at (336.2, 16.5) um over 214 um of M6. ``scan_clk`` is no clock in
+the functional SDC that the flow repairs to, so the shift ECO round times and
+repairs what follows from them.
+
+Its detailed route did not converge, and it was stopped in the router's
+eighth pass, 2 h 16 min after it started (this route shared the machine
+with the trial below for its first 50 min):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+   * - violations, twelfth top (M6 at -1.0)
+     - 17,204
+     - 2,934
+     - 2,565
+     - 1,027
+     - 942
+     - 940
+     - 912
+   * - violations, eleventh top
+     - 17,824
+     - 2,624
+     - 2,072
+     - 149
+     - 33
+     - 35
+     - 9
+
+After the sixth pass all 879 violations lay in the centre at x 330 to 350 um
+and y 20 to 90 um, beside the pattern stores' pins: 567 on M6 (421 shorts
+after the fourth pass), 142 on M5 and 93 on V5, between the engines' store
+data nets. The doubled M6 counts twice its tracks outside the partitions as
+well. Global route alone on the same database (guides on M6 in gcells whose
+centre lies in x 320 to 360 um, y 15 to 95 um):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Setting
+     - M6 guides there
+     - Wire
+     - Extra iterations
+     - ch2 nets over 1.3 / over 1.6
+   * - stock (M6 at 0)
+     - 40,153
+     - 900,622 um
+     - 8
+     -
+   * - M6 at -1.0
+     - 54,601
+     - 867,369 um
+     - 2
+     - 0 / 0
+   * - M6 at -1.0, 0.5 over the centre
+     - 40,261
+     - 886,247 um
+     - 11
+     - 35 / 7
+   * - M6 at -1.0, 0.5 on the seven regions outside the partitions
+     - 39,725
+     - 885,444 um
+     - 11
+     - 33 / 4
+
+No overflow remained in any. The region adjustment reduces M6 where it is set,
+although the router's resource table reports M6 at 8,188,501 track-gcells with
+it. The ch1 nets stay within 1.3 times their span with the regions; the worst
+ch2 net is 1.73 (``net16228``: 117 um of M6 for its 124 um span, with 43 um of
+M3 and 14 um of M2 at its ends). The top's settings now set the seven regions
+with the doubling (commit a76d982), and the twelfth top was started again from
+its tree stage with them.
 
 A trial of the global route with repair and the detailed route on the
-eleventh top's ``4_cts.odb`` with the old views (8 threads, outside the
-build) gave +8.9 ps setup and -2.5 ps hold at global route and 17,344
-violations after the router's first pass (the eleventh top: 17,824); it was
-stopped there when the twelfth top's own detailed route started.
+eleventh top's ``4_cts.odb`` with the old views and M6 at -1.0 (8 threads,
+outside the build) gave +8.9 ps setup and -2.5 ps hold at global route and
+17,344 violations after the router's first pass; it was stopped there when
+the twelfth top's own detailed route started.
