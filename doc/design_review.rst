@@ -373,9 +373,11 @@ still open.
        slew and delay made the eleventh top's setup, slew and shift hold
        misses.
      - serious
-     - The top sets M6's adjustment to 2a - 1 wherever a stage adjusts a
-       range with M6, which gives M6 back the halved share.
-     - global route of the eleventh top's placement with it: no overflow,
-       every crossing net within 1.32 times its span
+     - Wherever a stage adjusts a range with M6, the top doubles M6 and
+       halves it again by region outside the partitions, which gives M6
+       back the halved share over them alone.
+     - global route of the twelfth top's placement with it: no overflow, M6
+       beside the pattern stores as in the stock route, all 509 nets
+       across ch1 and 476 of 509 across ch2 within 1.3 times their span
        (runs/top_crossing_views.rst); the next top's sign-off ``slack`` and
        ``electrical`` checks and flat timing (open)
