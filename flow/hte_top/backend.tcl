@@ -28,6 +28,26 @@ set global_route_adjustments {M2-M5 0.15 M6-M7 0.0}
 # that M6 came back to the stock route's, and 476 of the 509 nets across ch2 and all across ch1 stayed within
 # 1.3 times their span (runs/top_crossing_views.rst). The router's resource table counts a region adjustment
 # wrongly (M6 at 8.2 million track-gcells), but the routes follow it.
+# The strips under and over each partition are for its port paths, and on M2 they offer a straight run along
+# the partition: with M6 given back, 153 of the nets across ch2 still crossed it on M2 in a strip (over 30 um of
+# M2 and less than 0.8 of their span on M6), at four times M6's resistance. M2 and M4 in those strips keep a
+# fifth of their tracks for the global route, which left 40 such nets (0.95 left 46).
+
+# The strips under and over each partition, in um
+proc partition_strips {} {
+  set block [ord::get_db_block]
+  set micron [$block getDbUnitsPerMicron]
+  set die [$block getDieArea]
+  set strips {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "hte_channel"} {
+      set box [$inst getBBox]
+      lappend strips [list [$box xMin] [$die yMin] [$box xMax] [$box yMin]] [list [$box xMin] [$box yMax] [$box xMax] [$die yMax]]
+    }
+  }
+  return [lmap strip $strips {lmap value $strip {expr {$value / double($micron)}}}]
+}
+
 proc partition_free_regions {} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
@@ -71,8 +91,14 @@ if {[info commands level_set_global_routing_layer_adjustment] eq ""} {
       foreach region $regions {
         set_global_routing_region_adjustment $region -layer M6 -adjustment 0.5
       }
-      utl::info FLW 151 [format "M6 kept at %.2f of its tracks, doubled and halved again in %d regions outside the partitions" \
-        [expr {1 - $adjustment}] [llength $regions]]
+      set strips [partition_strips]
+      foreach strip $strips {
+        foreach layer {M2 M4} {
+          set_global_routing_region_adjustment $strip -layer $layer -adjustment 0.8
+        }
+      }
+      utl::info FLW 151 [format "M6 kept at %.2f of its tracks, doubled and halved again in %d regions outside the partitions; M2 and M4 at a fifth in %d strips" \
+        [expr {1 - $adjustment}] [llength $regions] [llength $strips]]
     }
   }
 }
