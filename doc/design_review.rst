@@ -375,9 +375,11 @@ still open.
      - serious
      - Wherever a stage adjusts a range with M6, the top doubles M6 and
        halves it again by region outside the partitions, which gives M6
-       back the halved share over them alone.
+       back the halved share over them alone, and keeps a fifth of M2 and
+       M4 in the strips under and over the partitions, so that the crossing
+       nets take M6.
      - global route of the twelfth top's placement with it: no overflow, M6
-       beside the pattern stores as in the stock route, all 509 nets
-       across ch1 and 476 of 509 across ch2 within 1.3 times their span
-       (runs/top_crossing_views.rst); the next top's sign-off ``slack`` and
-       ``electrical`` checks and flat timing (open)
+       beside the pattern stores as in the stock route, 40 of the 509 nets
+       across ch2 crossing on M2 (153 before), all 509 across ch1 within
+       1.3 times their span (runs/top_crossing_views.rst); the twelfth top's
+       sign-off ``slack`` and ``electrical`` checks and flat timing (open)

@@ -290,7 +290,46 @@ it. The ch1 nets stay within 1.3 times their span with the regions; the worst
 ch2 net is 1.73 (``net16228``: 117 um of M6 for its 124 um span, with 43 um of
 M3 and 14 um of M2 at its ends). The top's settings now set the seven regions
 with the doubling (commit a76d982), and the twelfth top was started again from
-its tree stage with them.
+its tree stage with them: +16.3 ps setup and -0.6 ps hold after repair at
+global route, 884,724 um, no overflow.
+
+Its guides showed the next detour: 154 of the 509 nets across ch2 had more
+than 30 um of M2, and 153 of those crossed ch2 on M2 in the strip under or
+over it (less than 0.8 of their span on M6; ``net20653``, ch3's
+``trn_pattern[31]``, went down to y = 2 um, 116 um along the strip on M2 and up
+the ch2-ch3 gap on M3). M2 has four times M6's resistance (46 against 12 ohm
+per um in the platform's figures). Region adjustments on M2 and M4 in the
+eight strips, global route alone on the same database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strips
+     - Wire
+     - Nets with over 30 um of M2
+     - Of those, crossing on M2
+     - ch2 nets over 1.3 / over 1.6
+   * - as the stock route
+     - 884,724 um (with repair)
+     - 154
+     - 153
+     - 49 / 9
+   * - 0.8 (a fifth kept)
+     - 885,886 um
+     - 56
+     - 40
+     - 62 / 7
+   * - 0.95
+     - 887,907 um
+     - 62
+     - 46
+     - 72 / 8
+
+None overflowed. The nets that now have more M2 than before have it at their
+ends in the centre, and cross on M6. The top's settings keep a fifth of M2 and
+M4 in the strips (commit c97e703), and the twelfth top was started again from
+its tree stage with them; it was in its detailed route when this record was
+written.
 
 A trial of the global route with repair and the detailed route on the
 eleventh top's ``4_cts.odb`` with the old views and M6 at -1.0 (8 threads,
