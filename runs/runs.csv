@@ -143,3 +143,4 @@ top_crossing_views,hte_top,global route of the eleventh top's placement with M6 
 top_crossing_views,hte_top,twelfth top tree stage after repair (estimated),0.0046,0.0,0.0095,,,,
 top_crossing_views,hte_top,twelfth top global route after repair (estimated),0.0157,,0.0115,0,,,
 top_crossing_views,hte_top,twelfth top detailed route with M6 at -1.0 (stopped in its eighth pass; 912 violations after the seventh),,,,,912,,
+top_crossing_views,hte_top,twelfth top global route with the M6 regions and strips at a fifth (before repair; the session ended in the repair),-0.0374,,-0.0004,0,,,

@@ -328,8 +328,18 @@ eight strips, global route alone on the same database:
 None overflowed. The nets that now have more M2 than before have it at their
 ends in the centre, and cross on M6. The top's settings keep a fifth of M2 and
 M4 in the strips (commit c97e703), and the twelfth top was started again from
-its tree stage with them; it was in its detailed route when this record was
-written.
+its tree stage with them (tree stage as before, +4.6 ps and +9.5 ps after
+repair). Its global route had no overflow, 882,964 um, and -37.4 ps setup and
+-0.4 ps hold before repair; the session ended during that repair, so the
+twelfth top has no routed database yet.
+
+At the first and last gcells of each region the router computes some edges'
+capacity below zero and sets them to 65,535 tracks instead (GRT-0113,
+"Underflow in reduce": 343 edges with the M6 regions alone, 1,001 with the
+strips as well, 932 in the twelfth top's route). That is where its resource
+table's 8.2 million track-gcells of M6 come from. The census above shows the
+routes following the regions; whether those edges draw wires that the
+detailed route cannot place is open until the twelfth top is routed.
 
 A trial of the global route with repair and the detailed route on the
 eleventh top's ``4_cts.odb`` with the old views and M6 at -1.0 (8 threads,
