@@ -103,8 +103,7 @@ abstract-channel: place-channel
 # Top placement stages
 
 # The top is placed on the routed partition's views, so that the partition's abstract in the top's database is
-# the one that the partition hands off. Sign-off compares the two, and the placed partition's abstract reached
-# 1 nm less far (112.968 um against 112.969 um) on eleven obstruction layers (runs/structure_builds.rst).
+# the one that the partition hands off, which sign-off compares with it.
 # TOP_CHANNEL_VIEWS=$(CHANNEL_RESULTS) places the top on the placed partition's views, to start early.
 TOP_RESULTS = $(BUILD)/hte_top/results
 TOP_CHANNEL_VIEWS ?= $(BUILD)/backend/hte_channel
@@ -181,19 +180,16 @@ BACKEND_CORES = 8
 BACKEND = $(MAKE) --no-print-directory -f flow/backend.mk NUM_CORES=$(BACKEND_CORES)
 BACKEND_OUT = $(BUILD)/backend
 
-# The partition goes to GDS from its functional ECO, which buffers the nets that detailed routing took past
-# the slew limit (runs/structure_builds.rst)
-# The partition too goes to GDS from the second ECO round: on the pin-timed read inputs, the first round's
-# hold repair on the pattern queue left trn_pattern at -9.2 ps of setup once routed (runs/pin_capture_layout.rst).
+# The partition goes to GDS from its second ECO round, which sizes cells on the first round's routed and
+# extracted wires, since the first round judges the nets that it routes again on their estimates.
 backend-channel: stitch-channel
 	$(BACKEND) LEVEL=hte_channel PLACED=$(CHANNEL_RESULTS)/3_stitch.odb OUT=$(BACKEND_OUT)/hte_channel \
 	  FINISH_FROM=eco-size ECO_REROUTE=nets finish views
 
-# The top too goes to GDS from its functional ECO, routing again only the nets that the ECO touched: the eighth
-# top's detailed route left setup, FF hold and slew misses of the classes that the ECO repairs
-# (runs/structure_builds.rst, eighth top). A second round sizes cells on the first round's extracted wires: the
-# ninth top's first round buffered a crossing wire against its estimate and lost the repair once it was routed
-# (runs/clean_rebuild.rst). A third swaps threshold voltages alone, laying no wire again (flow/backend.mk, eco-vt).
+# The top goes to GDS from its fourth ECO round. The functional and shift rounds repair timing and slew and
+# route again only the nets that they touched; the size round resizes cells on the shift round's routed and
+# extracted wires; the threshold-voltage round swaps cells on the size round's wires and lays no wire again
+# (flow/backend.mk).
 backend-top: stitch-top backend-channel
 	$(BACKEND) LEVEL=hte_top PLACED=$(TOP_RESULTS)/3_stitch.odb OUT=$(BACKEND_OUT)/hte_top CHANNEL_VIEWS=$(BACKEND_OUT)/hte_channel \
 	  FINISH_FROM=eco-vt ECO_REROUTE=nets finish views

@@ -52,11 +52,9 @@ cts: start
 	$(call openroad_stage,4_cts.odb,flow/scripts/cts.tcl,$(OUT)/3_place.odb)
 
 # Detailed routing runs only on a global route without overflow and with timing
-# within 10% of the period (route.tcl stops otherwise)
-# The top's setup gate is 150 ps. Its worst paths at global route (-124.2 ps, runs/top_balanced.rst) ran from
-# each partition's combinational trn_advance output into the pattern engines' word registers. The loop is now
-# registered, but the first top on the new outline, with every port buffered, has not been seen at global
-# route, and it goes to GDS so that sign-off sees every class of miss. The hold gate stays at 10% of the period.
+# within 10% of the period (route.tcl stops otherwise). The top's setup gate is 150 ps, so that a top whose
+# estimated setup misses by more still goes to its ECO rounds and to sign-off, which judge it on routed wires;
+# the hold gate stays at 10% of the period.
 ROUTE_SETUP_GATE = $(if $(filter hte_top,$(LEVEL)),ROUTE_SETUP_GATE=150)
 global-route: cts
 	$(call openroad_stage,5_1_grt.odb,flow/scripts/route.tcl,$(OUT)/4_cts.odb,ROUTE_STEP=global $(ROUTE_SETUP_GATE))
@@ -64,12 +62,11 @@ global-route: cts
 route: global-route
 	$(call openroad_stage,5_2_route.odb,flow/scripts/route.tcl,$(OUT)/5_1_grt.odb,ROUTE_STEP=detailed)
 
-# Timing ECO on the routed layout, one mode a session: functional setup and hold, then shift
+# Timing ECO on the routed layout, one mode a session: functional setup, hold and slew, then shift
 # hold, each routing again only the nets that it touched and those of the input's routing
-# violations. Both levels go to GDS from their functional ECO (FINISH_FROM=eco-func ECO_REROUTE=nets, set by
-# the Makefile). An earlier top's ECO stalled at 1,972 violations (runs/top_rebuild.rst); since then the ECO
-# legalizes only the cells that it changed and frees the pins that the router cannot reach.
-# ECO_REROUTE=all takes every signal wire off after the repair and routes again on the guides.
+# violations (ECO_REROUTE=nets, set by the Makefile). The ECO legalizes only the cells that it changed and frees
+# the pins that the router cannot reach. ECO_REROUTE=all takes every signal wire off after the repair and routes
+# again on the guides.
 # $(call extract_stage,DATABASE): its SPEF, written in a session of its own
 extract_stage = $(STAGE) --out $(OUT)/$(1).spef --in flow/scripts/extract.tcl --in $(OUT)/$(1).odb \
 	--in flow/scripts/load.tcl --in flow/$(LEVEL)/settings.tcl \
@@ -81,13 +78,12 @@ eco-func: route
 	$(call extract_stage,5_2_route)
 	$(call openroad_stage,5_3_eco_func.odb,flow/scripts/eco.tcl,$(OUT)/5_2_route.odb $(OUT)/5_2_route.spef $(OUT)/5_route_drc.rpt,ECO_MODE=func ECO_REROUTE=$(ECO_REROUTE) ECO_INPUT=$(OUT)/5_2_route.odb ECO_SPEF=$(OUT)/5_2_route.spef ECO_OUTPUT=$(OUT)/5_3_eco_func.odb ECO_DRC_REPORT=$(OUT)/5_route_drc.rpt,$(ECO_CORES))
 
-# Second functional round on the first round's routed and extracted wires, by sizing alone (ECO_MODE=size): the
-# top goes to GDS from it (FINISH_FROM=eco-size). The setup margin leaves room for the partition's own port path
-# behind its pin, which the flat run times and the hierarchical one does not (21 ps on the ninth top).
-# At the top the size round follows the shift round (target eco), which repairs hold in shift mode on the first
-# round's wires: the partitions' views carry their scan inputs' checks on scan_clk, and the hop from the top's
-# chain feed into a partition's first scan flop is timed in shift mode only. The partition's size round follows
-# its functional round, as before.
+# Size round on the previous round's routed and extracted wires, by sizing alone (ECO_MODE=size). Its setup
+# margin leaves room for the partition's port paths, which flat timing reads through the partition's own
+# netlist. At the top the size round follows the shift round (target eco), which repairs hold in shift mode on
+# the first round's wires: the partitions' views carry their scan inputs' checks on scan_clk, and the hop from
+# the top's chain feed into a partition's first scan flop is timed in shift mode only. The partition's size
+# round follows its functional round.
 ECO_SETUP_MARGIN ?= 25
 ECO_SLEW_MARGIN ?= 20
 SIZE_ROUND_AFTER = $(if $(filter hte_top,$(LEVEL)),eco,eco-func)
@@ -97,10 +93,9 @@ eco-size: $(SIZE_ROUND_AFTER)
 	$(call extract_stage,$(SIZE_FROM))
 	$(call openroad_stage,5_5_eco_size.odb,flow/scripts/eco.tcl,$(OUT)/$(SIZE_FROM).odb $(OUT)/$(SIZE_FROM).spef $(OUT)/$(SIZE_DRC),ECO_MODE=size ECO_REROUTE=$(ECO_REROUTE) ECO_INPUT=$(OUT)/$(SIZE_FROM).odb ECO_SPEF=$(OUT)/$(SIZE_FROM).spef ECO_OUTPUT=$(OUT)/5_5_eco_size.odb ECO_DRC_REPORT=$(OUT)/$(SIZE_DRC) ECO_SETUP_MARGIN=$(ECO_SETUP_MARGIN) ECO_SLEW_MARGIN=$(ECO_SLEW_MARGIN),$(ECO_CORES))
 
-# Third round on the size round's routed and extracted wires, by threshold-voltage swap alone
-# (flow/scripts/eco_vt.tcl): no cell moves and no wire is laid again, so the slew and setup that it judges on are
-# those of the layout that goes to GDS. The tenth top's size round left 3 repeater inputs over the slew limit on
-# nets that it had routed again, and a further sizing round only moved them (runs/top_size_eco.rst, Slew). The top
+# Threshold-voltage round on the size round's routed and extracted wires (flow/scripts/eco_vt.tcl): no cell
+# moves and no wire is laid again, so the slew and setup that it judges on are those of the layout that goes to
+# GDS, where a sizing round's repairs on the nets that it routes again can be lost once they are routed. The top
 # goes to GDS from it (FINISH_FROM=eco-vt).
 ECO_VT_SLEW_MARGIN ?= 10
 ECO_VT_SETUP_MARGIN ?= 25

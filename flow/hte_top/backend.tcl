@@ -6,32 +6,24 @@ set clock_roots {core_clk ring_clk}
 set sram_masters {fakeram_256x128 fakeram7_64x256}
 
 # Global route
-# Over the partitions and SRAMs the top has only M6 across and M7 along, and the global router halves a layer
-# above a macro's obstruction, so M6 over a partition and M5 over an SRAM keep about half their tracks. The wires
-# that cross a partition then spill into the band, the strip and the gaps of the macro row. With 0.25 on M2 to M5
-# and 0.05 on M6 and M7 the top kept 92 units of overflow after 10 congestion iterations (122 after 50), all in
-# those places; with 0.15 and 0 it had none after 10.
+# Over the partitions and SRAMs the top routes only M6 across and M7 along. The wires that cross a partition
+# otherwise spill into the band, the strips and the gaps of the macro row, so M2 to M5 keep 0.85 of their tracks
+# and M6 and M7 all of theirs (before the M6 setting below).
 set global_route_adjustments {M2-M5 0.15 M6-M7 0.0}
 
 # M6 over the partitions
 # The global router takes M6 for a transition layer (the default M5-M6 via is wider than 0.8 of M6's pitch) and
-# halves M6's capacity in every gcell over a macro's M5 obstruction, which is the whole of each partition. No
-# M5-M6 via can land there, so the halving only hides tracks: on the eleventh top about 510 nets cross ch1 and
-# as many ch2, 35 to 50 in every 10 um of height against 67 tracks left of about 134, and 126 of the ch2 ones and
-# 121 of the ch1 ones were routed 1.3 to 2.7 times their span through M2 and M3 in the gaps beside the
-# partitions, with 21 of the 29 slew misses among them (runs/top_pin_capture.rst). Every layer adjustment that a
-# stage sets on a range with M6 (the global route and each ECO round) therefore sets M6 itself to 2a - 1, which
-# doubles its share, and halves it again by region everywhere outside the partitions: the strips under and over
-# them and the gaps between them. M6 then keeps a share of 1 - a of its tracks everywhere. With the doubling
-# alone the twelfth top's global route put 36% more M6 beside the pattern stores' pins than their tracks hold,
-# and its detailed route still had 912 violations there, 567 of them on M6, after six passes; with the regions
-# that M6 came back to the stock route's, and 476 of the 509 nets across ch2 and all across ch1 stayed within
-# 1.3 times their span (runs/top_crossing_views.rst). The router's resource table counts a region adjustment
-# wrongly (M6 at 8.2 million track-gcells), but the routes follow it.
-# The strips under and over each partition are for its port paths, and on M2 they offer a straight run along
-# the partition: with M6 given back, 153 of the nets across ch2 still crossed it on M2 in a strip (over 30 um of
-# M2 and less than 0.8 of their span on M6), at four times M6's resistance. M2 and M4 in those strips keep a
-# fifth of their tracks for the global route, which left 40 such nets (0.95 left 46).
+# halves M6's capacity in every gcell over a macro's M5 obstruction, which covers each partition whole. No M5-M6
+# via can land there, so over a partition the halving only hides tracks, and the nets across a partition then
+# detour through M2 and M3 beside it. Every layer adjustment that a stage sets on a range that holds M6 (the
+# global route and each ECO round) therefore sets M6 itself to 2a - 1, which doubles its share, and halves it
+# again by region (0.5) everywhere outside the partitions, in the strips under and over them and the gaps between
+# them. M6 then keeps a share of 1 - a of its tracks everywhere.
+# The strips under and over each partition carry its port paths, and on M2 they offer a straight run along the
+# partition at four times M6's resistance. M2 and M4 in those strips keep a fifth of their tracks for the
+# global route, so that nets across a partition take M6 over it.
+# The router computes some edges at the ends of each region below zero and sets them to 65,535 tracks
+# (GRT-0113); its resource table then overstates M6, but its routes follow the regions.
 
 # The strips under and over each partition, in um
 proc partition_strips {} {
@@ -117,12 +109,11 @@ proc level_after_tree {} {
 }
 
 # ring_clk against core_clk for shift
-# In shift every register runs on scan_clk through its root's test mux. The ring node's registers sat on a short
-# tree of their own, 276 ps against 676 ps for the core_clk registers at SS, which broke the port-register spread
-# on scan_clk (400 ps against 250 ps) and the output hold of scan_out[35] (-262.8 ps, runs/top_grt_balance.rst).
-# ring_clk is asynchronous in the functional mode and its port budgets count from its registers' mean arrival, so
-# its tree is delayed after the test mux until its registers' mean arrival meets that of the top's core_clk
-# registers.
+# In shift every register runs on scan_clk through its root's test mux. The ring node's registers sit on a short
+# tree of their own, so without a delay they would be clocked well before the top's core_clk registers, which
+# breaks the port-register spread on scan_clk and the hold of the scan outputs that they drive. ring_clk is
+# asynchronous in the functional mode and its port budgets count from its registers' mean arrival, so its tree
+# is delayed after the test mux until its registers' mean arrival meets that of the top's core_clk registers.
 proc register_mean_arrival {clock} {
   set sum 0.0
   set count 0
