@@ -89,9 +89,8 @@ set north [list ring_clk ring_rst_n core_rst_n scan_clk scan_en test_mode {*}[lr
 place_span north $north $edge_layers_vertical [expr {$middle - 20}] [expr {$middle + 20}]
 
 # North, above each partition's inner edge: that partition's chains, so that a chain end runs up the channel
-# or the centre's edge to its port rather than along the strip (ch0's ends crossed ch1 and half the centre
-# and missed setup by 67.0 ps on the sixth top). ch0 and ch3 take the channel beside them, ch1 and ch2 the
-# first 10 um of the centre.
+# or the centre's edge to its port rather than along the strip, where a chain end of ch0 would cross ch1 and
+# half the centre. ch0 and ch3 take the channel beside them, ch1 and ch2 the first 10 um of the centre.
 foreach channel {0 1 2 3} {
   set box [[$block findInst u_channel$channel] getBBox]
   dict set west $channel [expr {[$box xMin] / double($micron)}]

@@ -1,7 +1,6 @@
 # Port buffers
 # Every signal port gets its own buffer beside its pin, in the band under the partitions or in the strip above
-# them, FIRM through global placement. Left unplaced, 9,700 such buffers drifted up to 37 um from their pins into
-# the channels (runs/top_rebuild.rst). Repair sizes some of them up later, so the legalizer may then move them by
+# them, FIRM through global placement, since left unplaced they drift from their pins into the channels. Repair sizes some of them up later, so the legalizer may then move them by
 # a few sites (flow/scripts/global_place.tcl). The short net between a buffer and its pin is kept from repair, so
 # that no repair step takes the buffer out or buffers that net again; the buffer itself stays free, because the
 # resizer stops with an error (RSZ-3006) when a net that it buffers ends on a kept instance. The clock roots are

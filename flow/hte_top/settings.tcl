@@ -45,9 +45,8 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* SDFL* DHL* DLL*}
 # limits are in microns), enough from anywhere in the row or over a partition.
 # The band and the strip over a partition are for its port paths
 # Repair puts a repeater where the wire's Steiner point falls, and over a partition the legalizer takes it to the
-# nearest row, which is often the band or the strip. In the third top on the derived outline, a repeater of
-# ch3's reg_ack sat in the band under ch2; global route ran its net 476 um on M2 and M3 along the band for 70 um of
-# distance, and setup stood at -484.1 ps after repair (runs/structure_builds.rst). After each legalization every
+# nearest row, which is often the band or the strip, and global route then runs its net along the band on M2 and
+# M3, several times its distance (a repeater of ch3's reg_ack in the band under ch2). After each legalization every
 # movable cell in the band or the strip over a partition that joins anything but that partition, its port buffers
 # and the cells beside them is moved to the channel on the side of its other pins, at their mean height, and
 # legalized again. The port buffers, the hold buffers of the port paths and the clock structure stay.

@@ -51,8 +51,7 @@ proc write_level_abstract {out open_layers {pin_layers {}}} {
 
 # On the layers in pin_layers every drawn shape is a supply strap that the abstract already gives as a pin, and the
 # obstruction over it is dropped. The global router grows a block's obstructions by the layer's spacing, so each
-# strap pair, given as an obstruction, cost the top more M6 than the straps take; without them the top's global
-# route has 14,130 more M6 resources (runs/structure_builds.rst, eighth top). The detailed router and sign-off
+# strap pair, given as an obstruction, would cost the top more M6 than the straps take. The detailed router and sign-off
 # still see the straps as the pins' shapes. An obstruction that the pins do not cover, up to one gap of at most
 # 0.1 um between two pins, stops the flow.
 proc drop_pin_obstructions {out layers} {

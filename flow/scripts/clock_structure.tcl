@@ -290,9 +290,8 @@ proc clock_structure_row_macros {port} {
 
 # Span in y of the macro nearest in x to a point: a register lies in the macro row only within the span of the
 # macros beside it. The row's span as a whole counted the registers under and over the eye maps (the pattern
-# stores reach 6.5 um lower and 5.3 um higher) as the row's, so that one group of the write-back's clock gate ran
-# from x 253 to 318 um across three channels and two eye maps, and its leaves arrived from 379 to 428 ps at SS
-# at the fourth top's global route (runs/structure_builds.rst).
+# stores reach 6.5 um lower and 5.3 um higher) as the row's, so that one group of the write-back's clock gate
+# spread across three channels and two eye maps, with its leaves' arrivals spread as far.
 proc clock_structure_local_row {boxes x} {
   set best {}
   foreach box $boxes {

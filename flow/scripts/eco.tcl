@@ -103,8 +103,7 @@ if {$mode eq "func"} {
   repair_timing -setup -repair_tns 100 -max_utilization 85
 } elseif {$mode eq "size"} {
   # The first round buffers against estimated wires, and a new net that the router then takes round a
-  # partition is longer than its estimate: the ninth top's round ended at -47.8 ps on a crossing wire whose
-  # BUFx2 drove 32.5 fF at 162.7 ps of slew, and 26 repeater inputs over the slew limit (runs/clean_rebuild.rst).
+  # partition is longer than its estimate.
   # This round sees every wire as extracted. It sizes cells and adds none on the data paths, so every net keeps
   # its pins, and a net whose driver changes is routed again between the same pins; the delays that it repairs
   # on are therefore those of the routed wires, not of an estimate.
@@ -167,7 +166,7 @@ if {$mode eq "func"} {
   }
   utl::info FLW 88 "$sized sizing steps on the drivers of pins within $size_slew_margin_ps ps of the slew limit"
   # Setup by sizing, threshold swap and pin swap alone, to a margin that leaves room for the partition's own
-  # port path, which the flat run times past the partition's pin (runs/clean_rebuild.rst, Flat timing)
+  # port path, which flat timing reads past the partition's pin
   repair_timing -setup -setup_margin $size_setup_margin_ps -skip_buffering -skip_gate_cloning -skip_buffer_removal \
     -repair_tns 100 -max_utilization 85
   # Hold with the kit's hold buffers before the endpoints that sizing made too fast
@@ -295,8 +294,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $results
 global_connect
 check_supplies
 # ECO_REROUTE=all: every signal wire comes off and the router starts again on the guides, which the
-# database keeps for every net (the changed nets' guides are new). Routing only the changed nets on the
-# rebuilt top stalled at 1,972 violations from the fourth pass on, shorts on M2 to M6 (runs/top_rebuild.rst).
+# database keeps for every net (the changed nets' guides are new).
 if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
   set all_nets [lmap net [$block getNets] {
     expr {[$net getSigType] in {POWER GROUND} || [llength [$net getGuides]] == 0 ? [continue] : $net}

@@ -8,8 +8,8 @@
 #          one cell a path and a pass
 #   hold:  a swap after which a pin of the swapped cell is short of ECO_VT_HOLD_MARGIN ps of hold at SS or FF,
 #          and was not before, is undone
-# The size round leaves slew misses on nets that it routed again (runs/top_size_eco.rst, Slew): a new round
-# that sizes or buffers lays the wire again and moves the misses, while a swap keeps the wire it was judged on.
+# A round that sizes or buffers lays the wire of the nets that it changed again, which can move the slew misses
+# that it repairs, while a swap keeps the wire it was judged on.
 source flow/scripts/load_corners.tcl
 read_db $::env(ECO_INPUT)
 set_thread_count $::env(NUM_CORES)

@@ -35,8 +35,7 @@ proc free_scan_controls {} {
     set lead [expr {min(0.0, [scan_register_mean [all_registers -clock_pins]] \
       - [scan_register_mean [all_registers -clock core_clk -clock_pins]])}]
     # At the top a chain on the ring node's clock starts at its own scan input, and timed from core_clk that hop
-    # was a crossing that hold repair left alone: the fourth top missed hold in shift by 6.6 ps from scan_in[35]
-    # into the ring node's first flop (runs/structure_builds.rst). Such an input is timed from its chain's clock.
+    # is a crossing that hold repair leaves alone, so such an input is timed from its chain's clock.
     # An input delay with a reference pin cannot be replaced, so each port gets one clock only.
     set chain_inputs [dict create]
     if {[llength $::block_views] && [info exists ::scan_chains]} {
@@ -110,8 +109,8 @@ proc buffer_scan_controls {} {
   free_scan_controls
   estimate_parasitics -placement
   # test_mode stays held for timing, since it selects the clocks, and the resizer leaves a held net alone. At the
-  # top its one port buffer then drove the four partitions and the clock muxes over 588 um, 0.59 ns of slew at SS
-  # in the fourth top's sign-off (runs/structure_builds.rst), so the top releases it for this repair.
+  # top its one port buffer would then drive the four partitions and the clock muxes over the whole row, far past
+  # the slew limit, so the top releases it for this repair.
   set test_mode [expr {[llength $::block_views] ? [get_ports -quiet test_mode] : {}}]
   if {[llength $test_mode]} {
     unset_case_analysis $test_mode

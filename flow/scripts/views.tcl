@@ -170,8 +170,7 @@ switch $::env(VIEW_KIND) {
     # Internal variation and input slew of the input checks
     # write_timing_model sets the SDC's derates aside and times every input at zero slew, so its setup and hold
     # margins leave out the 5% of on-chip variation on the paths inside the level and the slew that the level
-    # above delivers: on the eleventh top's worst pattern bit into ch3 that made the view 26 ps better than flat
-    # timing (19 ps of variation on 175 ps of data path and 203 ps of clock tree, 8 ps of slew at 30 ps).
+    # above delivers, so that the top reads such an input better than flat timing does.
     # Each input is therefore timed from its clock at the pin, with the derates and at each slew of the check
     # tables, and again as the model sees it; the differences go into the view's check tables.
     set timed_inputs [lmap port $data_inputs {expr {[dict exists $::input_clocks [get_full_name $port]] ? $port : [continue]}}]
