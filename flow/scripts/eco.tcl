@@ -41,11 +41,10 @@ global_route -start_incremental
 set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer 0.25
 
 if {$mode eq "func"} {
-  # Slew and load first: the detailed route lengthened some nets past what global routing showed, and the
-  # first routed top had 235 pins over the 320 ps slew limit at SS.
+  # Slew and load first: the detailed route lengthens some nets past what global routing showed.
   # test_mode is held by case analysis in both modes, so the resizer takes its net for a constant and leaves it;
-  # at the top it runs from one port buffer to the four partitions and the clock muxes, 588 um, and reached
-  # 0.59 ns of slew at SS in the fourth top's sign-off (limit 0.32 ns). Its hold is released for this repair.
+  # at the top it runs from one port buffer to the four partitions and the clock muxes across the whole row,
+  # far past the slew limit. Its hold is released for this repair.
   set held_test_mode [expr {[llength $block_views] && [llength [get_ports -quiet test_mode]]}]
   if {$held_test_mode} {
     unset_case_analysis [get_ports test_mode]
@@ -54,8 +53,8 @@ if {$mode eq "func"} {
   if {$held_test_mode} {
     set_case_analysis 0 [get_ports test_mode]
   }
-  # Register clock pins over the clock slew limit: sign-off allows 60 ps at TT, about 85 ps at SS, and the
-  # fourth top had 26 pins at up to 65.6 ps at TT. The tree's cell that drives each such pin is sized up.
+  # Register clock pins over the clock slew limit (sign-off allows 60 ps at TT, about 85 ps at SS): the tree's
+  # cell that drives each such pin is sized up.
   set clock_sizes {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
   set resized 0
   foreach pin [all_registers -clock_pins] {
