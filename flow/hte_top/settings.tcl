@@ -32,8 +32,8 @@ set abstract_pin_layers {}
 # Repair may fill the core up to 95%. The resizer counts the partitions and SRAMs as used area, which put
 # the top at 80% at placement, so the limit of 80% stopped repair after the tree (RSZ-0025).
 set repair_utilization 95
-# Repair aims 20% under the slew limit. The fourth top met the limit at its global route and had 327 pins over it
-# at sign-off (215 found again by the ECO on extracted wires), most of them on wires that cross a partition.
+# Repair aims 20% under the slew limit, since the wires that cross a partition come out longer once routed than
+# the global route estimates them.
 set repair_slew_margin 20
 set place_density 0.70
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQ* DFFLQ* SDFL* DHL* DLL*}
