@@ -33,6 +33,9 @@ LEVEL_INPUTS = flow/scripts/load_corners.tcl flow/scripts/checks.tcl flow/script
 	flow/$(LEVEL)/settings.tcl flow/$(LEVEL)/backend.tcl $(SDC) $(LEVEL_VIEWS)
 
 .PHONY: start cts global-route route eco-func eco-size eco-vt eco finish gds views signoff
+# The goals given together (finish views) run one after the other, also under make -j, since views reads
+# what finish writes and is no prerequisite of it.
+.NOTPARALLEL:
 
 # $(call openroad_stage,OUTPUT,SCRIPT,INPUTS[,SETTINGS[,THREADS]])
 openroad_stage = $(STAGE) --out $(OUT)/$(1) \
