@@ -1,0 +1,78 @@
+Twelfth top: the crossing-net routing laid out
+==============================================
+
+The global-route settings for the nets that cross a partition (DR-28,
+``runs/top_crossing_views.rst``) had been tried in global route only. This
+record follows them through the detailed route and the first ECO rounds. The
+build folder was empty at the start (a new machine), so both levels were
+built again from committed files with ``make backend-top`` at commit 8748238,
+whose flow differs from commit c97e703 in comments only.
+
+Partition, built again
+----------------------
+
+``make backend-top`` first ran the partition's stages (8 threads). They gave
+the figures of the partition of record (``runs/pin_capture_layout.rst``):
+detailed route 17,961 violations after the first pass and none after the
+eighth; functional ECO round -9.0 ps of setup once routed; size round +4.5 ps
+setup and +3.7 ps hold once routed (the record's sign-off: +4.4 ps and
++3.7 ps). The partition's views were then written from this layout, one
+corner and one mode a session, as before. The partition's sign-off was not
+run again on it.
+
+Twelfth top, tree and global route
+----------------------------------
+
+The top's placement (7 minutes at 4 threads) and tree stage gave the same
+figures as the twelfth top's first start at commit c97e703: ring_clk's
+registers delayed from 150.0 to 429.4 ps against 419.6 ps for core_clk's
+(13 delay buffers), +4.6 ps setup and +9.5 ps hold after the tree's repair.
+Global route (``5_1_grt``) had no overflow and 882,964 um of wire, -37.4 ps
+setup and -0.4 ps hold before repair, and after repair (90 buffers in 77
+nets for slew, 448 hold buffers)::
+
+   [INFO FLW-0030] worst setup slack 9.2 ps, worst hold slack 8.5 ps
+
+The router again set some edges of the regions' end gcells to 65,535 tracks
+(GRT-0113, over 1,000 messages).
+
+Trial top: the detailed route with the settings
+-----------------------------------------------
+
+To see whether the detailed route converges with the regions and strips
+before the twelfth top reached it, a trial top was laid out beside the
+partition's back end in a build folder of its own, placed on the placed
+partition's views (``TOP_CHANNEL_VIEWS=build/hte_channel/results``) and run
+at 6 threads. Its placement differs from the twelfth top's, and its partition
+views have no shift arcs, so its timing figures are not the twelfth top's
+and its shift figures mean nothing.
+
+- Global route: no overflow, 895,407 um of wire, -93.4 ps setup before
+  repair and +14.2 ps setup, +9.4 ps hold after it.
+- Detailed route: 18,985 violations after the first pass, then 2,812,
+  2,051, 266, 113, 27, 10, 9, 9 and 0, in 1 h 14 min at 6 threads, where
+  the first try of the M6 doubling alone stalled at 912.
+- Routed lengths (a look with ``openroad`` on the routed database, not a
+  check of the project): of the 509 nets across ch2, 12 are longer than 1.3
+  times the span of their pins, and 2 of the 509 across ch1; the worst is
+  1.37 times (``net8085``, 215.9 um of its 302.2 um on M6). On the eleventh
+  top 126 and 121 nets were routed 1.3 to 2.7 times their span.
+- Routed timing at SS, as the first ECO round read its extraction: setup
+  -68.5 ps and hold +4.9 ps. The 26 worst endpoints all lie inside the
+  register block (``u_registers.access_address`` into
+  ``u_registers.acknowledge_data``), none on a crossing net. The round
+  found 48 slew violations where the eleventh top's had 142, and changed 54
+  cells and 129 nets.
+- The first ECO round's detailed route did not converge. Its passes went
+  1,172, 203, 1,736, 409, 388, 200 and 190, then stayed at 190; in a later
+  pass the router stopped on a pin without access point
+  (``g_engine[1].u_engine.word[270]`` SI, DRT-1231), the round took the
+  wires of 135 nets round it off as it does for that error, and the second
+  attempt stayed at 190 through every pass. 115 of the 190 are spacing
+  violations between a clock net with the tree's non-default rule and a
+  supply rail on M1 or M2, and 44 more involve a clock net; they lie all
+  over the top's centre (x 240 to 460 um). The round's extraction read
+  -43.4 ps of setup. The rerouted clock nets' wires differ from the
+  detailed route's, though the round resized no clock cell, so the router
+  ripped them up round other violations.
+
