@@ -144,3 +144,8 @@ top_crossing_views,hte_top,twelfth top tree stage after repair (estimated),0.004
 top_crossing_views,hte_top,twelfth top global route after repair (estimated),0.0157,,0.0115,0,,,
 top_crossing_views,hte_top,twelfth top detailed route with M6 at -1.0 (stopped in its eighth pass; 912 violations after the seventh),,,,,912,,
 top_crossing_views,hte_top,twelfth top global route with the M6 regions and strips at a fifth (before repair; the session ended in the repair),-0.0374,,-0.0004,0,,,
+top_crossing_layout,hte_top,twelfth top tree stage after repair (estimated),0.0046,,0.0095,,,,
+top_crossing_layout,hte_top,twelfth top global route after repair (estimated),0.0092,,0.0085,0,,,
+top_crossing_layout,hte_top,trial top global route after repair (estimated),0.0142,,0.0094,0,,,
+top_crossing_layout,hte_top,trial top detailed route (extracted),-0.0685,,0.0049,,0,79093,
+top_crossing_layout,hte_top,trial top first ECO round (extracted; its detailed route stalled),-0.0434,,0.0054,,190,,

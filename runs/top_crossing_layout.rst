@@ -76,3 +76,31 @@ and its shift figures mean nothing.
   detailed route's, though the round resized no clock cell, so the router
   ripped them up round other violations.
 
+- The trial's shift round, which takes the wires of the first round's
+  violating nets off and routes them again, was stopped in its first pass
+  (477 violations at half the pass) when the machine ran short of memory
+  beside the twelfth top's detailed route; the trial went no further.
+
+Mend in the ECO round's route
+-----------------------------
+
+The router's later passes leave such violations alone, so an ECO round now
+checks its own route's report (``flow/scripts/eco.tcl``): if violations are
+left, the wires of their nets and of the signal nets of every cell within
+1 um of each come off and the route runs again; if violations are still
+left, every signal wire comes off and the route starts again on the guides,
+as the first detailed route did, which converged on the trial top. What
+remains goes to the next round's route and to sign-off, and the round
+reports the count (FLW-0163). The report parser stops on a line that it does
+not understand; it was run once on the trial's report (190 violations, 3,708
+nets of them and round them) and once on a report with a line of garbage,
+which stopped it. The control flow was run with the router stubbed (a
+report with violations, a pin without access point, a report with
+violations again, a clean report). No ECO round has run with it yet.
+
+State at the end of this record
+-------------------------------
+
+The twelfth top's detailed route was in its second pass (17,352 violations
+after the first) when this record was written; its ECO rounds, sign-off and
+flat timing have not run. The eleventh top stays the last finished layout.

@@ -308,38 +308,111 @@ if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE) eq "all"} {
 # not touch. The wires of every net within 1.5 um of that pin come off, and the route starts again, up to
 # four times; the database holds no routes of the stopped attempt.
 # The error carries only its code, so the router's messages are kept (utl::teeStringBegin) to find the pin.
-set attempts 0
-while 1 {
-  utl::teeStringBegin
-  set failed [catch {detailed_route -output_drc $results/5_eco_${mode}_drc.rpt -verbose 1} message]
-  set output [utl::teeStringEnd]
-  if {!$failed} {
+proc eco_detailed_route {} {
+  global block results mode
+  set attempts 0
+  while 1 {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $results/5_eco_${mode}_drc.rpt -verbose 1} message]
+    set output [utl::teeStringEnd]
+    if {!$failed} {
+      break
+    }
+    incr attempts
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
+    if {$attempts > 4 || ![llength $pins]} {
+      utl::error FLW 97 "ECO detailed route stopped: $message"
+    }
+    set more [dict create]
+    set cells 0
+    foreach {- pin_name} $pins {
+      # Instance names are kept escaped (g_engine\[1\]...), as the router prints them
+      set slash [string last / $pin_name]
+      set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst == "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$slash < 0 || $inst == "NULL" || [[$inst getMaster] isBlock]} {
+        utl::error FLW 98 "ECO detailed route stopped on $pin_name, which is no standard cell's pin: $message"
+      }
+      set box [$inst getBBox]
+      incr cells [add_neighbour_nets more [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1500]
+    }
+    destroy_wires [dict values $more]
+    utl::warn FLW 99 "attempt $attempts: [expr {[llength $pins] / 2}] pins without access point; wires of [dict size $more] nets of $cells cells around them come off"
+  }
+}
+
+# Violations of a detailed route's report: a list of {nets x0 y0 x1 y1}, the nets' signal nets of the block and
+# the box in DBU. A violation line that does not parse stops the stage.
+proc route_violations {path} {
+  global block
+  set micron [$block getDbUnitsPerMicron]
+  set file [open $path]
+  set lines [split [read $file] \n]
+  close $file
+  set items {}
+  set names {}
+  foreach line $lines {
+    if {[regexp {^violation type:} $line]} {
+      set names {}
+    } elseif {[regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      set names [lmap {- name} [regexp -all -inline {net:(\S+)} $sources] {set name}]
+    } elseif {[regexp {^\s*bbox = \(([-\d.]+), ([-\d.]+)\) - \(([-\d.]+), ([-\d.]+)\) on Layer (\S+)} $line -> x0 y0 x1 y1]} {
+      set nets {}
+      foreach name $names {
+        set net [$block findNet $name]
+        if {$net == "NULL"} {
+          set net [$block findNet [string map {\\ {}} $name]]
+        }
+        if {$net != "NULL" && [$net getSigType] ni {POWER GROUND}} {
+          lappend nets $net
+        }
+      }
+      lappend items [list $nets {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $micron)}}]]
+    } elseif {[string trim $line] ne ""} {
+      utl::error FLW 160 "$path: line not understood: $line"
+    }
+  }
+  return $items
+}
+
+# A route that ends with violations, where the router's later passes no longer rip up the wires involved, is
+# tried again with those wires off: the violations' own nets and the signal nets of every cell within 1 um of each
+# violation lose their wires and are routed again on their guides. Should violations remain, every signal wire
+# comes off and the route starts again on the guides, as the first detailed route did. What is left after that
+# goes to the next round's route (ECO_DRC_REPORT) and to sign-off.
+eco_detailed_route
+set report $results/5_eco_${mode}_drc.rpt
+for {set retry 1} {$retry <= 2} {incr retry} {
+  set violations [route_violations $report]
+  if {![llength $violations]} {
     break
   }
-  incr attempts
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} $output]
-  if {$attempts > 4 || ![llength $pins]} {
-    utl::error FLW 97 "ECO detailed route stopped: $message"
-  }
   set more [dict create]
-  set cells 0
-  foreach {- pin_name} $pins {
-    # Instance names are kept escaped (g_engine\[1\]...), as the router prints them
-    set slash [string last / $pin_name]
-    set inst_name [string range $pin_name 0 [expr {$slash - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst == "NULL"} {
-      set inst [$block findInst [string map {\\ {}} $inst_name]]
+  if {$retry == 1} {
+    set cells 0
+    foreach item $violations {
+      foreach net [lindex $item 0] {
+        dict set more [$net getId] $net
+      }
+      incr cells [add_neighbour_nets more {*}[lrange $item 1 4] [$block getDbUnitsPerMicron]]
     }
-    if {$slash < 0 || $inst == "NULL" || [[$inst getMaster] isBlock]} {
-      utl::error FLW 98 "ECO detailed route stopped on $pin_name, which is no standard cell's pin: $message"
+    utl::warn FLW 161 "[llength $violations] routing violations left; wires of [dict size $more] nets of them and of $cells cells round them come off"
+  } else {
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND} && [llength [$net getGuides]]} {
+        dict set more [$net getId] $net
+      }
     }
-    set box [$inst getBBox]
-    incr cells [add_neighbour_nets more [$box xMin] [$box yMin] [$box xMax] [$box yMax] 1500]
+    utl::warn FLW 162 "[llength $violations] routing violations left; every signal wire comes off ([dict size $more] nets)"
   }
   destroy_wires [dict values $more]
-  utl::warn FLW 99 "attempt $attempts: [expr {[llength $pins] / 2}] pins without access point; wires of [dict size $more] nets of $cells cells around them come off"
+  eco_detailed_route
 }
+set left [llength [route_violations $report]]
+utl::info FLW 163 "$left routing violations after the ECO's route"
 if {![design_is_routed]} {
   utl::error FLW 91 "some nets are not routed after the ECO"
 }
