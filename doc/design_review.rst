@@ -381,5 +381,8 @@ still open.
      - global route of the twelfth top's placement with it: no overflow, M6
        beside the pattern stores as in the stock route, 40 of the 509 nets
        across ch2 crossing on M2 (153 before), all 509 across ch1 within
-       1.3 times their span (runs/top_crossing_views.rst); the twelfth top's
-       sign-off ``slack`` and ``electrical`` checks and flat timing (open)
+       1.3 times their span (runs/top_crossing_views.rst); a trial top's
+       detailed route with it converged, with 14 of the 1,018 nets across
+       ch1 and ch2 longer than 1.3 times their span
+       (runs/top_crossing_layout.rst); the twelfth top's sign-off ``slack``
+       and ``electrical`` checks and flat timing (open)
