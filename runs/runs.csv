@@ -149,3 +149,4 @@ top_crossing_layout,hte_top,twelfth top global route after repair (estimated),0.
 top_crossing_layout,hte_top,trial top global route after repair (estimated),0.0142,,0.0094,0,,,
 top_crossing_layout,hte_top,trial top detailed route (extracted),-0.0685,,0.0049,,0,79093,
 top_crossing_layout,hte_top,trial top first ECO round (extracted; its detailed route stalled),-0.0434,,0.0054,,190,,
+top_crossing_layout,hte_top,twelfth top detailed route (extracted),-0.0813,,-0.0003,,0,79200,

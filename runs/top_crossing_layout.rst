@@ -98,9 +98,51 @@ which stopped it. The control flow was run with the router stubbed (a
 report with violations, a pin without access point, a report with
 violations again, a clean report). No ECO round has run with it yet.
 
+Twelfth top, detailed route
+---------------------------
+
+The twelfth top's detailed route (8 threads, 49 min) ended with no
+violation: 17,352 violations after the first pass, then 2,083, 1,463, 121,
+41, 19 and 0. Design area 79,200 um2 at 81% of the rows that the router
+counts. Of the 509 nets across ch2, 16 are longer than 1.3 times the span of
+their pins, the worst 1.47 times (``net20660``, 109.1 um of its 178.6 um on
+M6), and none of the 509 across ch1 (the same look as on the trial top).
+
+The first ECO round read the routed top's extraction at::
+
+   ECO start, func mode
+   worst slack max -81.3
+   worst slack min -0.3
+
+and found 12 slew violations (142 on the eleventh top). Its repair left
++0.4 ps setup and +5.2 ps hold on estimated wires, with 147 cells new,
+resized or moved and 395 nets to route again. The worst paths on the routed
+top, read with ``openroad`` on its extraction (a look, not a check of the
+project):
+
+- ``u_registers.access_address[12]`` into the register block's
+  ``acknowledge_data`` bits, -81.3 ps and 14 more endpoints to -31.0 ps,
+  inside the top's register block; the trial top showed the same class.
+- ``g_engine[1].u_engine.word[5]`` into ``u_channel3/trn_pattern[5]``,
+  -66.4 ps (bit 7 -55.3 ps, ``g_engine[0]`` bit 224 -28.8 ps). The launching
+  register's clock arrives at 442.4 ps (through the engine's clock gate and
+  the balancing stages), the data path takes 673.6 ps, 82.7 ps of it the
+  SDFHx1's clock-to-output into 7.2 fF, and the wire from the engine to ch3
+  runs through five repeaters. The first repeater (``place13225``, BUFx5)
+  drives 33.1 fF into four loads, and its stage to the OA21x2 ``_30262_``
+  takes 172.2 ps; the stages into ``place11304`` and ``place11302`` take
+  98.4 and 87.4 ps on 31.2 and 32.9 fF. The wire crosses ch2 on M6, so this
+  path now misses by its length and its repeaters rather than a detour.
+- ``u_sequencer.engine_channels[6]`` into ``g_engine[1].u_engine.word``
+  bits, -36.6 ps and below.
+
+The eleventh top's first round read -52.7 ps at its start, so the routing
+mend did not by itself take the routed top's worst setup paths to zero; it
+took away the detours and most of the slew misses, and whether the ECO
+rounds now hold their repairs once routed is what remains to be seen.
+
 State at the end of this record
 -------------------------------
 
-The twelfth top's detailed route was in its second pass (17,352 violations
-after the first) when this record was written; its ECO rounds, sign-off and
-flat timing have not run. The eleventh top stays the last finished layout.
+The twelfth top's first ECO round was routing when this record was written;
+its later rounds, sign-off and flat timing have not run. The eleventh top stays the last finished layout.
