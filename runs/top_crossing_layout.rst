@@ -108,6 +108,16 @@ counts. Of the 509 nets across ch2, 16 are longer than 1.3 times the span of
 their pins, the worst 1.47 times (``net20660``, 109.1 um of its 178.6 um on
 M6), and none of the 509 across ch1 (the same look as on the trial top).
 
+.. image:: hte_top_twelfth_routed.png
+   :alt: the twelfth top after its detailed route: partitions blue, SRAMs orange, cells green, pins red
+   :width: 640
+
+The picture is drawn from the detailed route's database by
+``scripts/layout_picture.py build/backend/hte_top/5_2_route.odb
+runs/hte_top_twelfth_routed.png 1200``. The top's logic lies in the centre
+round the SRAMs, so a pattern bit from an engine to ch0 or ch3 crosses ch1 or
+ch2 whole.
+
 The first ECO round read the routed top's extraction at::
 
    ECO start, func mode
